@@ -1,0 +1,388 @@
+Geyserite-TGC engine specification
+==================================
+
+Geyserite-TGC weights the echoes of 64 transducer elements with a time-gain
+and an apodization factor and sums them into four subaperture signals. The
+receive ASIC carries eight engines for its 512 elements. This document is the
+specification of one engine on IHP SG13G2 at 137.5 MHz (7.2727 ns), with its
+floorplan and clocking. The ports, registers and ring protocol are in
+*Geyserite-TGC interface* (doc/interface.rst), and the review of this plan is
+in *Geyserite-TGC design review*.
+
+Every core cycle the engine takes 16 twelve-bit samples and does 16
+element-samples of work. An element's sample period is four core cycles
+(34.375 MS/s). Each of the four tiles has four lanes, and each lane serves
+four elements in turn, one a cycle. The cycle within a sample period is the
+phase (0 to 3). The lane count is the RTL parameter ``LANES`` and it is 4
+(see the design review, DR-4).
+
+Elements and buses
+------------------
+
+Element ``e`` of tile ``t`` (``e`` from 0 to 15) belongs to lane ``e / 4`` and
+is served in phase ``e % 4``. Its engine element number is ``16 t + e``.
+
+In phase ``p`` the sample bus carries one sample for each lane:
+
+=============================================  ==================================
+Bits of ``sample_in_data``                     Sample
+=============================================  ==================================
+``[48 t + 12 l + 11 : 48 t + 12 l]``           element ``4 l + p`` of tile ``t``
+=============================================  ==================================
+
+Samples are 12-bit two's complement. ``sum_out_data[16 t + 15 : 16 t]`` is the
+sum of tile ``t``, also two's complement.
+
+Arithmetic
+----------
+
+=============================  =====================================================
+Quantity                       Format
+=============================  =====================================================
+gain accumulator ``G``         24 bits unsigned. The gain is ``G[23:12]``, Q2.10
+apodization accumulator ``A``  18 bits unsigned. The apodization is ``A[17:8]``, Q0.10
+slope pair (one SRAM word)     gain slope ``[31:16]``, apodization slope ``[15:0]``,
+                               both signed
+weight ``w``                   ``(G[23:12] * A[17:8]) >> 8``, 14 bits unsigned (Q2.12)
+product ``q``                  ``(x * w + 32) >>> 6``, 20 bits signed, where ``x`` is
+                               the 12-bit sample
+tile sum ``s``                 sum of the tile's 16 products of one sample, 24 bits
+                               signed
+output ``y``                   ``(s + 32) >>> 6``, saturated to -32768 .. 32767
+=============================  =====================================================
+
+``>>>`` is the arithmetic shift, so the product and output are rounded half
+up (toward plus infinity on a tie). The weight is truncated. The largest
+product magnitude is 523,648, so a 20-bit product and a 24-bit sum never
+overflow. The output takes bits [21:6] of the sum, which leaves two bits of
+headroom: it saturates only for coherent sums above a quarter of full scale
+(DR-12). For example, 16 samples of 2047 at the largest weight 16,364 give
+products of 523,392 and a sum of 8,374,272, so ``y`` saturates at 32767.
+
+Accumulator step
+~~~~~~~~~~~~~~~~
+
+A line is numbered by its samples ``n = 0, 1, 2 ...`` (the depth). For each
+element the accumulators start a line at zero. Sample ``n`` is weighted with
+the accumulators before their ``n``-th step, and the step that follows
+sample ``n`` adds the slope pair of the zone that holds depth ``n``::
+
+    G(0) = 0
+    G(n + 1) = clamp(G(n) + gain_slope(zone(n)), 0, 2^24 - 1)
+    A(0) = 0
+    A(n + 1) = clamp(A(n) + apod_slope(zone(n)), 0, 2^18 - 1)
+
+The slopes are sign-extended before the add, and the result saturates at
+zero and at all ones. The first sample of every line is therefore weighted
+by zero.
+
+Zones
+~~~~~
+
+A patch has 16 zones. Its zone table holds 15 zone ends ``E[0]`` to
+``E[14]``, 16 bits each. Zone 0 holds depths ``0 .. E[0] - 1``, zone ``z``
+holds ``E[z-1] .. E[z] - 1``, and zone 15 holds every depth from ``E[14]``
+on::
+
+    zone(n) = number of z in 0..14 with E[z] <= n
+
+A table is valid when ``E[0] >= 8`` and ``E[z] - E[z-1] >= 8`` for ``z`` from
+1 to 14, so every zone but the last lasts at least 8 samples. The engine
+checks this at commit and rejects an invalid table (see *Patches*). The depth
+counts to 65,535 and then stays there, so a line longer than that stays in
+the zone that holds depth 65,535.
+
+The slope pair of element ``e`` in zone ``z`` is word ``16 z + e`` of the
+tile's patch SRAM.
+
+Lines and framing
+-----------------
+
+A line is a run of consecutive core cycles with ``sample_in_valid`` high.
+Its first cycle has ``sample_in_line_start`` high and carries phase 0 of
+sample 0. Phases then follow 0, 1, 2, 3, 0 ... for as long as valid stays
+high, and every fourth cycle begins a new sample. The line ends at the first
+cycle with ``sample_in_valid`` low (the line end).
+
+* A line should end on a sample boundary. If valid falls in phase 1, 2 or 3,
+  the incomplete sample gives no sum, the line ends there, and the sticky
+  flag ``frame_error`` is set.
+* ``sample_in_line_start`` on a valid cycle inside a line is ignored, apart
+  from setting ``frame_error``. ``sample_in_line_start`` without valid is
+  ignored. Valid cycles outside a line (before any line start) are ignored.
+* Two lines must be at least 32 sample periods (128 core cycles) apart, from
+  the line end to the next line start. *Arming* derives this figure.
+
+Every complete sample period of a line gives exactly one output word with
+``sum_out_valid`` high, 13 cycles after its phase-0 word was sampled (see
+*Pipeline*). Between output words, ``sum_out_data`` holds its last value.
+
+Patches
+-------
+
+Each tile has two 256x32 SRAMs, bank 0 and bank 1. A patch is the slope
+pairs of 16 zones and 16 elements in one bank of every tile, with that bank's
+zone table. The engine keeps, in the core domain:
+
+* ``has_patch``: a bank is active and weights lines,
+* ``active_bank``: that bank,
+* ``commit_pending`` and ``pending_bank``: a committed bank waits for a line
+  end.
+
+The host writes a patch over the ring into a bank that is neither active nor
+pending, then commits it by naming the bank. A commit is judged when it
+reaches the core:
+
+1. A commit while another commit is pending, or for the active bank, is
+   ignored and sets ``commit_ignored``. So a repeated commit does nothing.
+2. A commit of a bank whose zone table is invalid is rejected and sets
+   ``commit_rejected``.
+3. Otherwise the bank becomes pending. If ``has_patch`` is 0 and no line is
+   running, the swap happens at once. Otherwise it happens at the next line
+   end.
+
+A swap makes the pending bank active, sets ``has_patch`` and clears
+``commit_pending``. A commit that reaches the core in the cycle of a line end
+waits for the next line end (or swaps at once if it may).
+
+Writes of slope words or zone ends into the active or the pending bank are
+dropped and set ``write_dropped``. A write that reaches the core in the
+cycle of a swap is judged against the state before the swap.
+
+A core reset clears ``has_patch``, ``commit_pending``, ``active_bank`` and
+both zone tables (all ends zero, which is invalid). The SRAMs keep their
+contents, but the host must write the whole patch and its zone table again
+before it commits, since a commit of a cleared table is rejected. Until the
+next swap every line is weighted by zero.
+
+Arming
+~~~~~~
+
+At every line end, after a swap where one is pending, the engine arms. With
+``has_patch`` set, arming
+
+1. aborts any slope read burst still running,
+2. clears every accumulator and sets the zone to 0,
+3. reads the 16 words of zone 0 into the shadow pairs,
+4. strobes the shadow pairs into the active pairs,
+5. reads the 16 words of zone 1 into the shadow pairs.
+
+A swap at once (rule 3 above) is followed by the same arming. Arming ends
+when the last word of zone 1 is in the shadow pairs, at most 48 core cycles
+after the line end or the swap (*Slope loading* gives the count). A line that
+starts while the engine arms is weighted by zero throughout and sets the
+sticky flag ``arm_overlap``. So is every line that starts while ``has_patch``
+is 0, without a flag. A weighted-by-zero line gives sums of zero, still with
+``sum_out_valid``.
+
+The line gap of 128 cycles leaves more than twice the arming time, so a host
+that keeps the gap never sees ``arm_overlap`` after a line end. A swap at once
+is the one arming that the host cannot place, because the ring cannot see
+lines: the line that overlaps it runs at zero weight, which is what it would
+have had without the commit.
+
+Zone loads during a line
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a weighted line the active pairs hold zone 0 at sample 0. When the depth
+reaches a zone end ``E[z]``, the shadow pairs (already holding zone
+``z + 1``) are strobed into the active pairs between the last step of sample
+``E[z] - 1`` and the first step of sample ``E[z]``, and the read burst of
+zone ``z + 2`` starts at once (none after zone 15 is strobed). A burst takes
+at most 22 cycles and a valid zone lasts at least 32, so the shadow pairs are
+always complete at the next strobe.
+
+Slope loading
+~~~~~~~~~~~~~
+
+A burst reads the 16 words of one zone from the active bank of every tile,
+one word a cycle, element 0 first. Each word passes the SRAM's output
+capture register and the slope feeder into the tile's slope input register,
+and is written into the element's shadow pair one cycle later. From the
+burst's first SRAM address to its last shadow write is at most 22 cycles. The
+strobe of arming step 4 follows the last shadow write of zone 0 by at least
+one cycle. So the arming takes at most 2 x 22 + 4 = 48 cycles.
+
+Pipeline
+--------
+
+Cycles count from the rising edge of ``core_clk`` that samples a sample's
+phase-0 word into the input register ``u_sample_in`` (edge 0). The stage
+named in a row is the register loaded at that edge. Phase ``p`` words run the
+same table ``p`` cycles later.
+
+=====  =========================================  =============================================
+Edge   Sample path                                Control and weight path
+=====  =========================================  =============================================
+0      input register ``u_sample_in`` (top)       valid and line start with the data
+1      feeder 1 (top, in the tile's column)       tile control register (phase, valid, clear,
+                                                  strobe), decoded from ``u_sample_in``
+2      feeder 2 (top, below the tile)             accumulator step A; stage W0 (element select,
+                                                  partial products, first carry-save level)
+3      tile input register S0                     stage W1 (carry-save, add, weight register)
+4      multiply stage S1 (partial products and
+       carry-save levels)
+5      multiply stage S2 (carry-propagate add
+       and rounding, product register)
+6      adder tree S3 (4:2 compressor and one add)
+7-10   phase accumulator S4 (phase 3 at edge 10)
+11     round and saturate S5, tile sum register
+12     output collector (top, north band)
+13     sum output register (top, at the pins)
+=====  =========================================  =============================================
+
+The latency from the input register to the sum output register is therefore
+13 cycles, against the limit of 20, and it is the same in every engine and
+every line. Seen at the ports, a phase-0 word sampled at edge ``k`` gives its
+sum on ``sum_out_data`` with ``sum_out_valid`` right after edge ``k + 13``.
+
+The weight of element ``e`` for sample ``n`` is formed from the accumulators
+at edge 2 of the word that carries the sample, so it meets the sample in S1
+at edge 4 with no other buffering. The accumulator step at edge 2 and the
+weight's partial products at edge 2 both read the accumulator's old value.
+
+Stage balance compares the arithmetic stages A, W0, W1 and S1 to S5, whose
+worst setup slacks must lie within 1.5 ns of each other (DR-1). S0 is a plain
+register and is not counted. Stage registers carry the stage name in their
+instance name (``stage_w0``, ``stage_s1`` and so on) so that the stage-balance
+script can group endpoints.
+
+Tile interface
+--------------
+
+``tgc_tile`` is hardened once and placed four times. All of its inputs are
+driven by registers of the top or, for the control inputs, by a short decode
+of ``u_sample_in`` and the line control registers.
+
+===================  =====  =====  ===========================================================
+Port                 Dir    Bits   Function
+===================  =====  =====  ===========================================================
+``core_clk``         in     1      core clock, gated inside by the tile root clock gate
+``core_rst_n``       in     1      reset, active low, from the top's reset synchronizer
+``clock_enable``     in     1      enable of the tile root clock gate
+``sample_data``      in     48     phase word of the four lanes, from feeder 2, into S0 at
+                                   edge 3 (lane ``l`` in bits ``[12 l + 11 : 12 l]``)
+``sample_valid``     in     1      the word is part of a line, into the control register at
+                                   edge 1
+``sample_phase``     in     2      its phase, with ``sample_valid``
+``zone_clear``       in     1      clears every accumulator at edge 2 (wins over the step)
+``zone_strobe``      in     1      copies every shadow pair into its active pair at edge 2
+``slope_data``       in     32     slope pair, into the slope input register
+``slope_element``    in     4      its element
+``slope_valid``      in     1      writes the pair into that element's shadow pair one edge
+                                   after the slope input register
+``sum_data``         out    16     rounded and saturated sum (S5 register)
+``sum_valid``        out    1      ``sum_data`` holds a new sum
+``scan_enable``      in     1      scan shift
+``scan_in``          in     4      scan chain inputs
+``scan_out``         out    4      scan chain outputs
+===================  =====  =====  ===========================================================
+
+``zone_clear`` and ``zone_strobe`` travel with the control word of a phase
+and act at that word's edge 2, whatever its valid. The top strobes with the
+phase-3 word of sample ``E[z] - 1``, so phase-3 elements of that sample still
+step with the old pair at the same edge. It holds ``zone_clear`` high with
+every word of a line weighted by zero. It raises ``zone_strobe`` no earlier
+than the cycle after the last ``slope_valid`` of a burst at the tile's pins.
+
+``clock_enable`` must be high in every cycle that ends in an edge at which the
+tile captures or changes anything: from the cycle in which ``u_sample_in``
+holds a valid word until 16 cycles after the last one, and during arming and
+slope bursts. It is low otherwise, so the tile's clock stops between lines.
+``sum_valid`` is low while the tile is stopped, and ``sum_data`` holds.
+
+Each element has its own clock gates for its accumulators, its active pair
+and its shadow pair, so ``zone_strobe``, the phase selects and the shadow
+write select drive 48 gate enables, not 1,700 flip-flop inputs. The tile has
+one root clock gate (``tgc_clock_gate``) at its clock pin.
+
+Clocks, resets and modes
+------------------------
+
+============  ==============================  ================  ============
+Clock         Port                            Functional        Scan shift
+============  ==============================  ================  ============
+``core_clk``  ``core_clk``, south edge        7.2727 ns         40 ns
+``ring_clk``  ``ring_clk``, west edge         40 ns, async      40 ns
+============  ==============================  ================  ============
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_enable``
+and ``scan_mode`` are 1. In ``func`` both are 0.
+
+Each domain has an active-low reset pin (``core_rst_n``, ``ring_rst_n``).
+Each pin is synchronized into its own domain by a two-stage synchronizer,
+``tgc_reset_sync``, which asserts and releases the domain's reset on clock
+edges, and which ``scan_mode`` bypasses. The same pin is also synchronized
+into the other domain, where it clears that domain's half of the ring bridge.
+Both clocks run whenever the engine is powered, so no reset has to act
+without a clock.
+
+Resets are taken synchronously because the SRAMs and the bridge must not see
+a reset change their inputs between clock edges. An asynchronously cleared
+address, write enable or held bridge payload can change inside an SRAM's hold
+window (0.85 ns at the slow corner) or while the core samples the payload,
+and write a wrong word that the host never repeats. With synchronous resets
+every SRAM input register and the bridge payload change only at clock edges.
+The SRAM input registers and the bridge payload have no reset at all. Their
+enables are cleared by the synchronized reset in the same cycle as
+everything else.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset pin must stay low for at least four ``ring_clk`` periods (160 ns).
+The figure comes from the bridge, whose two halves must both be cleared
+before either is released:
+
+* A ring reset clears the core half at most three core cycles (22 ns) after
+  the pin falls and holds it until two core cycles after the pin rises. The
+  ring half is cleared at most three ring cycles (120 ns) after the fall. A
+  pulse of 160 ns keeps the core half cleared until the ring half is.
+* A core reset clears the ring half at most three ring cycles (120 ns) after
+  the pin falls, while the core half is cleared within three core cycles and
+  stays cleared until two core cycles after the rise.
+
+The same length clears the ring station (three ring edges), every tile
+pipeline (three core edges) and the slope and arming sequencers.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the core domain: line state, patch state, both zone
+tables, sticky core flags, all pipeline valids and the core half of the
+bridge. ``sum_out_valid`` goes low and ``sum_out_data`` to zero within three
+core edges of the fall, and samples are ignored. The ring keeps running: the
+station forwards and answers reads, and its status shows ``core_in_reset``.
+Ring writes that arrive while the core is in reset are dropped and set
+``transfer_lost``.
+
+A ring reset alone clears the ring domain: the station, the ring-side flags,
+the status synchronizers and the ring half of the bridge, and it sets
+``ring_reset_seen``. The core keeps weighting lines with its active patch.
+The station forwards nothing and decodes nothing until the first marked beat
+that it samples after the reset.
+
+A transfer across the bridge when either reset falls may or may not take
+effect. The host repeats it after reading the status. Every transfer can be
+repeated without harm: a slope or zone-table write writes the same value, a
+commit names its bank, and a flag clear clears again.
+
+After a reset pin rises, the domain leaves reset at the second rising edge of
+its clock and acts on inputs from the third. A line start sampled at the
+first or second edge after ``core_rst_n`` rises is ignored. The engine
+accepts a line start sampled at the third edge or later.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Full scan has separate chains for each domain, so no lockup latch is needed,
+and no chain ends on a synchronizer's first stage. ``tgc_tile`` has four
+chains. The engine has five: chains 0 to 3 run through the top's core
+registers and then chain ``c`` of tiles 0 to 3 in turn, and chain 4 holds the
+ring domain. Clock gates (``tgc_clock_gate`` around ``sg13g2_slgcp_1``) take
+``scan_enable`` on their test enable, so every gate is open while a chain
+shifts and works as in function during capture.
+
+Gates sit at three levels: one root gate per tile at its clock pin, pipeline
+gates on wide registers that load only with valid data, and element gates in
+the element bank.
