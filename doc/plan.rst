@@ -386,3 +386,55 @@ shifts and works as in function during capture.
 Gates sit at three levels: one root gate per tile at its clock pin, pipeline
 gates on wide registers that load only with valid data, and element gates in
 the element bank.
+
+Units
+-----
+
+===========================  =====  ============================================================
+Module                       Level  Function
+===========================  =====  ============================================================
+``tgc_engine``               top    engine top: four tiles, eight SRAMs and the top units
+``tgc_sample_input``         top    input register ``u_sample_in``, feeders 1 and 2 of each tile
+``tgc_line_control``         top    phase, line start and end, framing, depth counter, zone
+                                    tables, patch state and commit rules, arming, zone strobes,
+                                    tile control and clock enables, core flags
+``tgc_slope_fetch`` (x4)     top    one tile's SRAM pair, read sequencer, capture registers,
+                                    slope feeder, ring writes into the free bank
+``tgc_sram_256x32`` (x8)     top    wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``: BIST inputs
+                                    tied off, ``A_DLY`` tied to 1, byte mask tied high
+``tgc_sum_output``           top    output collector and sum output register
+``tgc_ring_station``         top    ring domain: frame decode and forward, read data,
+                                    ``RING_STATUS`` and ``ID``
+``tgc_ring_bridge``          top    toggle handshake with held payload, status synchronizers
+``tgc_sync``                 both   two-stage synchronizer
+``tgc_reset_sync``           both   reset synchronizer with scan bypass
+``tgc_clock_gate``           both   clock gate around ``sg13g2_slgcp_1``
+``tgc_tile``                 tile   tile top, root clock gate
+``tgc_element_bank``         tile   16 elements: accumulators, active and shadow pairs, element
+                                    clock gates
+``tgc_lane`` (x4)            tile   element select, weight multiply (W0, W1), sample multiply
+                                    (S1, S2)
+``tgc_subaperture_sum``      tile   adder tree S3, phase accumulator S4, round and saturate S5
+``tgc_tile_control``         tile   control register, phase decode, enables, cloned selects
+===========================  =====  ============================================================
+
+Memories
+--------
+
+Each tile owns bank 0 and bank 1, one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+each (118.78 x 416.64 um). Only the active bank is read, by the read
+sequencer, and only a bank that is neither active nor pending is written, by
+the ring, so the single port never sees a read and a write together. The
+word address is ``16 zone + element``.
+
+Read data leaves the macro 5.2 ns after its clock at the slow corner, so it
+goes straight into a capture register placed at the macro's pins, with no
+logic in between. The bank select follows the capture register. The SRAM's
+address, data and enable inputs need up to 0.91 ns of hold at the slow corner
+and about 0.35 ns at the fast corner (DR-2), so every driven SRAM input gets
+hold repair at both corners, in the band that the macro's pins face. The byte
+mask is tied high, since words are always written whole.
+
+The SRAM input registers have no reset and change only at clock edges (see
+*Clocks, resets and modes*). Between lines and bursts ``A_MEN`` is low, which
+is most of the SRAMs' idle power.

@@ -1,0 +1,43 @@
+{
+  "top": "tgc_engine",
+  "files": [
+    "rtl/tgc_clock_gate.v",
+    "rtl/tgc_sync.v",
+    "rtl/tgc_reset_sync.v",
+    "rtl/tgc_element_bank.v",
+    "rtl/tgc_lane.v",
+    "rtl/tgc_tile_control.v",
+    "rtl/tgc_subaperture_sum.v",
+    "rtl/tgc_tile.v",
+    "rtl/tgc_sram_256x32.v",
+    "rtl/tgc_sample_input.v",
+    "rtl/tgc_line_control.v",
+    "rtl/tgc_slope_fetch.v",
+    "rtl/tgc_sum_output.v",
+    "rtl/tgc_ring_station.v",
+    "rtl/tgc_ring_bridge.v",
+    "rtl/tgc_engine.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tgc_engine_tb",
+    "files": ["tb/tgc_engine_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tgc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/tgc_engine/config.mk", "sdc": ["constraints/tgc_engine/func.sdc"]},
+  "goal": {"figure": "bench_element_samples_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
