@@ -1,0 +1,163 @@
+Geyserite-TGC design review
+===========================
+
+The plan was reviewed before design work, in three independent passes that
+had only the requirements and the plan. A second reading of the plan and the
+requirements later added six cases (R2-1 to R2-6), found by reading alone.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument of the engine testbench.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A whole 12 x 10 multiply in W1 leaves 1.2 to 2.1 ns of slack, against
+       about 4.2 ns in S4 and S5, a spread of 2.1 to 3.0 ns.
+     - high
+     - Weight multiply split over W0 and W1, sample multiply over S1 and S2,
+       adder tree as a 4:2 compressor and one add. S0 is not a stage.
+     - stage-balance script on placed timing (open until it has run)
+   * - DR-2
+     - SRAM address, data and mask need 0.85 to 0.91 ns of hold at the slow
+       corner. A register under the SRAM's clock gives about 0.31 ns.
+     - medium
+     - Hold repair at both corners in the band each SRAM faces. Byte mask
+       tied high.
+     - sign-off hold at the slow and fast corners at the top (open: needs
+       the routed top)
+   * - DR-3
+     - An SRAM clock pin on one leaf with its 32 capture registers gives 33
+       sinks, and a clone of 24 loads gives 24, against the kit's fanout
+       limit of 8.
+     - medium
+     - SRAM clock pin and capture registers under one parent with leaves of
+       at most 8. Clones of at most 24 loads through one buffer level.
+     - sign-off electrical check and the fanout-after-placement script
+       (open: needs the clock tree)
+   * - DR-4
+     - Five lanes need 320 words per SRAM, a 240-bit sample bus and 640
+       elements. Three lanes give 12 element-samples a cycle.
+     - medium
+     - ``LANES`` is 4. The planned size follows the first synthesis.
+     - ``workload`` run (throughput goal) and the size check
+   * - DR-5
+     - The first outline gives 56 to 61% at the top, against 53%.
+     - medium
+     - The top is sized from its own cell area.
+     - floorplan check on the placed top
+   * - DR-6
+     - An engine leaving ring reset on a data beat counts it as a header and
+       stays out of step.
+     - high
+     - ``ring_in_start`` marks headers, the count restarts on every mark, a
+       cut frame is dropped, and nothing is decoded after reset until a mark.
+     - ``ring_reset`` run
+   * - DR-7
+     - A core reset alone clears the bank select and the zone tables while
+       the SRAMs keep the patch, so the next line arms wrongly.
+     - high
+     - After a core reset no patch is active, lines are weighted by zero,
+       the state is in ``STATUS``, and the next commit swaps at once.
+     - ``core_reset`` run
+   * - DR-8
+     - A reset of one side of the bridge makes the other side run a transfer
+       that nobody sent, or repeat one.
+     - high
+     - Toggle handshake, both halves cleared by either reset before either
+       is released, held payload without reset, every transfer idempotent.
+     - ``reset_sweep`` run
+   * - DR-9
+     - A commit late in a line gap starts an arming that the next line
+       overtakes.
+     - medium
+     - A commit takes effect at a line end, or at once when no patch is
+       active and no line runs.
+     - ``commit_sweep`` run
+   * - DR-10
+     - A zone boundary on the last sample starts a burst that runs past the
+       line end and delays arming into the next line.
+     - medium
+     - The line end aborts the burst, zones 0 and 1 are read back to back,
+       and the line gap is 128 cycles.
+     - ``zones`` run
+   * - DR-11
+     - The upper SRAM's pins, registers and hold cells crowd a 40 um channel
+       above the lower SRAM.
+     - medium
+     - The upper SRAM is mirrored (MX) and faces the north band.
+     - global route of the top and its congestion map (open: needs the
+       routed top)
+   * - DR-12
+     - The top 16 bits of the 24-bit sum can never saturate.
+     - medium
+     - The output is bits [21:6], rounded half up and saturated.
+     - ``saturation`` run
+   * - R2-1
+     - A core reset reset the next-bank select, so a commit after it could
+       activate the old patch, or a mix of two.
+     - high
+     - Writes and commits name the bank. A core reset clears both zone
+       tables, so a commit without a rewritten table is rejected.
+     - ``core_reset`` run
+   * - R2-2
+     - The first commit after a core reset re-armed the engine in the middle
+       of a running line.
+     - high
+     - With no patch active, a commit during a line waits for the line end.
+       A line that starts while the engine arms is weighted by zero.
+     - ``commit_sweep`` and ``core_reset`` runs
+   * - R2-3
+     - An asynchronous reset could change SRAM inputs or the bridge payload
+       inside a hold window and write a wrong word.
+     - high
+     - Resets assert and release on clock edges. SRAM input registers and
+       the bridge payload have no reset.
+     - crossings check (open: needs the final netlist) and the ``reset_sweep``
+       run
+   * - R2-4
+     - A commit cut by a ring reset and repeated by the host swapped back to
+       the old patch.
+     - high
+     - A commit names its bank and is ignored when that bank is active or
+       pending.
+     - ``reset_sweep`` and ``ring_reset`` runs
+   * - R2-5
+     - Port budgets did not say what clock arrival they count from.
+     - medium
+     - They count from the mean clock arrival at the engine's registers at
+       each corner, as the neighbours are clocked with matched insertion.
+     - sign-off port timing and clock checks (open: needs the clock tree)
+   * - R2-6
+     - A station leaving reset mid-frame forwarded a frame's tail, which the
+       next station took as the rest of another frame.
+     - high
+     - After reset a station forwards nothing until it samples a marked
+       beat.
+     - ``ring_reset`` run
+
+Changes to the plan
+-------------------
+
+The specification changes the plan where a finding asked for it. These
+changes have had no independent review of their own.
+
+* Resets assert and release on clock edges (R2-3). The plan asserted them
+  asynchronously. Both clocks always run, so nothing needs a reset without
+  a clock.
+* Patch banks are named in writes and commits (R2-1, R2-4). The plan had an
+  implicit next bank.
+* A line that starts while the engine arms is weighted by zero (R2-2). The
+  plan ran it from the state reached.
+* The plan's underrun flag is left out. Commits check the zone table, every
+  valid zone outlasts a read burst, and a line end aborts a burst, so a strobe
+  can never meet an unfinished burst.

@@ -1,0 +1,22 @@
+# Geyserite-TGC tile: implementation side of its sign-off
+include = "signoff/tgc_tile.limits.toml"
+design = "designs/tgc_tile.json"
+
+[files]
+synth = "build/tgc_tile/synth.v"
+odb = "build/tgc_tile/final.odb"
+gds = "build/tgc_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tgc_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tgc_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
