@@ -240,11 +240,14 @@ module tgc_engine_tb;
     second_value = entry.mode == EITHER ? sums[entry.second] : 64'd0;
     first_hit = seen === first_value;
     second_hit = (entry.mode == EITHER || entry.mode == EXACT_OR_ZERO) && seen === second_value;
-    line_candidates[entry.line] &= {second_hit, first_hit};
-    if (line_candidates[entry.line] == 2'b00)
-      fail($sformatf("line %0d: sum %016h, expected %016h%s", entry.line, seen, first_value,
-                     entry.mode == EITHER || entry.mode == EXACT_OR_ZERO ?
-                     $sformatf(" or %016h", second_value) : ""));
+    if (line_candidates[entry.line] != 2'b00) begin
+      line_candidates[entry.line] &= {second_hit, first_hit};
+      if (line_candidates[entry.line] == 2'b00)
+        fail($sformatf("line %0d, sample %0d: sum %016h, expected %016h%s", entry.line,
+                       line_words[entry.line], seen, first_value,
+                       entry.mode == EITHER || entry.mode == EXACT_OR_ZERO ?
+                       $sformatf(" or %016h", second_value) : ""));
+    end
     if (line_slot[entry.line] != NO_SLOT)
       slots[line_slot[entry.line]] = {30'd0, line_candidates[entry.line]};
     if (line_words[entry.line] == 0)
@@ -540,13 +543,25 @@ module tgc_engine_tb;
     end
   endtask
 
-  task automatic slot_check(input logic [31:0] first, input logic [31:0] first_mask,
-                            input logic [31:0] first_value, input logic [31:0] second,
-                            input logic [31:0] second_mask, input logic [31:0] second_value);
+  task automatic slot_check(input string side, input int position);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] first_mask;
+    logic [31:0] second_mask;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+
+    first = side == "ring" ? ring_program[position + 1] : core_program[position + 1];
+    first_mask = side == "ring" ? ring_program[position + 2] : core_program[position + 2];
+    first_value = side == "ring" ? ring_program[position + 3] : core_program[position + 3];
+    second = side == "ring" ? ring_program[position + 4] : core_program[position + 4];
+    second_mask = side == "ring" ? ring_program[position + 5] : core_program[position + 5];
+    second_value = side == "ring" ? ring_program[position + 6] : core_program[position + 6];
     if ((slots[first] & first_mask) == first_value
         && (slots[second] & second_mask) != second_value)
-      fail($sformatf("slot %0d is %08h, so slot %0d must hold %08h under %08h, not %08h",
-                     first, slots[first], second, second_value, second_mask, slots[second]));
+      fail($sformatf("%s program word %0d: slot %0d is %08h, so slot %0d needs %08h, not %08h",
+                     side, position, first, slots[first], second, second_value,
+                     slots[second] & second_mask));
   endtask
 
   task automatic show_figure(input int code);
@@ -613,9 +628,7 @@ module tgc_engine_tb;
         CHECK: begin
           core_quiet();
           while (pending.size() > 0) @(negedge core_clk);
-          slot_check(core_program[position + 1], core_program[position + 2],
-                     core_program[position + 3], core_program[position + 4],
-                     core_program[position + 5], core_program[position + 6]);
+          slot_check("core", position);
           position += 7;
         end
         FIGURE: begin
@@ -733,9 +746,7 @@ module tgc_engine_tb;
         CHECK: begin
           ring_quiet();
           while (reads.size() > 0) @(negedge ring_clk);
-          slot_check(ring_program[position + 1], ring_program[position + 2],
-                     ring_program[position + 3], ring_program[position + 4],
-                     ring_program[position + 5], ring_program[position + 6]);
+          slot_check("ring", position);
           position += 7;
         end
         DRAIN: begin
