@@ -1,0 +1,312 @@
+// Line tracking, patch state, arming and zone strobes of the engine.
+// Every cycle the word in the input register is decoded against the line
+// state into the tiles' control pins, which the tiles register at edge 1.
+// Ring transfers arrive from the bridge one at a time: zone ends are kept
+// here, slope writes are judged here and done by the slope fetch units, and
+// commits are judged against the zone table of the bank they name. At a line
+// end a pending bank is swapped in and the engine arms: clear, zone 0 burst,
+// strobe, zone 1 burst.
+
+module tgc_line_control (
+    input  wire        core_clk,
+    input  wire        core_reset_n,
+    input  wire        scan_enable,
+
+    // input register
+    input  wire        u_sample_in_valid,
+    input  wire        u_sample_in_line_start,
+
+    // transfers from the ring bridge
+    input  wire        transfer_valid,
+    input  wire [1:0]  transfer_kind,
+    // Tile and word bits of a slope address are read by the slope fetch.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [10:0] transfer_address,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [15:0] transfer_data,
+
+    // tile control pins
+    output wire        tile_sample_valid,
+    output wire [1:0]  tile_sample_phase,
+    output wire        tile_zone_clear,
+    output wire        tile_zone_strobe,
+    output wire        tile_clock_enable,
+
+    // slope fetch requests
+    output reg         burst_start,
+    output reg  [3:0]  burst_zone,
+    output reg         slope_write,
+
+    // core state and sticky flags
+    output reg         has_patch,
+    output reg         active_bank,
+    output reg         commit_pending,
+    output reg         pending_bank,
+    output reg         line_active,
+    output reg         arming,
+    output reg         arm_overlap,
+    output reg         write_dropped,
+    output reg         commit_ignored,
+    output reg         commit_rejected,
+    output reg         frame_error
+);
+
+    localparam [1:0] KIND_SLOPE    = 2'd0;
+    localparam [1:0] KIND_ZONE_END = 2'd1;
+    localparam [1:0] KIND_COMMIT   = 2'd2;
+    localparam [1:0] KIND_STATUS   = 2'd3;
+
+    // Arming counts from the edge that registers the zone 0 request. The slope
+    // fetch puts the last slope_valid of a burst on the tile pins 20 cycles
+    // after its request and the last shadow write 22 cycles after it, so the
+    // strobe and the zone 1 request are registered 21 edges after the first
+    // request and arming ends 22 edges after the second.
+    localparam [5:0] ARM_STROBE_COUNT = 6'd20;
+    localparam [5:0] ARM_END_COUNT    = 6'd42;
+
+    reg  [1:0]   phase;
+    reg  [15:0]  depth;
+    reg          line_weighted;
+    reg  [3:0]   zone;
+    reg  [15:0]  zone_boundary;
+    reg          at_boundary;
+    reg  [4:0]   tail_count;
+    reg  [5:0]   arm_count;
+    reg          arm_clear;
+    reg          arm_strobe;
+    wire [479:0] zone_table;
+
+    // word decode
+    wire start_word = u_sample_in_valid & u_sample_in_line_start & ~line_active;
+    wire line_word = u_sample_in_valid & (line_active | u_sample_in_line_start);
+    wire line_end = line_active & ~u_sample_in_valid;
+    wire start_inside = u_sample_in_valid & u_sample_in_line_start & line_active;
+    wire cut_sample = line_end & (phase != 2'd0);
+    wire start_weighted = has_patch & ~arming;
+    wire word_zero = line_active ? ~line_weighted : ~start_weighted;
+    wire boundary_strobe = u_sample_in_valid & line_active & line_weighted & (phase == 2'd3) & at_boundary & (zone != 4'd15);
+
+    // tile control pins
+    assign tile_sample_valid = line_word;
+    assign tile_sample_phase = line_active ? phase : 2'd0;
+    assign tile_zone_clear = arm_clear | (line_word & word_zero);
+    assign tile_zone_strobe = arm_strobe | boundary_strobe;
+    assign tile_clock_enable = line_word | (tail_count != 5'd0) | arming;
+
+    // transfer decode
+    wire slope_command = transfer_valid & (transfer_kind == KIND_SLOPE);
+    wire zone_command = transfer_valid & (transfer_kind == KIND_ZONE_END);
+    wire commit_command = transfer_valid & (transfer_kind == KIND_COMMIT);
+    wire status_command = transfer_valid & (transfer_kind == KIND_STATUS);
+    wire command_bank = (transfer_kind == KIND_SLOPE) ? transfer_address[10] : transfer_address[4];
+    wire bank_locked = (has_patch & (command_bank == active_bank)) | (commit_pending & (command_bank == pending_bank));
+    wire zone_write = zone_command & ~bank_locked;
+    wire write_refused = (slope_command | zone_command) & bank_locked;
+
+    // zone table check of the named bank
+    wire         commit_bank = transfer_data[0];
+    wire [239:0] named_table = commit_bank ? zone_table[479:240] : zone_table[239:0];
+    reg          named_table_valid;
+    integer      entry_index;
+
+    always @(*) begin
+        named_table_valid = (named_table[15:0] >= 16'd8);
+        for (entry_index = 1; entry_index < 15; entry_index = entry_index + 1) begin
+            if ({1'b0, named_table[16*entry_index +: 16]} < {1'b0, named_table[16*entry_index-16 +: 16]} + 17'd8) begin
+                named_table_valid = 1'b0;
+            end
+        end
+    end
+
+    // commit rules
+    wire commit_refused = commit_command & (commit_pending | (has_patch & (commit_bank == active_bank)));
+    wire commit_invalid = commit_command & ~commit_refused & ~named_table_valid;
+    wire commit_accept = commit_command & ~commit_refused & named_table_valid;
+    wire swap_now = commit_accept & ~has_patch & ~line_word;
+    wire swap_at_end = line_end & commit_pending;
+    wire arm_begin = (line_end & (has_patch | commit_pending)) | swap_now;
+
+    // patch state
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            has_patch <= 1'b0;
+            active_bank <= 1'b0;
+            commit_pending <= 1'b0;
+            pending_bank <= 1'b0;
+        end else if (swap_at_end) begin
+            has_patch <= 1'b1;
+            active_bank <= pending_bank;
+            commit_pending <= 1'b0;
+            pending_bank <= 1'b0;
+        end else if (swap_now) begin
+            has_patch <= 1'b1;
+            active_bank <= commit_bank;
+        end else if (commit_accept) begin
+            commit_pending <= 1'b1;
+            pending_bank <= commit_bank;
+        end
+    end
+
+    // line and phase tracking
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            line_active <= 1'b0;
+            line_weighted <= 1'b0;
+            phase <= 2'd0;
+            depth <= 16'd0;
+        end else if (start_word) begin
+            line_active <= 1'b1;
+            line_weighted <= start_weighted;
+            phase <= 2'd1;
+            depth <= 16'd0;
+        end else if (line_word) begin
+            phase <= phase + 2'd1;
+            if ((phase == 2'd3) && (depth != 16'hffff)) begin
+                depth <= depth + 16'd1;
+            end
+        end else begin
+            line_active <= 1'b0;
+            phase <= 2'd0;
+        end
+    end
+
+    // clock enable tail after the last word of a line
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            tail_count <= 5'd0;
+        end else if (line_word) begin
+            tail_count <= 5'd16;
+        end else if (tail_count != 5'd0) begin
+            tail_count <= tail_count - 5'd1;
+        end
+    end
+
+    // zone index and boundary
+    wire [239:0] active_table = active_bank ? zone_table[479:240] : zone_table[239:0];
+    wire [15:0]  zone_end = active_table[16*zone +: 16];
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            zone <= 4'd0;
+        end else if (arm_begin) begin
+            zone <= 4'd0;
+        end else if (boundary_strobe) begin
+            zone <= zone + 4'd1;
+        end
+    end
+
+    // The boundary and its compare each lag by one cycle. Both are settled
+    // three cycles after a zone or depth change, well before the phase-3 word
+    // that uses them.
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            zone_boundary <= 16'd0;
+            at_boundary <= 1'b0;
+        end else begin
+            zone_boundary <= zone_end - 16'd1;
+            at_boundary <= (depth == zone_boundary);
+        end
+    end
+
+    // arming sequence
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            arming <= 1'b0;
+            arm_count <= 6'd0;
+            arm_clear <= 1'b0;
+            arm_strobe <= 1'b0;
+        end else begin
+            arm_clear <= arm_begin;
+            arm_strobe <= arming & ~arm_begin & (arm_count == ARM_STROBE_COUNT);
+            if (arm_begin) begin
+                arming <= 1'b1;
+                arm_count <= 6'd0;
+            end else if (arming) begin
+                arm_count <= arm_count + 6'd1;
+                if (arm_count == ARM_END_COUNT) begin
+                    arming <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // slope burst requests
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            burst_start <= 1'b0;
+            burst_zone <= 4'd0;
+        end else if (arm_begin) begin
+            burst_start <= 1'b1;
+            burst_zone <= 4'd0;
+        end else if (arming & (arm_count == ARM_STROBE_COUNT)) begin
+            burst_start <= 1'b1;
+            burst_zone <= 4'd1;
+        end else if (boundary_strobe & (zone != 4'd14)) begin
+            burst_start <= 1'b1;
+            burst_zone <= zone + 4'd2;
+        end else begin
+            burst_start <= 1'b0;
+        end
+    end
+
+    // slope writes, carried out by the slope fetch units
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            slope_write <= 1'b0;
+        end else begin
+            slope_write <= slope_command & ~bank_locked;
+        end
+    end
+
+    // zone tables, one gated entry per zone end
+    genvar bank, entry;
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : table_bank
+            for (entry = 0; entry < 15; entry = entry + 1) begin : table_entry
+                wire       entry_clock;
+                reg [15:0] zone_end_value;
+
+                tgc_clock_gate u_entry_gate (
+                    .clock       (core_clk),
+                    .enable      (zone_write & (transfer_address[4] == bank) & (transfer_address[3:0] == entry)),
+                    .test_enable (scan_enable),
+                    .gated_clock (entry_clock)
+                );
+
+                always @(posedge entry_clock or negedge core_reset_n) begin
+                    if (!core_reset_n) begin
+                        zone_end_value <= 16'd0;
+                    end else begin
+                        zone_end_value <= transfer_data[15:0];
+                    end
+                end
+
+                assign zone_table[240*bank+16*entry+15:240*bank+16*entry] = zone_end_value;
+            end
+        end
+    endgenerate
+
+    // sticky flags, where a set wins over a clear in the same cycle
+    wire clear_arm_overlap = status_command & transfer_data[8];
+    wire clear_write_dropped = status_command & transfer_data[9];
+    wire clear_commit_ignored = status_command & transfer_data[10];
+    wire clear_commit_rejected = status_command & transfer_data[11];
+    wire clear_frame_error = status_command & transfer_data[12];
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            arm_overlap <= 1'b0;
+            write_dropped <= 1'b0;
+            commit_ignored <= 1'b0;
+            commit_rejected <= 1'b0;
+            frame_error <= 1'b0;
+        end else begin
+            arm_overlap <= (start_word & arming) | (arm_overlap & ~clear_arm_overlap);
+            write_dropped <= write_refused | (write_dropped & ~clear_write_dropped);
+            commit_ignored <= commit_refused | (commit_ignored & ~clear_commit_ignored);
+            commit_rejected <= commit_invalid | (commit_rejected & ~clear_commit_rejected);
+            frame_error <= start_inside | cut_sample | (frame_error & ~clear_frame_error);
+        end
+    end
+
+endmodule
