@@ -72,7 +72,6 @@ module tgc_line_control (
     reg          at_boundary;
     reg  [4:0]   tail_count;
     reg  [5:0]   arm_count;
-    reg          arm_clear;
     reg          arm_strobe;
     wire [479:0] zone_table;
 
@@ -89,7 +88,11 @@ module tgc_line_control (
     // tile control pins
     assign tile_sample_valid = line_word;
     assign tile_sample_phase = line_active ? phase : 2'd0;
-    assign tile_zone_clear = arm_clear | (line_word & word_zero);
+    // Accumulators are cleared at every line end rather than one cycle later
+    // with the arming, so that a line starting right after the end reads
+    // cleared accumulators with its first word. Without a patch they stay
+    // zero, which covers the clear of a swap at once.
+    assign tile_zone_clear = line_end | (line_word & word_zero);
     assign tile_zone_strobe = arm_strobe | boundary_strobe;
     assign tile_clock_enable = line_word | (tail_count != 5'd0) | arming;
 
@@ -213,10 +216,8 @@ module tgc_line_control (
         if (!core_reset_n) begin
             arming <= 1'b0;
             arm_count <= 6'd0;
-            arm_clear <= 1'b0;
             arm_strobe <= 1'b0;
         end else begin
-            arm_clear <= arm_begin;
             arm_strobe <= arming & ~arm_begin & (arm_count == ARM_STROBE_COUNT);
             if (arm_begin) begin
                 arming <= 1'b1;

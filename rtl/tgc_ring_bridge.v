@@ -44,10 +44,12 @@ module tgc_ring_bridge (
     wire       acknowledge_synced;
     wire       held_clock;
     wire       write_accept = write_valid & ~bridge_busy & ~core_in_reset;
+    reg        taken_toggle;
+    reg        done_toggle;
     reg        acknowledge_toggle;
     wire       request_synced;
     wire       transfer_clock;
-    wire       transfer_take = request_synced ^ acknowledge_toggle;
+    wire       transfer_take = request_synced ^ taken_toggle;
 
     // ring half
     assign core_in_reset = ~core_reset_in_ring_n;
@@ -87,13 +89,14 @@ module tgc_ring_bridge (
     );
 
     // A core reset clears the ring half in the same edge as it raises
-    // core_in_reset, so the transfer that it cut is seen one cycle later
-    // through this copy of busy, which only the ring reset clears.
+    // core_in_reset, which may also be the edge that accepts a write. The
+    // transfer that it cut is seen one cycle later through this copy of
+    // busy, which only the ring reset clears.
     always @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             transfer_open <= 1'b0;
         end else begin
-            transfer_open <= bridge_busy;
+            transfer_open <= bridge_busy | write_accept;
         end
     end
 
@@ -111,11 +114,26 @@ module tgc_ring_bridge (
 
     always @(posedge core_clk or negedge core_half_reset_n) begin
         if (!core_half_reset_n) begin
-            acknowledge_toggle <= 1'b0;
+            taken_toggle <= 1'b0;
             transfer_valid <= 1'b0;
         end else begin
-            acknowledge_toggle <= request_synced;
+            taken_toggle <= request_synced;
             transfer_valid <= transfer_take;
+        end
+    end
+
+    // The acknowledge is returned two cycles after the take, in the edge at
+    // which a slope write reaches the SRAM input registers. A core reset
+    // before that edge cuts the transfer while the ring half still shows it
+    // busy, so the cut is flagged. After it, the write completes because
+    // the SRAM input registers have no reset.
+    always @(posedge core_clk or negedge core_half_reset_n) begin
+        if (!core_half_reset_n) begin
+            done_toggle <= 1'b0;
+            acknowledge_toggle <= 1'b0;
+        end else begin
+            done_toggle <= taken_toggle;
+            acknowledge_toggle <= done_toggle;
         end
     end
 
