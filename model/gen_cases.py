@@ -355,6 +355,7 @@ def zone0_patch(case, bank, first_end, spacing=8):
 
 def start_engine(case, bank=0, first_end=60):
     """Ring side after power-up: flags, a zone-0 patch and its commit."""
+    case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
     case.read(m.RING_STATUS)
@@ -367,6 +368,7 @@ def start_engine(case, bank=0, first_end=60):
 
 def workload(case):
     table = [40, 88, 130, 172, 200, 248, 296, 330, 380, 420, 460, 508, 556, 604, 652]
+    case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
     case.patch(0, range(m.ZONES), table)
@@ -433,6 +435,7 @@ def zones(case):
             return [0x80000000, 0x00008000, 0x7FFF0001, 0x7FFF7FFF][group]
         return [0x10000000, 0x00000100, 0xFFFFFFFF, 0x80008000][group]
 
+    case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
     case.patch(0, range(3), saturation_table, saturation_pair)
@@ -540,6 +543,7 @@ def line_errors(case):
 def commit_rules(case):
     first_table = [40 + 8 * z for z in range(m.ZONE_ENDS)]
     second_table = [40 + 8 * z for z in range(m.ZONE_ENDS)]
+    case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
     case.quiet_status()
@@ -576,12 +580,11 @@ def commit_rules(case):
     case.quiet_status()
     case.clear_status()
     case.write_table(1, second_table)
-    broken = [
-        [7] + second_table[1:],
-        second_table[:5] + [second_table[4] + 7] + second_table[6:],
-        second_table[:14] + [second_table[13] + 7],
-        second_table[:6] + [second_table[5] - 8] + second_table[7:],
-    ]
+    broken = [[7] + second_table[1:]]
+    for zone in range(1, m.ZONE_ENDS):
+        table = list(second_table)
+        table[zone] = table[zone - 1] + 7 if zone % 4 else table[zone - 1] - 8
+        broken.append(table)
     for table in broken:
         for zone in range(m.ZONE_ENDS):
             if table[zone] != second_table[zone]:
@@ -731,6 +734,7 @@ def ring_frames(case):
 
 
 def commit_sweep(case):
+    case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
     zone0_patch(case, 0, 40)
@@ -790,6 +794,10 @@ def core_reset(case):
     case.core_waits(ready, idle=80)
     case.line([(30, RANDOM, 801)])
     case.core_idle(m.LINE_GAP)
+    case.settle()
+    case.commit(0)
+    case.ring_idle(SYNC)
+    case.status()
 
     # core reset in mid-line, with ring traffic and line starts during it
     def cut_line():
@@ -817,7 +825,7 @@ def core_reset(case):
             case.reset("core", CORE, cycles=23)
         case.wait_reset("core", CORE, edge)
         case.line([(20, RANDOM, 810 + edge)], weighting="none" if edge < 3 else "zero")
-    case.core_idle(m.LINE_GAP)
+    case.core_idle(1)
     case.line([(20, RANDOM, 814)], weighting="zero")
 
     # a ring write that lands as a core reset ends
@@ -880,7 +888,11 @@ def ring_reset(case):
     case.commit(1)
     case.read(m.ID)
 
-    # ring reset in mid-frame, beats during and after it
+    # ring reset in mid-frame, beats during and after it; the reset clears frame_cut
+    case.frame([(1, 1, header(WRITE_OP, case.station)), (1, 0, m.COMMIT), (0, 0, 0)],
+               "frame cut short")
+    case.engine.ring_flags |= m.FRAME_CUT
+    case.read(m.RING_STATUS)
     case.reset("ring", RING, offset_ps=30000, ps=170000)
     case.read(m.ID, station=(case.station + 1) % 8)
     case.frame([(1, 1, header(READ_OP, case.station)), (1, 0, m.ID), (1, 0, 0), (1, 0, 0)],
