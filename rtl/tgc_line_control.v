@@ -68,7 +68,7 @@ module tgc_line_control (
     reg  [15:0]  depth;
     reg          line_weighted;
     reg  [3:0]   zone;
-    reg  [15:0]  zone_boundary;
+    reg  [15:0]  zone_end_current;
     reg          at_boundary;
     reg  [4:0]   tail_count;
     reg  [5:0]   arm_count;
@@ -99,7 +99,6 @@ module tgc_line_control (
     // transfer decode
     wire slope_command = transfer_valid & (transfer_kind == KIND_SLOPE);
     wire zone_command = transfer_valid & (transfer_kind == KIND_ZONE_END);
-    wire commit_command = transfer_valid & (transfer_kind == KIND_COMMIT);
     wire status_command = transfer_valid & (transfer_kind == KIND_STATUS);
     wire command_bank = (transfer_kind == KIND_SLOPE) ? transfer_address[10] : transfer_address[4];
     wire bank_locked = (has_patch & (command_bank == active_bank)) | (commit_pending & (command_bank == pending_bank));
@@ -110,6 +109,8 @@ module tgc_line_control (
     wire         commit_bank = transfer_data[0];
     wire [239:0] named_table = commit_bank ? zone_table[479:240] : zone_table[239:0];
     reg          named_table_valid;
+    reg          commit_command;
+    reg          commit_table_valid;
     integer      entry_index;
 
     always @(*) begin
@@ -121,10 +122,23 @@ module tgc_line_control (
         end
     end
 
+    // A commit is judged one cycle after it arrives, with the table check
+    // registered. The held transfer and the zone tables cannot change in
+    // between, since the next transfer needs a whole handshake.
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            commit_command <= 1'b0;
+            commit_table_valid <= 1'b0;
+        end else begin
+            commit_command <= transfer_valid & (transfer_kind == KIND_COMMIT);
+            commit_table_valid <= named_table_valid;
+        end
+    end
+
     // commit rules
     wire commit_refused = commit_command & (commit_pending | (has_patch & (commit_bank == active_bank)));
-    wire commit_invalid = commit_command & ~commit_refused & ~named_table_valid;
-    wire commit_accept = commit_command & ~commit_refused & named_table_valid;
+    wire commit_invalid = commit_command & ~commit_refused & ~commit_table_valid;
+    wire commit_accept = commit_command & ~commit_refused & commit_table_valid;
     wire swap_now = commit_accept & ~has_patch & ~line_word;
     wire swap_at_end = line_end & commit_pending;
     wire arm_begin = (line_end & (has_patch | commit_pending)) | swap_now;
@@ -198,16 +212,16 @@ module tgc_line_control (
         end
     end
 
-    // The boundary and its compare each lag by one cycle. Both are settled
-    // three cycles after a zone or depth change, well before the phase-3 word
-    // that uses them.
+    // The zone end and the compare each lag by one cycle. Both are settled
+    // two cycles after a zone or depth change, before the phase-3 word that
+    // uses them.
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            zone_boundary <= 16'd0;
+            zone_end_current <= 16'd0;
             at_boundary <= 1'b0;
         end else begin
-            zone_boundary <= zone_end - 16'd1;
-            at_boundary <= (depth == zone_boundary);
+            zone_end_current <= zone_end;
+            at_boundary <= ({1'b0, depth} + 17'd1 == {1'b0, zone_end_current});
         end
     end
 
