@@ -20,24 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tgc_engine_tb",
-    "files": ["tb/tgc_engine_tb.sv"],
+    "files": [
+      "tb/tgc_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=zones",
+      "+test=ring_frames",
+      "+test=commit_rules",
+      "+test=commit_sweep",
+      "+test=line_errors",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=reset_sweep_core",
+      "+test=reset_sweep_ring"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tgc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "tgc_tile"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tgc_engine/config.mk", "sdc": ["constraints/tgc_engine/func.sdc"]},
-  "goal": {"figure": "bench_element_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tgc_engine/config.mk",
+    "sdc": [
+      "constraints/tgc_engine/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_element_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

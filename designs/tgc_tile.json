@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2727, "target_ns": 7.2727}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tgc_engine_tb",
     "files": [
@@ -29,16 +37,41 @@
       "tb/tgc_engine_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.tile_column[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=zones",
+      "+test=ring_frames",
+      "+test=commit_rules",
+      "+test=commit_sweep",
+      "+test=line_errors",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=reset_sweep_core",
+      "+test=reset_sweep_ring"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tgc_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tgc_tile/config.mk", "sdc": ["constraints/tgc_tile/func.sdc"]},
-  "goal": {"figure": "bench_element_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tgc_tile/config.mk",
+    "sdc": [
+      "constraints/tgc_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_element_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
