@@ -1,0 +1,107 @@
+# Geyserite-TGC physical design: tgc_tile and tgc_engine through OpenROAD-flow-scripts
+
+PROJECT := $(CURDIR)
+BUILD := build
+WORK := $(PROJECT)/$(BUILD)/flow
+NUM_CORES := 8
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/tgc_tile/config.mk
+ENGINE_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/tgc_engine/config.mk
+TILE_RESULTS = $(WORK)/results/ihp-sg13g2/tgc_tile/base
+ENGINE_RESULTS = $(WORK)/results/ihp-sg13g2/tgc_engine/base
+
+# RTL of each level, from its design description
+rtl_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
+TILE_RTL := $(call rtl_files,tgc_tile)
+ENGINE_RTL := $(call rtl_files,tgc_engine)
+
+# flow checks in both modes: level, database, stage
+check_flow = for mode in func shift; do \
+	  TGC_LEVEL=$(1) TGC_DB=$(2) TGC_MODE=$$mode TGC_STAGE=$(3) \
+	    $(OPENROAD) -log $(BUILD)/$(1)/check_$(3)_$$mode.log flow/lib/check_flow.tcl || exit 1; \
+	done
+FLOW_SETUP = flow/lib/common.mk flow/lib/flow_sdc.tcl
+FLOORPLAN_LIB = flow/lib/outline.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/pins.tcl flow/lib/check_grid.tcl
+PLACE_LIB = flow/lib/scan_stitch.tcl flow/lib/session.tcl flow/lib/check_flow.tcl flow/lib/report_place.tcl
+
+.PHONY: all tile-synth tile-floorplan tile-place tile-abstract engine-synth engine-floorplan engine-place
+.PHONY: ci-flow check-floorplan clean-flow
+all: engine-place
+
+# SRAM views, copied from the PDK at run time
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_VIEWS := $(BUILD)/sram/$(SRAM).lef $(BUILD)/sram/$(SRAM).gds \
+	$(BUILD)/sram/$(SRAM)_slow_1p08V_125C.lib $(BUILD)/sram/$(SRAM)_fast_1p32V_m55C.lib \
+	$(BUILD)/sram/$(SRAM)_typ_1p20V_25C.lib
+
+$(BUILD)/sram/%.lef: $(SRAM_REF)/lef/%.lef
+	mkdir -p $(@D) && cp $< $@
+$(BUILD)/sram/%.gds: $(SRAM_REF)/gds/%.gds
+	mkdir -p $(@D) && cp $< $@
+$(BUILD)/sram/%.lib: $(SRAM_REF)/lib/%.lib
+	mkdir -p $(@D) && cp $< $@
+
+# tile
+tile-synth: $(BUILD)/tgc_tile/synth.v
+tile-floorplan: $(BUILD)/tgc_tile/floorplan.odb
+tile-place: $(BUILD)/tgc_tile/placed.odb
+tile-abstract: $(BUILD)/tgc_tile/tgc_tile.lef
+
+$(BUILD)/tgc_tile/synth.v: $(TILE_RTL) designs/tgc_tile.json constraints/tgc_tile/func.sdc flow/tgc_tile/config.mk $(FLOW_SETUP)
+	$(TILE_FLOW) clean_synth
+	$(TILE_FLOW) synth
+	mkdir -p $(@D) && ln -sf $(TILE_RESULTS)/1_2_yosys.v $@
+
+$(BUILD)/tgc_tile/floorplan.odb: $(BUILD)/tgc_tile/synth.v flow/tgc_tile/floorplan.tcl flow/tgc_tile/pdn.tcl $(FLOORPLAN_LIB)
+	$(TILE_FLOW) clean_floorplan
+	$(TILE_FLOW) floorplan
+	ln -sf $(TILE_RESULTS)/2_floorplan.odb $@
+
+$(BUILD)/tgc_tile/placed.odb: $(BUILD)/tgc_tile/floorplan.odb $(PLACE_LIB) flow/lib/check_flow.tcl flow/lib/report_place.tcl
+	$(TILE_FLOW) clean_place
+	$(TILE_FLOW) place
+	$(call check_flow,tgc_tile,$(TILE_RESULTS)/3_place.odb,placed)
+	TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -log $(BUILD)/tgc_tile/place_timing.rpt flow/lib/report_place.tcl
+	ln -sf $(TILE_RESULTS)/3_place.odb $@
+
+$(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.odb flow/lib/abstract.tcl constraints/tgc_tile/func.sdc
+	for corner in slow typ fast; do \
+	  TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb TGC_CORNER=$$corner \
+	    $(OPENROAD) -log $(BUILD)/tgc_tile/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+
+# engine
+engine-synth: $(BUILD)/tgc_engine/synth.v
+engine-floorplan: $(BUILD)/tgc_engine/floorplan.odb
+engine-place: $(BUILD)/tgc_engine/placed.odb
+
+$(BUILD)/tgc_engine/synth.v: $(ENGINE_RTL) designs/tgc_engine.json constraints/tgc_engine/func.sdc flow/tgc_engine/config.mk $(FLOW_SETUP) $(SRAM_VIEWS)
+	$(ENGINE_FLOW) clean_synth
+	$(ENGINE_FLOW) $(ENGINE_RESULTS)/1_2_yosys.v
+	mkdir -p $(@D) && ln -sf $(ENGINE_RESULTS)/1_2_yosys.v $@
+
+$(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(BUILD)/tgc_tile/tgc_tile.lef flow/tgc_engine/floorplan.tcl flow/tgc_engine/pdn.tcl $(FLOORPLAN_LIB) flow/lib/macro_place.tcl
+	$(ENGINE_FLOW) clean_floorplan
+	$(ENGINE_FLOW) floorplan
+	ln -sf $(ENGINE_RESULTS)/2_floorplan.odb $@
+
+$(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb $(PLACE_LIB) flow/lib/check_flow.tcl flow/lib/report_place.tcl
+	$(ENGINE_FLOW) clean_place
+	$(ENGINE_FLOW) place
+	$(call check_flow,tgc_engine,$(ENGINE_RESULTS)/3_place.odb,placed)
+	TGC_LEVEL=tgc_engine TGC_DB=$(ENGINE_RESULTS)/3_place.odb $(OPENROAD) -log $(BUILD)/tgc_engine/place_timing.rpt flow/lib/report_place.tcl
+	ln -sf $(ENGINE_RESULTS)/3_place.odb $@
+
+# continuous integration: the tile through global placement
+ci-flow: $(BUILD)/tgc_tile/floorplan.odb
+	$(TILE_FLOW) 3_3_place_gp
+	$(call check_flow,tgc_tile,$(TILE_RESULTS)/3_3_place_gp.odb,global)
+
+check-floorplan:
+	$(OPENROAD) -python scripts/check_floorplan.py
+
+clean-flow:
+	rm -rf $(WORK) $(BUILD)/tgc_tile $(BUILD)/tgc_engine $(BUILD)/sram

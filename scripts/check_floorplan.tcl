@@ -1,0 +1,386 @@
+# Floorplan and scan check of one level against its targets and the flow's
+# own settings, on build/LEVEL/floorplan.odb and placed.odb. TGC_EDIT names a
+# script to source on the placed database first (a test case).
+#   TGC_LEVEL=tgc_engine openroad -no_init -exit scripts/check_floorplan.tcl
+
+source flow/lib/session.tcl
+set failures 0
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+# Settings of a level, from its flow configuration.
+proc settings {level} {
+  set channel [open flow/$level/config.mk]
+  set found [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+      dict set found $name [string trim $value]
+    }
+  }
+  close $channel
+  return $found
+}
+
+proc micron {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc area {box} {
+  return [expr {[micron [$box dx]] * [micron [$box dy]]}]
+}
+
+# Edge of the die that a pin sits on.
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+
+proc check_pin_sides {level sides} {
+  set wrong {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set expected ""
+    dict for {pattern edge} $sides {
+      if {[string match $pattern [$bterm getName]]} { set expected $edge; break }
+    }
+    if {$expected eq ""} {
+      lappend wrong "[$bterm getName] (no side planned)"
+    } elseif {[pin_edge $bterm] ne $expected} {
+      lappend wrong "[$bterm getName] on [pin_edge $bterm], planned $expected"
+    }
+  }
+  if {[llength $wrong]} {
+    fail "$level pin sides: [llength $wrong] wrong, first [lrange $wrong 0 4]"
+  } else {
+    pass "$level pin sides"
+  }
+}
+
+# Utilization of a block's cells and macros, with the blocks named in
+# TGC_ROW_MACROS counted as outside the core.
+proc utilization {block settings} {
+  set core [area [$block getCoreArea]]
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master getName] in [dict get [dict merge {TGC_ROW_MACROS {}} $settings] TGC_ROW_MACROS]} {
+      set core [expr {$core - $size}]
+    } else {
+      set cells [expr {$cells + $size}]
+    }
+  }
+  return [expr {100.0 * $cells / $core}]
+}
+
+# Scan chains: each one from its scan_in port through scan flops and blocks
+# to its scan_out port, its flops all on its own clock, and every scan flop
+# on exactly one chain. Buffers along the way are passed through.
+proc next_scan_element {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend found [list block $inst $bit]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $found
+}
+
+proc check_chains {level settings} {
+  set block [ord::get_db_block]
+  set domain [dict create]
+  foreach clock [all_clocks] {
+    foreach inst [all_registers -clock $clock -edge_triggered] {
+      dict set domain [[sta::sta_to_db_inst $inst] getName] [get_name $clock]
+    }
+  }
+  set seen [dict create]
+  foreach entry [dict get $settings TGC_SCAN_CHAINS] {
+    lassign [split $entry :] clock chains
+    foreach chain [split $chains ,] {
+      set port [$block findBTerm "scan_in\[$chain\]"]
+      if {$port eq "NULL"} {
+        fail "$level scan chain $chain: no scan_in port"
+        continue
+      }
+      set net [$port getNet]
+      set flops 0
+      set blocks {}
+      set wrong_clock 0
+      set ended ""
+      while {$ended eq ""} {
+        set next [next_scan_element $net]
+        if {[llength $next] != 1} {
+          set ended "broken after $flops flops ([llength $next] next elements)"
+          break
+        }
+        lassign [lindex $next 0] kind object bit
+        switch $kind {
+          port {
+            set ended [expr {[$object getName] eq "scan_out\[$chain\]" ? "ok" : "at [$object getName]"}]
+          }
+          flop {
+            incr flops
+            dict incr seen [$object getName]
+            if {![dict exists $domain [$object getName]] || [dict get $domain [$object getName]] ne $clock} {
+              incr wrong_clock
+            }
+            set net [[$object findITerm Q] getNet]
+          }
+          block {
+            lappend blocks [$object getName]
+            set net [[$object findITerm "scan_out\[$bit\]"] getNet]
+          }
+        }
+        if {$net eq "NULL"} { set ended "open after $flops flops" }
+      }
+      if {$ended ne "ok"} {
+        fail "$level scan chain $chain on $clock: $ended"
+      } elseif {$wrong_clock} {
+        fail "$level scan chain $chain on $clock: $wrong_clock flops of another clock"
+      } elseif {$flops == 0} {
+        fail "$level scan chain $chain on $clock: no flops"
+      } else {
+        pass "$level scan chain $chain on $clock: $flops flops[expr {[llength $blocks] ? ", then [join $blocks {, }]" : ""}]"
+      }
+    }
+  }
+  set missed 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {![dict exists $seen [$inst getName]] || [dict get $seen [$inst getName]] != 1} { incr missed }
+  }
+  if {$missed} {
+    fail "$level scan: $missed scan flops on no chain or on several"
+  } else {
+    pass "$level scan: every scan flop on one chain"
+  }
+}
+
+# Routing layers of the settings, signal pins at or below the top layer and
+# supply pins on the top supply layer.
+proc check_layers {level settings top supply_layer} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {[dict get $settings MAX_ROUTING_LAYER] ne $top} {
+    fail "$level routing: top layer [dict get $settings MAX_ROUTING_LAYER], planned $top"
+  } else {
+    pass "$level routing: top layer $top"
+  }
+  set top_level [[$tech findLayer $top] getRoutingLevel]
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$supply && [$layer getName] ne $supply_layer} {
+          lappend wrong "[$bterm getName] on [$layer getName]"
+        } elseif {!$supply && [$layer getRoutingLevel] > $top_level} {
+          lappend wrong "[$bterm getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+  if {[llength $wrong]} {
+    fail "$level pin layers: [llength $wrong] wrong, first [lrange $wrong 0 3]"
+  } else {
+    pass "$level pin layers: signals up to $top, supplies on $supply_layer"
+  }
+}
+
+# level
+set level $::env(TGC_LEVEL)
+set settings [settings $level]
+foreach stage {floorplan placed} {
+  if {![file exists build/$level/$stage.odb]} {
+    fail "$level: no database build/$level/$stage.odb"
+    exit 1
+  }
+}
+set floorplan [[[odb::read_db [odb::dbDatabase_create] build/$level/floorplan.odb] getChip] getBlock]
+load_level $level build/$level/placed.odb slow
+read_sdc constraints/$level/func.sdc
+if {[info exists ::env(TGC_EDIT)]} {
+  puts "Edit: $::env(TGC_EDIT)"
+  source $::env(TGC_EDIT)
+}
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# utilization
+# The floorplan is sized before placement adds port, repair and tie buffers,
+# so its own figure is held to the target within one point. The placed
+# figure may be up to ten points above, the growth that repair and the tree
+# bring, and no more if the level is to route.
+set target [dict get $settings TGC_UTILIZATION]
+set sized [utilization $floorplan $settings]
+set placed [utilization $block $settings]
+if {abs($sized - $target) > 1.0} {
+  fail [format "$level utilization at the floorplan %.1f%%, target %s%% within 1 point" $sized $target]
+} else {
+  pass [format "$level utilization at the floorplan %.1f%% (target %s%%)" $sized $target]
+}
+if {$placed > $target + 10.0} {
+  fail [format "$level utilization after placement %.1f%%, more than 10 points over the target" $placed]
+} else {
+  pass [format "$level utilization after placement %.1f%%" $placed]
+}
+
+# outline
+set ratio [expr {double([$die dx]) / [$die dy]}]
+set aspect [expr {1.0 / [dict get $settings TGC_ASPECT]}]
+if {abs($ratio / $aspect - 1.0) > 0.1} {
+  fail [format "$level outline %.1f x %.1f um, width to height %.2f, planned %.2f within 10%%" \
+    [micron [$die dx]] [micron [$die dy]] $ratio $aspect]
+} else {
+  pass [format "$level outline %.1f x %.1f um, width to height %.2f (planned %.2f)" \
+    [micron [$die dx]] [micron [$die dy]] $ratio $aspect]
+}
+
+# macros, halos and channels
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    tgc_tile { lappend tiles $inst }
+    RM_IHPSG13_1P_256x32_c2_bm_bist { lappend srams $inst }
+  }
+}
+if {$level eq "tgc_engine"} {
+  # one row with plain channels of at most the planned width
+  set row [lsort -integer -index 0 [lmap tile $tiles {list [[$tile getBBox] xMin] $tile}]]
+  set rows [lsort -unique [lmap tile $tiles {[$tile getBBox] yMin}]]
+  set channels {}
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    set left [[lindex $row [expr {$index - 1}] 1] getBBox]
+    set right [[lindex $row $index 1] getBBox]
+    lappend channels [micron [expr {[$right xMin] - [$left xMax]}]]
+  }
+  set widest [tcl::mathfunc::max {*}$channels]
+  if {[llength $tiles] != 4 || [llength $rows] != 1} {
+    fail "$level tiles: [llength $tiles] in [llength $rows] rows, planned 4 in one"
+  } elseif {$widest > [dict get $settings TGC_CHANNEL] || [tcl::mathfunc::min {*}$channels] <= 0} {
+    fail "$level channels between tiles [join $channels {, }] um, at most [dict get $settings TGC_CHANNEL]"
+  } else {
+    pass "$level tiles in one row, channels [join $channels {, }] um"
+  }
+
+  # each column: lower SRAM R0 facing its tile, upper SRAM mirrored above it
+  set wrong {}
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    set stack {}
+    foreach sram $srams {
+      set sbox [$sram getBBox]
+      if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] && [$sbox yMin] > [$box yMax]} {
+        lappend stack [list [$sbox yMin] $sram]
+      }
+    }
+    set stack [lsort -integer -index 0 $stack]
+    if {[llength $stack] != 2} {
+      lappend wrong "[$tile getName]: [llength $stack] SRAMs in its column"
+      continue
+    }
+    lassign [lindex $stack 0] - lower
+    lassign [lindex $stack 1] - upper
+    if {[$lower getOrient] ne "R0"} { lappend wrong "[$lower getName] is [$lower getOrient], planned R0" }
+    if {[$upper getOrient] ne "MX"} { lappend wrong "[$upper getName] is [$upper getOrient], planned MX" }
+  }
+  if {[llength $wrong]} {
+    fail "$level SRAM columns: [join $wrong {; }]"
+  } else {
+    pass "$level SRAM columns: lower R0, upper MX above each tile"
+  }
+
+  # halos: no cell within the planned distance of a macro
+  set halos {}
+  foreach tile $tiles { lappend halos [list $tile 5.0] }
+  foreach sram $srams { lappend halos [list $sram 10.0] }
+  set intruders 0
+  foreach item $halos {
+    lassign $item macro halo
+    set box [$macro getBBox]
+    set reach [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set cell [$inst getBBox]
+      if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+        incr intruders
+      }
+    }
+  }
+  if {$intruders} {
+    fail "$level halos: $intruders cells within 5 um of a tile or 10 um of an SRAM"
+  } else {
+    pass "$level halos: no cell within 5 um of a tile or 10 um of an SRAM"
+  }
+} elseif {[llength $tiles] || [llength $srams]} {
+  fail "$level holds macros"
+} else {
+  pass "$level holds no macros, so it needs no halo"
+}
+
+# pins
+if {$level eq "tgc_engine"} {
+  check_pin_sides $level {sample_in_* south core_clk south core_rst_n south sum_out_* north ring_* west scan_* west}
+  set wrong {}
+  set row [lsort -integer -index 0 [lmap tile $tiles {list [[$tile getBBox] xMin] $tile}]]
+  foreach {pattern width} {sample_in_data 48 sum_out_data 16} {
+    for {set bit 0} {$bit < 4 * $width} {incr bit} {
+      set tile [[lindex $row [expr {$bit / $width}] 1] getBBox]
+      set box [lindex [[lindex [[$block findBTerm "$pattern\[$bit\]"] getBPins] 0] getBoxes] 0]
+      if {[$box xMin] < [$tile xMin] || [$box xMax] > [$tile xMax]} { lappend wrong "$pattern\[$bit\]" }
+    }
+  }
+  if {[llength $wrong]} {
+    fail "$level slices: [llength $wrong] bits outside their tile's span, first [lrange $wrong 0 3]"
+  } else {
+    pass "$level slices: each tile's samples below it and its sum above it"
+  }
+  check_layers $level $settings TopMetal2 TopMetal2
+} else {
+  check_pin_sides $level {sample_* south slope_* south zone_* south clock_enable south core_clk south core_rst_n south sum_* north scan_* west}
+  check_layers $level $settings Metal5 Metal5
+}
+
+# scan
+check_chains $level $settings
+
+if {$failures} {
+  puts "check_floorplan $level: $failures failed"
+  exit 1
+}
+puts "check_floorplan $level: all passed"
