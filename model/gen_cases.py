@@ -421,9 +421,8 @@ def workload(case):
     case.read(m.RING_STATUS)
 
 
-def zones(case):
-    saturation_table = [520, 1040] + [1048 + 8 * z for z in range(13)]
-    minimum_table = [8 * (z + 1) for z in range(m.ZONE_ENDS)]
+def saturation(case):
+    saturation_table = [600, 1120] + [1128 + 8 * z for z in range(13)]
 
     def saturation_pair(tile, zone, element):
         if tile >= 2:
@@ -446,27 +445,32 @@ def zones(case):
 
     # accumulators into saturation and back, full-scale samples at full weight
     case.core_waits(ready, idle=100)
-    started = case.line([(512, RANDOM, 201), (16, CONSTANT, 2047), (8, CONSTANT, -2048),
-                         (4, CONSTANT, 512), (4, CONSTANT, 513), (4, CONSTANT, -512),
-                         (4, CONSTANT, -513), (4, CONSTANT, 2047), (4, CONSTANT, -2047),
-                         (460, RANDOM, 202), (8, CONSTANT, 2047), (20, CONSTANT, -2048)],
-                        mark_at_start=True)
-    line_done = case.core_mark()
+    case.line([(512, RANDOM, 201), (16, CONSTANT, 2047), (8, CONSTANT, -2048),
+               (4, CONSTANT, 512), (4, CONSTANT, 513), (4, CONSTANT, -512), (4, CONSTANT, -513),
+               (4, CONSTANT, 2047), (4, CONSTANT, -2047), (532, RANDOM, 202),
+               (8, CONSTANT, 2047), (20, CONSTANT, -2048), (8, RANDOM, 204)])
+    case.core_idle(m.LINE_GAP)
+    case.line([(20, RANDOM, 203)])
+    case.settle()
+    case.quiet_status()
 
-    # the minimum table goes into bank 1 meanwhile
-    case.ring_waits(started)
+
+def zones(case):
+    minimum_table = [8 * (z + 1) for z in range(m.ZONE_ENDS)]
+    case.read(m.ID)
+    case.read(m.RING_STATUS)
+    case.clear_ring_status()
     case.patch(1, range(3), minimum_table)
-    case.ring_waits(line_done)
     case.commit(1)
     case.ring_idle(SYNC)
     case.status(line_active=False)
-    committed = case.ring_mark()
-    case.core_waits(committed, idle=40)
-    case.line([(20, RANDOM, 203)])
+    ready = case.ring_mark()
+    case.core_waits(ready, idle=100)
 
     # zone ends on the last sample and around it, each next line at the minimum gap
-    for index, samples in enumerate([8, 16, 9, 17, 24, 25, 1, 2, 15, 7, 23]):
-        case.core_idle(m.LINE_GAP)
+    for index, samples in enumerate([8, 16, 9, 17, 24, 25, 1, 2, 15, 7, 23, 24]):
+        if index:
+            case.core_idle(m.LINE_GAP)
         case.line([(samples, RANDOM, 210 + index)])
     case.settle()
     case.quiet_status()
@@ -853,15 +857,16 @@ def core_reset(case):
     case.clear_status()
     case.write_words(0, [0], tiles=(0, 1))
     case.write_table(0, [140 + 8 * z for z in range(m.ZONE_ENDS)])
+
+    # the first commit after the reset lands in a running line and waits for its end
     case.core_waits()
-    case.line([(20, RANDOM, 815)], weighting="zero")
-    case.core_idle(m.LINE_GAP)
-    before_commit = case.core_mark()
-    case.ring_waits(before_commit, idle=2)
+    started = case.line([(120, RANDOM, 815)], mark_at_start=True, close=False)
+    case.ring_waits(started, idle=2)
     case.commit(0)
     case.ring_idle(SYNC)
-    case.status(line_active=False)
-    case.core_waits(idle=80)
+    case.status(line_active=True, arming=False)
+    case.line_end()
+    case.core_idle(m.LINE_GAP)
     case.line([(40, RANDOM, 816)])
     case.core_idle(m.LINE_GAP)
     case.line([(40, RANDOM, 817)])
@@ -1050,7 +1055,17 @@ def reset_sweep_core(case):
         case.read(m.RING_STATUS, 0, ~m.TRANSFER_LOST, slot=lost)
         case.clear_ring_status()
         case.quiet_status()
-        case.write_table(free, ends[free])
+
+        # the reset cleared every zone end, so a table missing one is rejected
+        missing = (index // 2) % m.ZONE_ENDS
+        for zone, end in enumerate(ends[free]):
+            if zone != missing:
+                case.write(zone_address(free, zone), end)
+        case.commit(free)
+        case.ring_idle(SYNC)
+        case.quiet_status()
+        case.clear_status()
+        case.write(zone_address(free, missing), ends[free][missing])
         case.commit(free)
         case.ring_idle(8)
         case.quiet_status()
@@ -1081,6 +1096,7 @@ def reset_sweep_core(case):
 RUNS = [
     ("workload", workload, 3),
     ("zones", zones, 1),
+    ("saturation", saturation, 3),
     ("line_errors", line_errors, 7),
     ("commit_rules", commit_rules, 2),
     ("ring_frames", ring_frames, 6),
