@@ -24,10 +24,10 @@ check_flow = for mode in func shift; do \
 	done
 FLOW_SETUP = flow/lib/common.mk flow/lib/flow_sdc.tcl
 FLOORPLAN_LIB = flow/lib/outline.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/pins.tcl flow/lib/check_grid.tcl
-PLACE_LIB = flow/lib/scan_stitch.tcl flow/lib/session.tcl flow/lib/check_flow.tcl flow/lib/report_place.tcl
+CHECK_LIB = flow/lib/check_flow.tcl flow/lib/check_grid.tcl flow/lib/session.tcl
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-abstract engine-synth engine-floorplan engine-place
-.PHONY: ci-flow check-floorplan clean-flow
+.PHONY: ci ci-flow check-floorplan check-floorplan-cases clean-flow
 all: engine-place
 
 # SRAM views, copied from the PDK at run time
@@ -47,7 +47,7 @@ $(BUILD)/sram/%.lib: $(SRAM_REF)/lib/%.lib
 # tile
 tile-synth: $(BUILD)/tgc_tile/synth.v
 tile-floorplan: $(BUILD)/tgc_tile/floorplan.odb
-tile-place: $(BUILD)/tgc_tile/placed.odb
+tile-place: $(BUILD)/tgc_tile/placed.checked $(BUILD)/tgc_tile/place_timing.rpt
 tile-abstract: $(BUILD)/tgc_tile/tgc_tile.lef
 
 $(BUILD)/tgc_tile/synth.v: $(TILE_RTL) designs/tgc_tile.json constraints/tgc_tile/func.sdc flow/tgc_tile/config.mk $(FLOW_SETUP)
@@ -60,14 +60,19 @@ $(BUILD)/tgc_tile/floorplan.odb: $(BUILD)/tgc_tile/synth.v flow/tgc_tile/floorpl
 	$(TILE_FLOW) floorplan
 	ln -sf $(TILE_RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/tgc_tile/placed.odb: $(BUILD)/tgc_tile/floorplan.odb $(PLACE_LIB) flow/lib/check_flow.tcl flow/lib/report_place.tcl
+$(BUILD)/tgc_tile/placed.odb: $(BUILD)/tgc_tile/floorplan.odb flow/lib/scan_stitch.tcl
 	$(TILE_FLOW) clean_place
 	$(TILE_FLOW) place
-	$(call check_flow,tgc_tile,$(TILE_RESULTS)/3_place.odb,placed)
-	TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -log $(BUILD)/tgc_tile/place_timing.rpt flow/lib/report_place.tcl
 	ln -sf $(TILE_RESULTS)/3_place.odb $@
 
-$(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.odb flow/lib/abstract.tcl constraints/tgc_tile/func.sdc
+$(BUILD)/tgc_tile/placed.checked: $(BUILD)/tgc_tile/placed.odb $(CHECK_LIB) $(wildcard constraints/tgc_tile/*.sdc)
+	$(call check_flow,tgc_tile,$(TILE_RESULTS)/3_place.odb,placed)
+	touch $@
+
+$(BUILD)/tgc_tile/place_timing.rpt: $(BUILD)/tgc_tile/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl
+	TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -log $@ flow/lib/report_place.tcl
+
+$(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.checked flow/lib/abstract.tcl constraints/tgc_tile/func.sdc
 	for corner in slow typ fast; do \
 	  TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb TGC_CORNER=$$corner \
 	    $(OPENROAD) -log $(BUILD)/tgc_tile/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
@@ -76,7 +81,7 @@ $(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.odb flow/lib/abstract.t
 # engine
 engine-synth: $(BUILD)/tgc_engine/synth.v
 engine-floorplan: $(BUILD)/tgc_engine/floorplan.odb
-engine-place: $(BUILD)/tgc_engine/placed.odb
+engine-place: $(BUILD)/tgc_engine/placed.checked $(BUILD)/tgc_engine/place_timing.rpt
 
 $(BUILD)/tgc_engine/synth.v: $(ENGINE_RTL) designs/tgc_engine.json constraints/tgc_engine/func.sdc flow/tgc_engine/config.mk $(FLOW_SETUP) $(SRAM_VIEWS)
 	$(ENGINE_FLOW) clean_synth
@@ -88,20 +93,40 @@ $(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(BUILD)/tgc_tile
 	$(ENGINE_FLOW) floorplan
 	ln -sf $(ENGINE_RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb $(PLACE_LIB) flow/lib/check_flow.tcl flow/lib/report_place.tcl
+$(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb flow/lib/scan_stitch.tcl
 	$(ENGINE_FLOW) clean_place
 	$(ENGINE_FLOW) place
-	$(call check_flow,tgc_engine,$(ENGINE_RESULTS)/3_place.odb,placed)
-	TGC_LEVEL=tgc_engine TGC_DB=$(ENGINE_RESULTS)/3_place.odb $(OPENROAD) -log $(BUILD)/tgc_engine/place_timing.rpt flow/lib/report_place.tcl
 	ln -sf $(ENGINE_RESULTS)/3_place.odb $@
 
+$(BUILD)/tgc_engine/placed.checked: $(BUILD)/tgc_engine/placed.odb $(CHECK_LIB) $(wildcard constraints/tgc_engine/*.sdc)
+	$(call check_flow,tgc_engine,$(ENGINE_RESULTS)/3_place.odb,placed)
+	touch $@
+
+$(BUILD)/tgc_engine/place_timing.rpt: $(BUILD)/tgc_engine/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl
+	TGC_LEVEL=tgc_engine TGC_DB=$(ENGINE_RESULTS)/3_place.odb $(OPENROAD) -log $@ flow/lib/report_place.tcl
+
 # continuous integration: the tile through global placement
+ci: ci-flow
+
 ci-flow: $(BUILD)/tgc_tile/floorplan.odb
 	$(TILE_FLOW) 3_3_place_gp
 	$(call check_flow,tgc_tile,$(TILE_RESULTS)/3_3_place_gp.odb,global)
 
+# floorplan and scan targets of both levels, and the check seen failing on
+# a bad floorplan of each
 check-floorplan:
-	$(OPENROAD) -python scripts/check_floorplan.py
+	TGC_LEVEL=tgc_tile $(OPENROAD) -log $(BUILD)/tgc_tile/check_floorplan.log scripts/check_floorplan.tcl
+	TGC_LEVEL=tgc_engine $(OPENROAD) -log $(BUILD)/tgc_engine/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan-cases:
+	! TGC_LEVEL=tgc_tile TGC_EDIT=tests/cases/floorplan_bad_tile.tcl \
+	  $(OPENROAD) -log $(BUILD)/tgc_tile/check_floorplan_bad.log scripts/check_floorplan.tcl
+	grep -q "^FAIL tgc_tile pin sides" $(BUILD)/tgc_tile/check_floorplan_bad.log
+	grep -q "^FAIL tgc_tile scan chain 0" $(BUILD)/tgc_tile/check_floorplan_bad.log
+	! TGC_LEVEL=tgc_engine TGC_EDIT=tests/cases/floorplan_bad_engine.tcl \
+	  $(OPENROAD) -log $(BUILD)/tgc_engine/check_floorplan_bad.log scripts/check_floorplan.tcl
+	grep -q "^FAIL tgc_engine channels" $(BUILD)/tgc_engine/check_floorplan_bad.log
+	grep -q "^FAIL tgc_engine SRAM columns" $(BUILD)/tgc_engine/check_floorplan_bad.log
 
 clean-flow:
 	rm -rf $(WORK) $(BUILD)/tgc_tile $(BUILD)/tgc_engine $(BUILD)/sram

@@ -11,6 +11,7 @@ foreach mode {func shift} {
   estimate_parasitics -placement
   report_tns -digits 3
   report_wns -digits 3
+  report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 3
   report_check_types -max_fanout -violators
