@@ -15,7 +15,7 @@ CONFIG = 15
 # LINE flags, sample sources and expectations
 CONTINUE = 1
 THROUGHPUT = 2
-RANDOM, CONSTANT = 0, 1
+RANDOM, CONSTANT, CHECKERBOARD = 0, 1, 2
 EXACT, ZERO, NONE, EITHER, EXACT_OR_ZERO = range(5)
 NO_SLOT = 0xFF
 
@@ -132,8 +132,10 @@ class Case:
         for count, source, value in segments:
             if source == RANDOM:
                 words += m.random_words(value, 4 * count)
-            else:
+            elif source == CONSTANT:
                 words += m.constant_words(value, 4 * count)
+            else:
+                words += m.checkerboard_words(value, 4 * count)
         return words
 
     def line(self, segments, weighting="active", alternative=None, overlap=False, cut=0,
@@ -190,7 +192,7 @@ class Case:
                            extra, cut if last else 0],
                           "line%s: %d samples, %s %d, expect %s"
                           % (" continued" if index else "", count,
-                             "random" if source == RANDOM else "constant", value,
+                             ["random", "constant", "checkerboard"][source], value,
                              ["exact", "zero", "none", "either", "exact or zero"][mode]))
             offset += count
             self.core_ns += (4 * count + (cut if last else 0)) * CORE_NS
@@ -422,35 +424,34 @@ def workload(case):
 
 
 def saturation(case):
-    saturation_table = [600, 1120] + [1128 + 8 * z for z in range(13)]
+    # every element saturates, steps off each clamp by a slope whose low bits matter, and
+    # saturates again, so that a clamp value off by one low bit shows in the weight
+    table = [600, 608, 616, 624, 1144, 1152] + [1160 + 8 * z for z in range(9)]
+    slopes = [(0x7FFF, 0x7FFF), (-0xFFF, -0xFF), (0, -0x8000), (0, 0xFF), (-0x8000, 0x7FFF),
+              (0xFFF, 0)]
 
     def saturation_pair(tile, zone, element):
-        if tile >= 2:
-            return case.random_pair(zone)
-        if zone == 0:
-            return 0x7FFF7FFF
-        group = element // 4
-        if zone == 1:
-            return [0x80000000, 0x00008000, 0x7FFF0001, 0x7FFF7FFF][group]
-        return [0x10000000, 0x00000100, 0xFFFFFFFF, 0x80008000][group]
+        gain, apod = slopes[zone]
+        return ((gain & 0xFFFF) << 16) | (apod & 0xFFFF)
 
     case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
-    case.patch(0, range(3), saturation_table, saturation_pair)
+    case.patch(0, range(len(slopes)), table, saturation_pair)
     case.commit(0)
     case.ring_idle(SYNC)
     case.status(line_active=False)
     ready = case.ring_mark()
 
-    # accumulators into saturation and back, full-scale samples at full weight
+    # full-scale samples at full weight, then large samples after each clamp
     case.core_waits(ready, idle=100)
     case.line([(512, RANDOM, 201), (16, CONSTANT, 2047), (8, CONSTANT, -2048),
                (4, CONSTANT, 512), (4, CONSTANT, 513), (4, CONSTANT, -512), (4, CONSTANT, -513),
-               (4, CONSTANT, 2047), (4, CONSTANT, -2047), (532, RANDOM, 202),
-               (8, CONSTANT, 2047), (20, CONSTANT, -2048), (8, RANDOM, 204)])
+               (4, CONSTANT, 2047), (4, CONSTANT, -2047), (40, RANDOM, 202),
+               (24, CHECKERBOARD, 2047), (500, RANDOM, 203), (8, CONSTANT, 2047),
+               (12, CONSTANT, -2048), (8, CHECKERBOARD, 2047)])
     case.core_idle(m.LINE_GAP)
-    case.line([(20, RANDOM, 203)])
+    case.line([(20, RANDOM, 204)])
     case.settle()
     case.quiet_status()
 
@@ -802,8 +803,11 @@ def core_reset(case):
     case.commit(0)
     case.ring_idle(SYNC)
     case.status()
+    case.commit(1)
+    case.ring_idle(SYNC)
+    case.status()
 
-    # core reset in mid-line, with ring traffic and line starts during it
+    # core reset in mid-line, with a commit pending, with ring traffic and line starts during it
     def cut_line():
         case.reset("core", CORE, cycles=165)
         case.core_mark()
@@ -870,6 +874,12 @@ def core_reset(case):
     case.line([(40, RANDOM, 816)])
     case.core_idle(m.LINE_GAP)
     case.line([(40, RANDOM, 817)])
+
+    # core reset while the engine arms
+    case.core_idle(5)
+    case.reset("core", CORE, cycles=23)
+    case.engine.core_reset()
+    case.core_idle(40)
     case.settle()
     case.quiet_status()
     case.read(m.RING_STATUS)

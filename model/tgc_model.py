@@ -143,6 +143,16 @@ def constant_words(value, count):
     return [word] * count
 
 
+def checkerboard_words(value, count):
+    """Element 4 lane + phase gets value or -value by the parity of lane + phase."""
+    words = []
+    for cycle in range(count):
+        phase = cycle % 4
+        words.append(pack_bus([[value if (lane + phase) % 2 == 0 else -value
+                                for lane in range(LANES)] for _ in range(TILES)]))
+    return words
+
+
 # one line of one tile
 
 def tile_line(words, ends, phase_words, tile):

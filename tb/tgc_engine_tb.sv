@@ -146,6 +146,7 @@ module tgc_engine_tb;
     logic [31:0] mask;
     logic [31:0] alternative;
     int slot;
+    int position;
   } read_t;
   read_t reads [$];
 
@@ -164,7 +165,8 @@ module tgc_engine_tb;
     if (errors <= MAX_ERRORS)
       $display("ERROR %0.1f ns: %s", $realtime, message);
     if (errors == MAX_ERRORS) begin
-      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $display("%s: stopped after %0d errors", test_name, errors);
+      $display("BENCH FAIL");
       $finish;
     end
   endtask
@@ -191,19 +193,22 @@ module tgc_engine_tb;
     end
   endtask
 
+  // a stretch set in this low phase lengthens the next one
   task automatic run_ring_clock();
+    real stretch_ns;
+
     #(ring_phase_ns);
     forever begin
       ring_clk = 1'b1;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
-      #(ring_period_ns / 2.0 + ring_stretch_ns);
+      stretch_ns = ring_stretch_ns;
       ring_stretch_ns = 0.0;
+      #(ring_period_ns / 2.0 + stretch_ns);
     end
   endtask
 
   always @(posedge core_clk) core_edge++;
-
 
   // a core reset drops every sum that is due more than two edges after it
   always @(negedge core_rst_n) begin
@@ -354,7 +359,8 @@ module tgc_engine_tb;
     if (entry.kind == 2)
       matched = matched || ((seen ^ entry.alternative) & entry.mask) == 32'd0;
     if (!matched)
-      fail($sformatf("read data %08h, expected %08h%s under mask %08h", seen, entry.wanted,
+      fail($sformatf("ring program word %0d: read data %08h, expected %08h%s under mask %08h",
+                     entry.position, seen, entry.wanted,
                      entry.kind == 2 ? $sformatf(" or %08h", entry.alternative) : "",
                      entry.mask));
     if (entry.slot != NO_SLOT)
@@ -461,8 +467,11 @@ module tgc_engine_tb;
           state = xorshift(state);
           word[12 * lane +: 12] = state[11:0];
         end
-      end else begin
+      end else if (source == 1) begin
         word = {16{value[11:0]}};
+      end else begin
+        for (int lane = 0; lane < 16; lane++)
+          word[12 * lane +: 12] = (lane + cycle) % 2 == 0 ? value[11:0] : 12'(-value[11:0]);
       end
       if (cycle % 4 == 0 && cycle / 4 < count && mode != NONE && core_falls == current_falls
           && core_rst_n)
@@ -663,11 +672,12 @@ module tgc_engine_tb;
     ring_in_data = junk_state[15:0];
   endtask
 
-  task automatic expect_read(input int kind, input logic [31:0] wanted, input logic [31:0] mask,
-                             input logic [31:0] alternative, input int slot);
+  task automatic expect_read(input int position, input int kind, input logic [31:0] wanted,
+                             input logic [31:0] mask, input logic [31:0] alternative,
+                             input int slot);
     if (kind != 0)
       reads.push_back('{kind: kind, wanted: wanted, mask: mask, alternative: alternative,
-                        slot: slot});
+                        slot: slot, position: position});
   endtask
 
   task automatic run_ring();
@@ -688,7 +698,7 @@ module tgc_engine_tb;
           position += 2;
         end
         FRAME: begin
-          expect_read(ring_program[position + 2], ring_program[position + 3],
+          expect_read(position, ring_program[position + 2], ring_program[position + 3],
                       ring_program[position + 4], ring_program[position + 5],
                       ring_program[position + 6]);
           for (int index = 0; index < ring_program[position + 1]; index++) begin
@@ -707,7 +717,7 @@ module tgc_engine_tb;
           position += 4;
         end
         READ: begin
-          expect_read(ring_program[position + 4], ring_program[position + 5],
+          expect_read(position, ring_program[position + 4], ring_program[position + 5],
                       ring_program[position + 6], ring_program[position + 7],
                       ring_program[position + 8]);
           ring_beat(1'b1, 1'b1, ring_program[position + 1][15:0]);
@@ -787,17 +797,20 @@ module tgc_engine_tb;
     if (reads.size() != 0)
       fail($sformatf("%0d reads were never answered", reads.size()));
 
-    if (errors == 0)
-      $display("BENCH PASS %s", test_name);
-    else
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
     $finish;
   endtask
 
   task automatic load_run(output bit loaded);
     loaded = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test=NAME given");
+      $display("no +test=NAME given");
+      $display("BENCH FAIL");
       return;
     end
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -806,7 +819,8 @@ module tgc_engine_tb;
     $readmemh({"tests/cases/", test_name, ".ring.hex"}, ring_program);
     $readmemh({"tests/cases/", test_name, ".sums.hex"}, sums);
     if (core_program[0] !== CONFIG || ring_program[0] === 32'bx) begin
-      $display("BENCH FAIL %s: the programs in tests/cases/ could not be read", test_name);
+      $display("%s: the programs in tests/cases/ could not be read", test_name);
+      $display("BENCH FAIL");
       return;
     end
     station = core_program[1][2:0];
@@ -833,7 +847,8 @@ module tgc_engine_tb;
         run_ring_clock();
         begin
           #(watchdog_ns * 1.0);
-          $display("BENCH FAIL %s: watchdog after %0d ns", test_name, watchdog_ns);
+          $display("%s: watchdog after %0d ns", test_name, watchdog_ns);
+          $display("BENCH FAIL");
           $finish;
         end
       join_none
