@@ -45,6 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=zones",
+      "+test=saturation",
       "+test=ring_frames",
       "+test=commit_rules",
       "+test=commit_sweep",

@@ -7,6 +7,10 @@ synth = "build/tgc_tile/synth.v"
 odb = "build/tgc_tile/final.odb"
 gds = "build/tgc_tile/final.gds"
 
+# the engine bench that tests the tile in place simulates the SRAMs too
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tgc_tile/func.sdc"]
