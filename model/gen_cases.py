@@ -369,7 +369,7 @@ def start_engine(case, bank=0, first_end=60):
 
 
 def workload(case):
-    table = [40, 88, 130, 172, 200, 248, 296, 330, 380, 420, 460, 508, 556, 604, 652]
+    table = [41, 86, 131, 173, 206, 251, 297, 334, 381, 422, 463, 509, 556, 605, 652]
     case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
@@ -380,7 +380,9 @@ def workload(case):
     ready = case.ring_mark()
 
     # bank 1 is written while bank 0 weights lines
-    second_table = [50, 100, 150] + [1000 + 8 * z for z in range(12)]
+    # ends past the lines whose high bit, if lost, would put a zone end inside them
+    second_table = [51, 102, 153] + [(1 << (10 + z)) + 611 + 10 * z for z in range(6)]
+    second_table += [second_table[-1] + 8 * (z + 1) for z in range(6)]
     case.core_waits(ready, idle=100)
     started = case.line([(100, RANDOM, 101), (500, RANDOM, 102), (100, RANDOM, 103)],
                         throughput=True, mark_at_start=True,
@@ -461,7 +463,7 @@ def zones(case):
     case.read(m.ID)
     case.read(m.RING_STATUS)
     case.clear_ring_status()
-    case.patch(1, range(3), minimum_table)
+    case.patch(1, range(9), minimum_table)
     case.commit(1)
     case.ring_idle(SYNC)
     case.status(line_active=False)
@@ -469,7 +471,7 @@ def zones(case):
     case.core_waits(ready, idle=100)
 
     # zone ends on the last sample and around it, each next line at the minimum gap
-    for index, samples in enumerate([8, 16, 9, 17, 24, 25, 1, 2, 15, 7, 23, 24]):
+    for index, samples in enumerate([8, 16, 9, 17, 24, 25, 1, 2, 15, 7, 23, 24, 72, 64]):
         if index:
             case.core_idle(m.LINE_GAP)
         case.line([(samples, RANDOM, 210 + index)])
@@ -875,11 +877,16 @@ def core_reset(case):
     case.core_idle(m.LINE_GAP)
     case.line([(40, RANDOM, 817)])
 
-    # core reset while the engine arms
+    # core reset while the engine arms; the arming state clears with it
     case.core_idle(5)
-    case.reset("core", CORE, cycles=23)
+    reset_issued = case.core_mark()
+    case.reset("core", CORE, cycles=140)
     case.engine.core_reset()
-    case.core_idle(40)
+    case.engine.core_in_reset = True
+    case.ring_waits(reset_issued, idle=4)
+    case.status()
+    case.engine.core_in_reset = False
+    case.core_idle(200)
     case.settle()
     case.quiet_status()
     case.read(m.RING_STATUS)

@@ -21,8 +21,7 @@ module tgc_engine_tb;
   localparam int READ = 14;
   localparam int CONFIG = 15;
 
-  // expectations of a line
-  localparam int EXACT = 0;
+  // expectations of a line other than exact sums
   localparam int ZERO = 1;
   localparam int NONE = 2;
   localparam int EITHER = 3;
@@ -693,7 +692,7 @@ module tgc_engine_tb;
           return;
         end
         IDLE: begin
-          repeat (ring_program[position + 1]) ring_beat(1'b0, 1'b0, junk());
+          repeat (ring_program[position + 1]) ring_beat(1'b0, 1'b0, 16'(junk()));
           ring_quiet();
           position += 2;
         end
