@@ -24,3 +24,22 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Port budgets of the tile, derived from the engine's timing in the
+# specification (Tile port budgets). They are not locked.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
