@@ -877,15 +877,14 @@ def core_reset(case):
     case.core_idle(m.LINE_GAP)
     case.line([(40, RANDOM, 817)])
 
-    # core reset while the engine arms; the arming state clears with it
+    # core reset while the engine arms; no arming resumes after it
     case.core_idle(5)
     reset_issued = case.core_mark()
-    case.reset("core", CORE, cycles=140)
+    case.reset("core", CORE, cycles=23)
     case.engine.core_reset()
-    case.engine.core_in_reset = True
-    case.ring_waits(reset_issued, idle=4)
-    case.status()
-    case.engine.core_in_reset = False
+    case.ring_waits(reset_issued)
+    case.wait_reset("ring", CORE, 4)
+    case.status(line_active=False, arming=False, mask=~m.CORE_IN_RESET)
     case.core_idle(200)
     case.settle()
     case.quiet_status()
