@@ -8,7 +8,6 @@ ZONE_ENDS = 15
 WORDS = 256
 MIN_ZONE = 8
 LINE_GAP = 128
-LATENCY = 13
 DEPTH_MAX = 65535
 
 GAIN_MAX = (1 << 24) - 1
@@ -110,10 +109,6 @@ def pack_sums(sums):
     for tile, value in enumerate(sums):
         word |= (value & 0xFFFF) << (16 * tile)
     return word
-
-
-def unpack_sums(word):
-    return [signed(word >> (16 * tile), 16) for tile in range(TILES)]
 
 
 # sample sources shared with the testbench
@@ -300,9 +295,6 @@ class Engine:
         if address == ID:
             return 0x5400 + self.station
         return 0
-
-    def bank_words(self, bank):
-        return self.sram[bank]
 
     def line_start(self, overlap=False):
         """Weighting of a line that starts now: a bank, or None for zero."""
