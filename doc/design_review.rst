@@ -75,7 +75,7 @@ Findings
      - high
      - Toggle handshake, both halves cleared by either reset before either
        is released, held payload without reset, every transfer idempotent.
-     - ``reset_sweep`` run
+     - ``reset_sweep_ring`` and ``reset_sweep_core`` runs
    * - DR-9
      - A commit late in a line gap starts an arming that the next line
        overtakes.
@@ -115,22 +115,23 @@ Findings
      - high
      - With no patch active, a commit during a line waits for the line end.
        A line that starts while the engine arms is weighted by zero.
-     - ``commit_sweep`` and ``core_reset`` runs
+     - ``commit_rules``, ``commit_sweep``, ``line_errors`` and ``core_reset``
+       runs
    * - R2-3
      - An asynchronous reset could change SRAM inputs or the bridge payload
        inside a hold window and write a wrong word.
      - high
      - Resets assert and release on clock edges. SRAM input registers and
        the bridge payload have no reset.
-     - crossings check (open: needs the final netlist) and the ``reset_sweep``
-       run
+     - crossings check (open: needs the final netlist) and the
+       ``reset_sweep_core`` run
    * - R2-4
      - A commit cut by a ring reset and repeated by the host swapped back to
        the old patch.
      - high
      - A commit names its bank and is ignored when that bank is active or
        pending.
-     - ``reset_sweep`` and ``ring_reset`` runs
+     - ``reset_sweep_ring`` and ``ring_reset`` runs
    * - R2-5
      - Port budgets did not say what clock arrival they count from.
      - medium
