@@ -11,10 +11,10 @@ set_clock_uncertainty -setup 0.2 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
 # crossings between the clocks
-# The clocks are asynchronous. Ring data reaches the core as the held payload
-# of the bridge's toggle handshake, sampled two core cycles after its request
-# is synchronized, and through two-stage synchronizers, so we bound each wire
-# to one core period with no clock latency.
+# The clocks are asynchronous. Ring writes reach the core as the bridge's
+# held payload, which the core captures only after the request toggle has
+# passed a two-stage synchronizer, so we bound each wire to one core period
+# with no clock latency.
 set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold across the crossing has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
@@ -23,6 +23,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold across the crossing has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Each reset pin is also synchronized into the other clock's domain, so its
+# wire there is bounded like a crossing, on top of the port's 10 ns.
+set_max_delay 17.2727 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+# The core reset pin's wire into the ring domain, on top of its 10 ns.
+set_max_delay 17.2727 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
 
 # mode
 # Scan shift: every flop takes its scan input and every clock gate is open.

@@ -21,16 +21,25 @@ set_load 0.020 [all_outputs]
 set_max_fanout 24 [current_design]
 
 # port budgets
-# Every tile input comes from an engine register, for the control inputs
-# through a short decode: about 0.5 ns of clock-to-output, 0.8 ns of decode and
-# 0.7 ns of buffered channel wire at the slow corner, plus 0.5 ns for the skew
-# between engine and tile registers, gives 2.5 ns. The engine captures sum_*
-# in the output collector past the SRAM stack (up to 600 um, 1.2 ns buffered)
-# with 0.3 ns of setup and the same 0.5 ns of skew, so 3.0 ns of output delay
-# leaves it about 1 ns spare while the tile still has 4 ns from its register.
+# The sample word and the slope pair come straight from engine registers,
+# feeder 2 below the tile and the slope feeder in band M: 0.5 ns of
+# clock-to-output, at most 1.5 ns of buffered wire and 0.5 ns for the skew
+# between engine and tile registers give 2.5 ns.
+# The line controls, the clock enable and the reset are decoded or
+# synchronized once at the centre of the south band and reach all four tiles,
+# up to 1.4 mm away: 1.2 ns of register and decode and 1.8 ns of buffered
+# wire, with the same skew, give 3.5 ns.
+# The output collector in the north band takes sum_* past the SRAM stack (up
+# to 600 um, 1.2 ns buffered) with 0.3 ns of setup and the skew, so 3.0 ns of
+# output delay leaves the engine 1 ns spare and the tile 4 ns from its
+# register.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 2.5 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0.0 [all_inputs -no_clocks]
+set words [get_ports {sample_data* slope_* scan_in*}]
+set controls [get_ports {sample_valid sample_phase* zone_* clock_enable core_rst_n scan_enable}]
+set_input_delay {*}$core -max 2.5 $words
+set_input_delay {*}$core -min 0.0 $words
+set_input_delay {*}$core -max 3.5 $controls
+set_input_delay {*}$core -min 0.0 $controls
 set_output_delay {*}$core -max 3.0 [all_outputs]
 set_output_delay {*}$core -min 0.0 [all_outputs]

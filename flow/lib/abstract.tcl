@@ -18,7 +18,41 @@ source [file dirname [info script]]/flow_sdc.tcl
 
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner -cell_name $level build/$level/${level}_$corner.lib
+
+# Before the tile has a clock tree, its model keeps ideal clocks and we drop
+# the clock tree path arcs: write_timing_model measures them through the
+# unbuffered clock nets (2.4 to 3.5 ns), and the engine would take that off
+# every setup and hold window. With a tree, the clocks are propagated.
+set tree_buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf*]]
+if {$tree_buffers} {
+  set_propagated_clock [all_clocks]
+}
+set library build/$level/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $library
+if {!$tree_buffers} {
+  set channel [open $library]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set group {}
+  foreach line $lines {
+    if {$line eq "      timing() \{"} {
+      set group [list $line]
+    } elseif {[llength $group]} {
+      lappend group $line
+      if {$line eq "      \}"} {
+        if {![string match "*_clock_tree_path;*" [join $group]]} { lappend kept {*}$group }
+        set group {}
+      }
+    } else {
+      lappend kept $line
+    }
+  }
+  set channel [open $library w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  utl::info FLW 970 "Model of $level at $corner has ideal clocks, without clock tree paths."
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers build/$level/$level.lef
 }

@@ -8,7 +8,6 @@ LEVEL_DIR := $(PROJECT)/flow/$(DESIGN_NAME)
 
 # corners
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
-SRAM_VIEWS := $(WORK_HOME)/views
 STDCELL_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export CORNERS = slow fast

@@ -1,7 +1,7 @@
 # Scan flops and the outline, sized from the synthesized cell area
 
 # scan flops
-# The kit's scan_replace fails once the power grid exists, so it runs here,
+# On this kit scan_replace fails once the power grid exists, so it runs here,
 # and the flops' shift enables join scan_enable at once. The chains are
 # stitched after global placement.
 scan_replace

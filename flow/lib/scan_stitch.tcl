@@ -5,7 +5,8 @@
 # stripe, and each stripe is walked in a serpentine of 20 um bands. A chain
 # starts at its scan_in port and goes on to whatever that port drove before,
 # the chain of the blocks below as the RTL links them. It is followed from
-# each block's scan_in[i] to its scan_out[i], and its end drives scan_out.
+# each block's scan_in[i] to its scan_out[i], through any buffers that
+# placement put between them, and its end drives scan_out.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,6 +89,23 @@ proc buffer_pin {net direction} {
   return $found
 }
 
+# A scan port that had nothing to drive, or only a tie, got no port buffer
+# from the flow, so the stitch adds one, placed at the given point.
+proc add_port_buffer {name input output location} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc pin_location {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # stitch
 dict for {chain flops} $chain_flops {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -98,10 +116,13 @@ dict for {chain flops} $chain_flops {
   set head [$scan_in getNet]
   set buffer [buffer_pin $head load]
   if {[llength [$head getITerms]] == 1 && [llength $buffer] == 1} {
-    set head [[[lindex $buffer 0] getInst] findITerm X]
-    set head [$head getNet]
+    set head [[[[lindex $buffer 0] getInst] findITerm X] getNet]
+  } elseif {![llength [$head getITerms]]} {
+    set port_net $head
+    set head [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    add_port_buffer "scan_in_buffer_$chain" $port_net $head [pin_location $scan_in]
   }
-  set next_loads [$head getITerms]
+  set next_loads [lmap item [$head getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
 
   set previous $head
   foreach inst $flops {
@@ -123,6 +144,11 @@ dict for {chain flops} $chain_flops {
     set iterm [lindex $next_loads 0]
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
+    if {[llength $next_loads] == 1 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set previous [[$inst findITerm X] getNet]
+      set next_loads [lmap item [$previous getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
+      continue
+    }
     if {[llength $next_loads] > 1 || ![regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
       utl::error FLW 924 "Scan chain $chain goes on to [$inst getName]/$pin, which is no block's scan_in."
     }
@@ -132,18 +158,24 @@ dict for {chain flops} $chain_flops {
       $output connect [odb::dbNet_create $block "scan_chain_${chain}_[llength $path]"]
     }
     set previous [$output getNet]
-    set next_loads [$previous getITerms]
-    set next_loads [lmap item $next_loads {expr {[$item isOutputSignal] ? [continue] : $item}}]
+    set next_loads [lmap item [$previous getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
   }
-  set sink $scan_out
   set old [$scan_out getNet]
   set buffer [buffer_pin $old driver]
   if {[llength $buffer] == 1} {
     set sink [[[lindex $buffer 0] getInst] findITerm A]
     set old [$sink getNet]
+    $sink disconnect
+    $sink connect $previous
+  } else {
+    set driver [lindex [lmap item [$previous getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    set box [$driver getBBox]
+    add_port_buffer "scan_out_buffer_$chain" $previous $port_net \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  $sink disconnect
-  $sink connect $previous
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
     set driver [[lindex [$old getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
