@@ -33,6 +33,12 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 3.0]
 
+# line controls, clock enable and reset, decoded once and sent to all four tiles
+[[timing.port]]
+name = ["sample_valid", "sample_phase*", "zone_*", "clock_enable", "core_rst_n", "scan_enable"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
