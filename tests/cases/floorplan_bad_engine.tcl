@@ -8,10 +8,14 @@ foreach inst [$block getInsts] {
   if {$master eq "tgc_tile"} {
     lappend tiles [list [[$inst getBBox] xMin] $inst]
   } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist" && [$inst getOrient] eq "MX" && ![info exists flipped]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
     set flipped 1
   }
 }
 set last [lindex [lsort -integer -index 0 $tiles] end 1]
 lassign [$last getLocation] x y
+$last setPlacementStatus PLACED
 $last setLocation [expr {$x + 12000}] $y
+$last setPlacementStatus FIRM
