@@ -27,7 +27,7 @@ FLOORPLAN_LIB = flow/lib/outline.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl 
 CHECK_LIB = flow/lib/check_flow.tcl flow/lib/check_grid.tcl flow/lib/session.tcl
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-abstract engine-synth engine-floorplan engine-place
-.PHONY: ci ci-flow check-floorplan check-floorplan-cases clean-flow
+.PHONY: ci ci-flow check-flow-cases check-floorplan check-floorplan-cases clean-flow
 all: engine-place
 
 # SRAM views, copied from the PDK at run time
@@ -117,6 +117,13 @@ ci-flow: $(BUILD)/tgc_tile/floorplan.odb
 check-floorplan:
 	TGC_LEVEL=tgc_tile $(OPENROAD) -log $(BUILD)/tgc_tile/check_floorplan.log scripts/check_floorplan.tcl
 	TGC_LEVEL=tgc_engine $(OPENROAD) -log $(BUILD)/tgc_engine/check_floorplan.log scripts/check_floorplan.tcl
+
+check-flow-cases:
+	! TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb TGC_MODE=func TGC_STAGE=placed \
+	  TGC_SDC_FILE=tests/cases/flow_check_bad_tile.sdc \
+	  $(OPENROAD) -log $(BUILD)/tgc_tile/check_flow_bad.log flow/lib/check_flow.tcl
+	grep -q "FLW-0930" $(BUILD)/tgc_tile/check_flow_bad.log
+	grep -q "FLW-0931" $(BUILD)/tgc_tile/check_flow_bad.log
 
 check-floorplan-cases:
 	! TGC_LEVEL=tgc_tile TGC_EDIT=tests/cases/floorplan_bad_tile.tcl \

@@ -1,6 +1,7 @@
 # Flow checks on a level's database in one mode: every constraint matches,
 # every endpoint is constrained, every macro is legal and every supply pin is
-# on the grid. Set TGC_LEVEL, TGC_DB and TGC_MODE.
+# on the grid. Set TGC_LEVEL, TGC_DB, TGC_MODE and TGC_STAGE (global or
+# placed); TGC_SDC_FILE reads other constraints than the mode's own.
 
 source [file dirname [info script]]/session.tcl
 set level $::env(TGC_LEVEL)
@@ -18,7 +19,9 @@ proc ::sta::sta_warn {id message} {
   incr ::sdc_warnings
   ::sta::sta_warn_counted $id $message
 }
-read_sdc constraints/$level/$mode.sdc
+set sdc constraints/$level/$mode.sdc
+if {[info exists ::env(TGC_SDC_FILE)]} { set sdc $::env(TGC_SDC_FILE) }
+read_sdc $sdc
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_counted ::sta::sta_warn
 if {$::sdc_warnings} {
@@ -28,7 +31,7 @@ if {$::sdc_warnings} {
 
 # endpoints
 estimate_parasitics -placement
-set report [file join [file dirname $::env(TGC_DB)] check_setup_$mode.txt]
+set report [file join [file dirname $::env(TGC_DB)] check_setup_[file rootname [file tail $sdc]].txt]
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
 set channel [open $report]
 set text [read $channel]

@@ -15,8 +15,11 @@ if {$open_pins} {
   utl::error FLW 911 "$open_pins supply pins are on no net."
 }
 
+# Cells that global placement has not yet put on rows touch no rail, so at
+# that stage the grid is checked as at the floorplan, without them.
+set grid_options [expr {[info exists ::env(TGC_STAGE)] && $::env(TGC_STAGE) eq "global" ? "-floorplanning" : ""}]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    check_power_grid -net [$net getName]
+    check_power_grid -net [$net getName] {*}$grid_options
   }
 }
