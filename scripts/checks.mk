@@ -1,0 +1,85 @@
+# Project checks beside sign-off: four-state reset, scan shift, TopMetal2
+# spacing, fanout and idle power, and each check seen failing on its bad
+# case. They read what the flow has built and rebuild nothing, so a missing
+# database fails the check.
+
+BUILD ?= build
+CHECKS := $(BUILD)/checks
+CHECK_OPENROAD := openroad -no_init -threads 3 -exit
+CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
+CELL_MODELS := $(CHECKS)/models/sg13g2_cells.v
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2
+
+.PHONY: check-own check-own-cases
+.PHONY: check-xprop check-xprop-cases
+.PHONY: check-scan check-scan-tile check-scan-engine check-scan-cases
+.PHONY: check-tm2 check-tm2-cases
+.PHONY: check-fanout check-fanout-cases
+.PHONY: check-idle-power check-idle-power-cases
+
+check-own: check-xprop check-scan check-tm2 check-fanout check-idle-power
+check-own-cases: check-xprop-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases
+
+# four-state reset simulation, RTL and netlists
+check-xprop:
+	scripts/xcheck/run_xcheck.sh rtl
+	scripts/xcheck/run_xcheck.sh netlist
+
+check-xprop-cases:
+	! scripts/xcheck/run_xcheck.sh rtl tests/cases/xcheck_sum_output_no_reset.patch
+	grep -q "^XCHECK ERROR .*: sum_out_data has X or Z bits" $(CHECKS)/xcheck/rtl_xcheck_sum_output_no_reset.log
+	! scripts/xcheck/run_xcheck.sh rtl tests/cases/xcheck_ring_station_no_reset.patch
+	grep -q "^XCHECK ERROR .*: ring_out_valid is X or Z" $(CHECKS)/xcheck/rtl_xcheck_ring_station_no_reset.log
+
+# scan shift through every chain of the placed tile and engine
+$(CELL_MODELS): scripts/xcheck/cell_models.py
+	python3 scripts/xcheck/cell_models.py $@
+
+trace_chains = mkdir -p $(CHECKS)/scan && TGC_DB=$(BUILD)/$(1)/placed.odb TGC_OUT=$(CHECKS)/scan/$(1) \
+	$(CHECK_OPENROAD) -log $(CHECKS)/scan/$(1)_trace.log scripts/scan_shift.tcl
+
+check-scan: check-scan-tile check-scan-engine
+
+check-scan-tile: $(CELL_MODELS)
+	$(call trace_chains,tgc_tile)
+	python3 scripts/scan_shift.py --level tgc_tile --work $(CHECKS)/scan --chains 4 --models $(CELL_MODELS)
+
+check-scan-engine: $(CELL_MODELS)
+	$(call trace_chains,tgc_tile)
+	$(call trace_chains,tgc_engine)
+	python3 scripts/scan_shift.py --level tgc_engine --work $(CHECKS)/scan --chains 5 --models $(CELL_MODELS) \
+	  --block 'tgc_tile:.*u_tile' $(addprefix --sram ,$(SRAM_MODELS))
+
+check-scan-cases: $(CELL_MODELS)
+	$(call trace_chains,tgc_tile)
+	! python3 scripts/scan_shift.py --level tgc_tile --work $(CHECKS)/scan --chains 4 --models $(CELL_MODELS) \
+	  --cut tests/cases/scan_shift_cut_tile.txt > $(CHECKS)/scan/tgc_tile_cut.log
+	grep -q "^scan_shift: chain 2: .* bits wrong after [0-9]* shifts, marker never seen" $(CHECKS)/scan/tgc_tile_cut.log
+	grep -q "^scan_shift: FAIL, 1 chains do not shift as traced" $(CHECKS)/scan/tgc_tile_cut.log
+
+# TM2.bR on the engine's GDS
+check-tm2:
+	$(CHECK_PYTHON) scripts/tm2_spacing.py $(BUILD)/tgc_engine/final.gds
+
+check-tm2-cases:
+	$(CHECK_PYTHON) tests/cases/tm2_spacing_cases.py $(CHECKS)/tm2
+	$(CHECK_PYTHON) scripts/tm2_spacing.py $(CHECKS)/tm2/legal.gds
+	! $(CHECK_PYTHON) scripts/tm2_spacing.py $(CHECKS)/tm2/close_lines.gds > $(CHECKS)/tm2/close_lines.log
+	grep -q "violation: space 4.000 um over 60.00 um" $(CHECKS)/tm2/close_lines.log
+
+# fanout of both levels after placement, and with the clock tree
+fanout = TGC_LEVEL=$(1) TGC_DB=$(2) $(CHECK_OPENROAD) -log $(CHECKS)/fanout/$(1)_$(3).log scripts/fanout_check.tcl
+
+check-fanout:
+	mkdir -p $(CHECKS)/fanout
+	$(call fanout,tgc_tile,$(BUILD)/tgc_tile/placed.odb,placed)
+	$(call fanout,tgc_engine,$(BUILD)/tgc_engine/placed.odb,placed)
+	$(call fanout,tgc_tile,$(FLOW_RESULTS)/tgc_tile/base/4_cts.odb,cts)
+	$(call fanout,tgc_engine,$(FLOW_RESULTS)/tgc_engine/base/4_cts.odb,cts)
+
+check-fanout-cases:
+	mkdir -p $(CHECKS)/fanout
+	! TGC_EDIT=tests/cases/fanout_bad_net.tcl $(call fanout,tgc_tile,$(BUILD)/tgc_tile/placed.odb,bad)
+	grep -q "over the limit: control_valid .* 36 sinks (data net)" $(CHECKS)/fanout/tgc_tile_bad.log

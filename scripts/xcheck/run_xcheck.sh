@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Four-state reset check of tgc_engine in Icarus, on the RTL or the netlists.
+#   scripts/xcheck/run_xcheck.sh rtl [PATCH]    RTL, optionally with a patch applied to a copy
+#   scripts/xcheck/run_xcheck.sh netlist        build/tgc_engine/synth.v with build/tgc_tile/synth.v
+set -euo pipefail
+
+view=${1:?usage: run_xcheck.sh rtl|netlist [PATCH]}
+patch_file=${2:-}
+work=build/checks/xcheck
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+name=$view${patch_file:+_$(basename "$patch_file" .patch)}
+mkdir -p "$work"
+
+for tool in iverilog vvp python3 patch; do
+    command -v $tool >/dev/null || { echo "xcheck: FAIL, $tool is not on PATH"; exit 1; }
+done
+
+python3 scripts/xcheck/cell_models.py $work/sg13g2_cells.v
+
+# design files
+case $view in
+rtl)
+    files=$(python3 -c 'import json; print(*json.load(open("designs/tgc_engine.json"))["files"])')
+    if [ -n "$patch_file" ]; then
+        copy=$work/$name
+        rm -rf "$copy" && mkdir -p "$copy"
+        cp -r rtl "$copy/"
+        patch -s -p1 -d "$copy" < "$patch_file" || { echo "xcheck: FAIL, $patch_file does not apply"; exit 1; }
+        files=$(for file in $files; do echo "$copy/$file"; done)
+    fi
+    ;;
+netlist)
+    for file in build/tgc_engine/synth.v build/tgc_tile/synth.v; do
+        [ -s $file ] || { echo "xcheck: FAIL, no netlist $file"; exit 1; }
+    done
+    # The engine's netlist holds the tile as a black box. Modules that both
+    # netlists define (the clock gate wrapper) are taken from the tile's.
+    python3 scripts/xcheck/merge_netlists.py build/tgc_engine/synth.v build/tgc_tile/synth.v $work/netlists.v
+    files=$work/netlists.v
+    ;;
+*)
+    echo "xcheck: FAIL, unknown view $view"; exit 1 ;;
+esac
+
+# compile and run
+log=$work/$name.log
+iverilog -g2012 -DFUNCTIONAL -s tgc_xcheck_tb -o $work/$name.vvp scripts/xcheck/tgc_xcheck_tb.v $files \
+    $work/sg13g2_cells.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    > $log 2>&1 || { cat $log; echo "xcheck: FAIL, $name does not compile"; exit 1; }
+timeout 1800 vvp -n $work/$name.vvp >> $log 2>&1 || true
+grep "^XCHECK" $log || true
+if grep -q "^XCHECK PASS" $log; then
+    echo "xcheck: PASS, $name"
+    exit 0
+fi
+echo "xcheck: FAIL, $name (log $log)"
+exit 1

@@ -1,0 +1,248 @@
+// Four-state reset check of tgc_engine in Icarus Verilog
+`timescale 1ns / 1ps
+
+module tgc_xcheck_tb;
+
+    localparam real CORE_PERIOD = 7.2727;
+    localparam real RING_PERIOD = 40.0;
+    localparam real RING_PHASE = 13.0;
+    localparam real RESET_FALL = 61.0;
+    localparam real RESET_LENGTH = 160.0;
+    localparam real CHECK_AFTER_RELEASE = 1000.0;
+    localparam [2:0] STATION = 3'd5;
+    localparam integer SAMPLES = 16;
+
+    reg          core_clk = 1'b0;
+    reg          core_rst_n = 1'b1;
+    reg  [191:0] sample_in_data = 192'd0;
+    reg          sample_in_valid = 1'b0;
+    reg          sample_in_line_start = 1'b0;
+    wire [63:0]  sum_out_data;
+    wire         sum_out_valid;
+    reg          ring_clk = 1'b0;
+    reg          ring_rst_n = 1'b1;
+    reg  [15:0]  ring_in_data = 16'd0;
+    reg          ring_in_valid = 1'b0;
+    reg          ring_in_start = 1'b0;
+    wire [15:0]  ring_out_data;
+    wire         ring_out_valid;
+    wire         ring_out_start;
+    reg          scan_enable = 1'b0;
+    reg          scan_mode = 1'b0;
+    reg  [4:0]   scan_in = 5'd0;
+    wire [4:0]   scan_out;
+
+    tgc_engine dut (
+        .core_clk             (core_clk),
+        .core_rst_n           (core_rst_n),
+        .sample_in_data       (sample_in_data),
+        .sample_in_valid      (sample_in_valid),
+        .sample_in_line_start (sample_in_line_start),
+        .sum_out_data         (sum_out_data),
+        .sum_out_valid        (sum_out_valid),
+        .ring_clk             (ring_clk),
+        .ring_rst_n           (ring_rst_n),
+        .ring_in_data         (ring_in_data),
+        .ring_in_valid        (ring_in_valid),
+        .ring_in_start        (ring_in_start),
+        .ring_out_data        (ring_out_data),
+        .ring_out_valid       (ring_out_valid),
+        .ring_out_start       (ring_out_start),
+        .ring_station_id      (STATION),
+        .scan_enable          (scan_enable),
+        .scan_mode            (scan_mode),
+        .scan_in              (scan_in),
+        .scan_out             (scan_out)
+    );
+
+    // clocks
+    always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+
+    initial begin
+        #(RING_PHASE);
+        forever begin
+            ring_clk = 1'b1;
+            #(RING_PERIOD / 2.0);
+            ring_clk = 1'b0;
+            #(RING_PERIOD / 2.0);
+        end
+    end
+
+    // Both resets fall together, off the clock edges, and stay low for
+    // their minimum length. Registers start unknown and the pins start high,
+    // so nothing but the reset itself clears them.
+    real release_time;
+    real window_end;
+    initial begin
+        release_time = RESET_FALL + RESET_LENGTH;
+        window_end = release_time + CHECK_AFTER_RELEASE;
+        #(RESET_FALL);
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(RESET_LENGTH);
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+    end
+
+    // edges since the fall and since the release
+    integer core_edges_after_fall = -1;
+    integer core_edges_after_release = -1;
+    integer ring_edges_after_fall = -1;
+    integer ring_edges_after_release = -1;
+
+    always @(negedge core_rst_n) core_edges_after_fall = 0;
+    always @(posedge core_rst_n) core_edges_after_release = 0;
+    always @(negedge ring_rst_n) ring_edges_after_fall = 0;
+    always @(posedge ring_rst_n) ring_edges_after_release = 0;
+
+    always @(posedge core_clk) begin
+        if (core_edges_after_fall >= 0) core_edges_after_fall = core_edges_after_fall + 1;
+        if (core_edges_after_release >= 0) core_edges_after_release = core_edges_after_release + 1;
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_edges_after_fall >= 0) ring_edges_after_fall = ring_edges_after_fall + 1;
+        if (ring_edges_after_release >= 0) ring_edges_after_release = ring_edges_after_release + 1;
+    end
+
+    // Sample traffic: a line during the reset, which must be ignored, and
+    // one of SAMPLES samples from the third edge after the release. No patch
+    // is active, so every sum is zero.
+    integer cycle;
+    integer seed = 7;
+    initial begin
+        @(negedge core_rst_n);
+        @(negedge core_clk);
+        sample_in_valid = 1'b1;
+        sample_in_line_start = 1'b1;
+        for (cycle = 0; cycle < 12; cycle = cycle + 1) begin
+            sample_in_data = {$random(seed), $random(seed), $random(seed), $random(seed), $random(seed), $random(seed)};
+            @(negedge core_clk);
+            sample_in_line_start = 1'b0;
+        end
+        sample_in_valid = 1'b0;
+
+        wait (core_edges_after_release == 2);
+        @(negedge core_clk);
+        sample_in_valid = 1'b1;
+        sample_in_line_start = 1'b1;
+        for (cycle = 0; cycle < 4 * SAMPLES; cycle = cycle + 1) begin
+            sample_in_data = {$random(seed), $random(seed), $random(seed), $random(seed), $random(seed), $random(seed)};
+            @(negedge core_clk);
+            sample_in_line_start = 1'b0;
+        end
+        sample_in_valid = 1'b0;
+        sample_in_data = 192'd0;
+    end
+
+    // Ring traffic: a stray beat without a header, which the station must
+    // not forward, then reads of ID and STATUS from this station and a write
+    // for another station, from the fourth ring edge after the release.
+    task send_frame;
+        input [15:0] header;
+        input [15:0] address;
+        input [31:0] data;
+        begin
+            ring_in_valid = 1'b1;
+            ring_in_start = 1'b1;
+            ring_in_data = header;
+            @(negedge ring_clk);
+            ring_in_start = 1'b0;
+            ring_in_data = address;
+            @(negedge ring_clk);
+            ring_in_data = data[31:16];
+            @(negedge ring_clk);
+            ring_in_data = data[15:0];
+            @(negedge ring_clk);
+            ring_in_valid = 1'b0;
+            ring_in_data = 16'd0;
+        end
+    endtask
+
+    initial begin
+        wait (ring_edges_after_release == 3);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = 16'h4005;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'd0;
+        @(negedge ring_clk);
+        send_frame({2'd2, 11'd0, STATION}, 16'h8032, 32'hdead_beef);
+        send_frame({2'd2, 11'd0, STATION}, 16'h8030, 32'h0000_0000);
+        send_frame({2'd1, 11'd0, STATION + 3'd1}, 16'h0012, 32'h1234_5678);
+    end
+
+    // checks
+    integer errors = 0;
+    integer core_checks = 0;
+    integer ring_checks = 0;
+    integer words = 0;
+    reg     id_seen = 1'b0;
+
+    task report_error;
+        input [8*96-1:0] message;
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("XCHECK ERROR %0.3f ns: %0s", $realtime, message);
+        end
+    endtask
+
+    // Outputs are judged at every falling edge of their own clock, from the
+    // third rising edge after the fall until the window ends.
+    always @(negedge core_clk) begin
+        if (core_edges_after_fall >= 3 && $realtime <= window_end) begin
+            core_checks = core_checks + 1;
+            if (^sum_out_valid === 1'bx)
+                report_error("sum_out_valid is X or Z");
+            if (^sum_out_data === 1'bx)
+                report_error("sum_out_data has X or Z bits");
+            if (!core_rst_n || core_edges_after_release < 3) begin
+                if (sum_out_valid !== 1'b0)
+                    report_error("sum_out_valid is not low in reset");
+                if (sum_out_data !== 64'd0)
+                    report_error("sum_out_data is not zero in reset");
+            end else begin
+                if (sum_out_data !== 64'd0)
+                    report_error("sum_out_data is not zero with no patch active");
+                if (sum_out_valid === 1'b1)
+                    words = words + 1;
+            end
+        end
+    end
+
+    always @(negedge ring_clk) begin
+        if (ring_edges_after_fall >= 3 && $realtime <= window_end) begin
+            ring_checks = ring_checks + 1;
+            if (^ring_out_valid === 1'bx)
+                report_error("ring_out_valid is X or Z");
+            if (^ring_out_start === 1'bx)
+                report_error("ring_out_start is X or Z");
+            if (^ring_out_data === 1'bx)
+                report_error("ring_out_data has X or Z bits");
+            if (!ring_rst_n && {ring_out_data, ring_out_valid, ring_out_start} !== 18'd0)
+                report_error("ring outputs are not zero in reset");
+            if (ring_rst_n && ring_edges_after_release <= 5 && {ring_out_data, ring_out_valid, ring_out_start} !== 18'd0)
+                report_error("ring outputs are not zero before the first header");
+            if (ring_out_data === 16'h5400 + STATION)
+                id_seen = 1'b1;
+        end
+    end
+
+    initial begin
+        #(RESET_FALL + RESET_LENGTH + CHECK_AFTER_RELEASE + 1.0);
+        if (words != SAMPLES)
+            report_error("the line after the release did not give one word per sample");
+        if (!id_seen)
+            report_error("the ID read after the release was not answered");
+        $display("XCHECK %0d core cycles and %0d ring cycles checked, %0d words, ID %0s",
+                 core_checks, ring_checks, words, id_seen ? "read" : "not read");
+        if (errors == 0)
+            $display("XCHECK PASS");
+        else
+            $display("XCHECK FAIL: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
