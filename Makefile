@@ -137,3 +137,6 @@ check-floorplan-cases:
 
 clean-flow:
 	rm -rf $(WORK) $(BUILD)/tgc_tile $(BUILD)/tgc_engine $(BUILD)/sram
+
+# the project's own checks beside sign-off
+-include scripts/checks.mk

@@ -322,9 +322,11 @@ if {$level eq "tgc_engine"} {
   }
 
   # halos: no cell within the planned distance of a macro
+  set tile_halo [dict get $settings TGC_TILE_HALO]
+  set sram_halo [dict get $settings TGC_SRAM_HALO]
   set halos {}
-  foreach tile $tiles { lappend halos [list $tile 5.0] }
-  foreach sram $srams { lappend halos [list $sram 10.0] }
+  foreach tile $tiles { lappend halos [list $tile $tile_halo] }
+  foreach sram $srams { lappend halos [list $sram $sram_halo] }
   set intruders 0
   foreach item $halos {
     lassign $item macro halo
@@ -343,9 +345,9 @@ if {$level eq "tgc_engine"} {
     }
   }
   if {$intruders} {
-    fail "$level halos: $intruders cells within 5 um of a tile or 10 um of an SRAM"
+    fail "$level halos: $intruders cells within $tile_halo um of a tile or $sram_halo um of an SRAM"
   } else {
-    pass "$level halos: no cell within 5 um of a tile or 10 um of an SRAM"
+    pass "$level halos: no cell within $tile_halo um of a tile or $sram_halo um of an SRAM"
   }
 } elseif {[llength $tiles] || [llength $srams]} {
   fail "$level holds macros"

@@ -10,8 +10,8 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set channel $::env(TGC_CHANNEL)
-set tile_halo 5.0
-set sram_halo 10.0
+set tile_halo $::env(TGC_TILE_HALO)
+set sram_halo $::env(TGC_SRAM_HALO)
 
 proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 proc micron {master side} {
