@@ -70,10 +70,12 @@ $(BUILD)/tgc_tile/placed.checked: $(BUILD)/tgc_tile/placed.odb $(CHECK_LIB) $(wi
 	touch $@
 
 $(BUILD)/tgc_tile/place_timing.rpt: $(BUILD)/tgc_tile/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl
-	TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -log $@ flow/lib/report_place.tcl
+	TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -log $@.part flow/lib/report_place.tcl
+	mv $@.part $@
 
 $(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.checked flow/lib/abstract.tcl constraints/tgc_tile/func.sdc
-	for corner in slow typ fast; do \
+	rm -f $@
+	for corner in typ fast slow; do \
 	  TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb TGC_CORNER=$$corner \
 	    $(OPENROAD) -log $(BUILD)/tgc_tile/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
@@ -103,7 +105,8 @@ $(BUILD)/tgc_engine/placed.checked: $(BUILD)/tgc_engine/placed.odb $(CHECK_LIB) 
 	touch $@
 
 $(BUILD)/tgc_engine/place_timing.rpt: $(BUILD)/tgc_engine/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl
-	TGC_LEVEL=tgc_engine TGC_DB=$(ENGINE_RESULTS)/3_place.odb $(OPENROAD) -log $@ flow/lib/report_place.tcl
+	TGC_LEVEL=tgc_engine TGC_DB=$(ENGINE_RESULTS)/3_place.odb $(OPENROAD) -log $@.part flow/lib/report_place.tcl
+	mv $@.part $@
 
 # continuous integration: the tile through global placement
 ci: ci-flow
