@@ -438,3 +438,145 @@ mask is tied high, since words are always written whole.
 The SRAM input registers have no reset and change only at clock edges (see
 *Clocks, resets and modes*). Between lines and bursts ``A_MEN`` is low, which
 is most of the SRAMs' idle power.
+
+Partitions and floorplan
+------------------------
+
+``tgc_tile`` is hardened once and placed four times. It routes Metal1 to
+Metal5 and has its supply pins on Metal5. ``tgc_engine`` holds the four
+tiles, the eight SRAMs and the top units, and routes up to TopMetal2.
+
+::
+
+  north: sum_out_data[16t+15:16t] above tile t, sum_out_valid
+  +------------------------------------------------------------------------+
+  | north band: upper SRAM pins and registers, output collector, sum output |
+  | [upper SRAM MX]       | [upper SRAM MX]       | ...  (one column a tile)|
+  |  halo, no pins between the two SRAMs                                   |
+  | [lower SRAM R0]       | [lower SRAM R0]       | ...                    |
+  | band M: lower SRAM pins and registers, slope feeder                    |
+  | [ tile 0 ] 25 [ tile 1 ] 25 [ tile 2 ] 25 [ tile 3 ]                   |
+  | south band: input register, feeders, line control                     |
+  +------------------------------------------------------------------------+
+  south: sample_in_data[48t+47:48t] below tile t, valid, line start, core_clk
+  west: ring_*, scan_*
+
+Data flows south to north. Each tile's sample slice enters below it and its
+sum leaves above it, so the 192-bit bus never runs along the die. Both SRAMs
+of a tile stand in its column. The lower one (R0) faces its pins south into
+band M, toward the tile, and the upper one is mirrored (MX) and faces its
+pins north into the north band (DR-11). The ring station sits at the west
+edge. The tiles keep a 5 um halo and the SRAMs a 10 um halo, and the 25 um
+channels between tiles carry wires only.
+
+Tile pins follow the same flow: ``sample_*``, ``zone_*``, ``clock_enable``,
+``core_clk`` and ``core_rst_n`` on the south edge, ``sum_*`` on the north
+edge and ``scan_*`` on the west edge. ``slope_*`` is on the south edge too,
+although the slope feeder stands in band M north of the tile. That costs up to
+about 0.8 mm of wire on 37 nets and is a candidate for the next floorplan.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The first synthesis of the full-size RTL (``make tile-synth engine-synth``,
+counted on the mapped netlist without buffers) gave:
+
+===========  ===========  ============  ==========  ==========================
+Level        Planned      Synthesized   Flip-flops  Cell area with scan (um2)
+===========  ===========  ============  ==========  ==========================
+tgc_tile     17,000       15,412        2,336       279,779
+tgc_engine   10,000       6,318         2,322       200,734 (and 395,908 SRAM)
+===========  ===========  ============  ==========  ==========================
+
+The tile is 9% under the plan and the top 37% under it. The plan had
+counted about 2,500 cells for each slope fetch, and the synthesized one has
+about 300 besides its two SRAMs, since it holds only capture, feeder and
+sequencer registers. The line control came out at 2,354 cells against 2,500.
+The engine's planned size is therefore about 4 x 15,400 + 6,300 = 68,000
+cells and eight SRAMs, not 78,000. Nothing was padded or cut, and the locked
+cell ceilings (34,000 and 20,000) are not affected.
+
+Placement adds tie cells (every flip-flop without a reset has a reset pin
+that must be tied), buffers and resized cells, so the placed tile has 18,283
+cells.
+
+The outlines follow from the cell areas. The tile's core is the cell area
+over 0.59, at the plan's aspect, which gives a core of 620.16 x 767.34 um and
+a die of 629.76 x 782.46 um (the plan estimated 665 x 820 um). The engine's
+core width is set by the row of tiles, 4 x 629.76 + 5 x 25 = 2,644 um. Its
+core area is the tile footprints plus the top's cells and SRAMs over 0.53::
+
+    4 x 492,762 + (200,734 + 395,908) / 0.53 = 3,097,000 um2
+    height = 3,097,000 / 2,644 = 1,171.8 um
+
+The die is 2,664.48 x 1,194.48 um (3.18 mm2), a ratio of 2.23 against the
+required 2.2. Utilization at the floorplan is 58.8% in the tile and 52.9% at
+the top (counted outside the tile footprints), against 59% and 53%.
+
+================================  =====================  ================================
+Margin                            Budget                 Split
+================================  =====================  ================================
+latency                           20 cycles              13 used, 7 spare for stages
+clock insertion                   4.6 ns                 2.3 ns to a tile's clock pin,
+                                                         2.0 ns inside the tile
+static IR drop                    3% per rail            1.5% in a tile, 1.5% at the top
+stage balance                     1.5 ns spread          placed tile: 1.44 ns
+================================  =====================  ================================
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's port budgets are derived from the engine's timing and count from
+the mean arrival of ``core_clk`` at the tile's registers. They are the
+tile's own limits, not locked ones.
+
+===================================================  =========  =========
+Ports                                                Max        Min
+===================================================  =========  =========
+``sample_data``, ``slope_*``, ``scan_in``            2.5 ns     0 ns
+``sample_valid``, ``sample_phase``, ``zone_*``,      3.5 ns     0 ns
+``clock_enable``, ``core_rst_n``, ``scan_enable``
+every output                                         3.0 ns     0 ns
+every port in scan shift                             10 ns      0 ns
+===================================================  =========  =========
+
+The sample word and the slope pair come straight from engine registers
+(feeder 2 below the tile, the slope feeder in band M): 0.5 ns of
+clock-to-output, at most 1.5 ns of buffered wire and 0.5 ns of skew between
+engine and tile registers give 2.5 ns. The line controls are decoded once at
+the centre of the south band and reach all four tiles up to 1.4 mm away:
+1.2 ns of register and decode, 1.8 ns of wire and the same skew give 3.5 ns.
+The engine run showed ``sample_valid`` reaching tile 3 at 3.35 ns. The
+collector in the north band takes ``sum_*`` past the SRAM stack (up to
+600 um, 1.2 ns buffered) with 0.3 ns of setup and the skew, so 3.0 ns of
+output delay leaves the engine about 1 ns and the tile 4 ns after its
+register. Every port is driven by a ``sg13g2_buf_4`` and sees 20 fF.
+
+Power grid
+----------
+
+A tile has Metal1 rails and Metal4 and Metal5 stripes (2 um wide at a
+37.8 um pitch). The Metal5 stripes are its supply pins. The engine has
+TopMetal1 stripes (3 um at 75.6 um) and TopMetal2 stripes (4 um at 75.6 um),
+which are the engine's supply pins and where the chip grid lands. Over each
+tile the TopMetal1 stripes connect down to the tile's Metal5 pins. Over each
+SRAM, Metal5 stripes (2 um at 20 um) cross its Metal4 pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and connect up to TopMetal1.
+
+TopMetal2 stripes are kept at 4 um, under the 5 um width above which the
+kit's TM2.bR spacing rule applies, and a project script measures that rule
+on the GDS. The 3% static drop is shared as 1.5% in a tile and 1.5% at the
+top, because the drops of the two levels add.
+
+Sign-off
+--------
+
+The levels are ``tgc_tile`` and ``tgc_engine``, each with its configuration
+in ``signoff/``, which includes the locked limits of its name. The tile is
+tested in place by the engine's testbench, which prints
+``FIGURE element_samples_per_cycle`` from its sustained workload and
+``FIGURE latency_cycles`` from every run. The project's own scripts cover
+what ``signoff`` does not measure: stage balance, clock insertion delay
+through the hierarchy, flat timing, fanout after placement with the list of
+clones, idle power, utilization, channels and aspect, TM2.bR spacing, the
+scan shift through every chain and the four-state reset simulation.

@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run that decided something, failed ones too. Timing is at the slow
+corner (1.08 V, 125 C) in functional mode with 5% derates and 0.2 ns of setup
+uncertainty. Before the clock tree the clocks are ideal and parasitics are
+placement estimates. Hold is reported but not yet repaired at placement.
+Area is the utilization of the core (at the top, outside the tile
+footprints). Overflow and DRC count need routing and are blank until then.
+
+=====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
+Run    Level       Stage        WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC  Area        Record
+=====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
+T1     tgc_tile    placement    0.000        0.000      +0.122                    60.9%       `T1 <T1_tile_place.rst>`_
+E1     tgc_engine  placement    -0.433       -1.136     -0.554                                `E1, E2 <E1_engine_place.rst>`_
+E2     tgc_engine  placement    0.000        0.000      -0.555                    54.0%       `E1, E2 <E1_engine_place.rst>`_
+=====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
+
+The worst setup slack is positive in T1 (+1.323 ns) and E2 (+0.111 ns), so
+WNS reads zero. The runs are made by ``make engine-place`` at 8 threads and
+repeat to the picosecond. The pictures of the placed levels are in
+``pictures/``.
