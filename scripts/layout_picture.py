@@ -46,7 +46,7 @@ for layer in view.each_layer():
         layer.visible = False
 
 view.zoom_fit()
-box = view.box()
+box = view.cellview(0).layout().top_cell().dbbox()
 height = max(1, int(args.width * box.height() / max(box.width(), 1e-9)))
 view.save_image(args.out, args.width, height)
 print(f"layout_picture: wrote {args.out} ({args.width} x {height})")
