@@ -157,3 +157,7 @@ clean-flow:
 
 # the project's own checks beside sign-off
 -include scripts/checks.mk
+
+# back end of each level: clock tree, routing, GDS and views
+-include flow/tgc_tile/backend.mk
+-include flow/tgc_engine/backend.mk
