@@ -2,10 +2,10 @@
 // Every cycle the word in the input register is decoded against the line
 // state into the tiles' control pins, which the tiles register at edge 1.
 // Ring transfers arrive from the bridge one at a time: zone ends are kept
-// here, slope writes are judged here and done by the slope fetch units, and
-// commits are judged against the zone table of the bank they name. At a line
-// end a pending bank is swapped in and the engine arms: clear, zone 0 burst,
-// strobe, zone 1 burst.
+// here with a registered validity bit per bank, slope writes are judged here
+// and done by the slope fetch units, and commits are judged against the
+// validity bit of the bank they name. At a line end a pending bank is
+// swapped in and the engine arms: clear, zone 0 burst, strobe, zone 1 burst.
 
 module tgc_line_control (
     input  wire        core_clk,
@@ -105,33 +105,23 @@ module tgc_line_control (
     wire zone_write = zone_command & ~bank_locked;
     wire write_refused = (slope_command | zone_command) & bank_locked;
 
-    // zone table check of the named bank
-    wire         commit_bank = transfer_data[0];
-    wire [239:0] named_table = commit_bank ? zone_table[479:240] : zone_table[239:0];
-    reg          named_table_valid;
-    reg          commit_command;
-    reg          commit_table_valid;
-    integer      entry_index;
+    // A commit is judged one cycle after it arrives and only selects the
+    // registered validity of the bank it names. A bank's validity settles two
+    // edges after a zone-table write to it, and the next transfer needs a
+    // whole handshake of at least 15 core cycles, so a commit never sees a
+    // stale bit.
+    wire  [1:0] table_valid;
+    wire        commit_bank = transfer_data[0];
+    reg         commit_command;
+    reg         commit_table_valid;
 
-    always @(*) begin
-        named_table_valid = (named_table[15:0] >= 16'd8);
-        for (entry_index = 1; entry_index < 15; entry_index = entry_index + 1) begin
-            if ({1'b0, named_table[16*entry_index +: 16]} < {1'b0, named_table[16*entry_index-16 +: 16]} + 17'd8) begin
-                named_table_valid = 1'b0;
-            end
-        end
-    end
-
-    // A commit is judged one cycle after it arrives, with the table check
-    // registered. The held transfer and the zone tables cannot change in
-    // between, since the next transfer needs a whole handshake.
     always @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             commit_command <= 1'b0;
             commit_table_valid <= 1'b0;
         end else begin
             commit_command <= transfer_valid & (transfer_kind == KIND_COMMIT);
-            commit_table_valid <= named_table_valid;
+            commit_table_valid <= table_valid[commit_bank];
         end
     end
 
@@ -277,6 +267,9 @@ module tgc_line_control (
     genvar bank, entry;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : table_bank
+            wire [14:0] entry_valid;
+            reg         bank_valid;
+
             for (entry = 0; entry < 15; entry = entry + 1) begin : table_entry
                 wire       entry_clock;
                 reg [15:0] zone_end_value;
@@ -298,6 +291,25 @@ module tgc_line_control (
 
                 assign zone_table[240*bank+16*entry+15:240*bank+16*entry] = zone_end_value;
             end
+
+            // zone length checks
+            assign entry_valid[0] = (zone_table[240*bank+15:240*bank] >= 16'd8);
+            for (entry = 1; entry < 15; entry = entry + 1) begin : length_check
+                assign entry_valid[entry] = ({1'b0, zone_table[240*bank+16*entry+15:240*bank+16*entry]} >= {1'b0, zone_table[240*bank+16*entry-1:240*bank+16*entry-16]} + 17'd8);
+            end
+
+            // Validity is registered from the bank's own ends every cycle, so
+            // it follows each zone-table write one edge later and a core
+            // reset clears it with the table.
+            always @(posedge core_clk or negedge core_reset_n) begin
+                if (!core_reset_n) begin
+                    bank_valid <= 1'b0;
+                end else begin
+                    bank_valid <= &entry_valid;
+                end
+            end
+
+            assign table_valid[bank] = bank_valid;
         end
     endgenerate
 
