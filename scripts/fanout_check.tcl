@@ -109,7 +109,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "fanout_check: [llength $clones] clone registers (slow corner, func mode, placement parasitics)"
-puts [format "  %-58s %9s %9s %6s" register "D slack" "Q slack" sinks]
+if {[llength $clones]} {
+  puts [format "  %-58s %9s %9s %6s" register "D slack" "Q slack" "Q sinks"]
+}
 foreach name [lsort -dictionary [lmap inst $clones {$inst getName}]] {
   set inst [$block findInst $name]
   puts [format "  %-58s %9s %9s %6d" $name [pin_slack $inst D] [pin_slack $inst Q] [sink_count $inst Q]]
@@ -149,7 +151,7 @@ if {[dict size $groups]} {
   }
   estimate_parasitics -placement
   puts "fanout_check: slack before cloning, estimated by merging each group into one register (no re-buffering)"
-  puts [format "  %-20s %-44s %9s %9s %6s" group register "D slack" "Q slack" sinks]
+  puts [format "  %-20s %-44s %9s %9s %6s" group register "D slack" "Q slack" "Q sinks"]
   foreach item [lsort -index 0 $merged] {
     lassign $item key keep copies
     puts [format "  %-20s %-44s %9s %9s %6d" "$key ($copies)" [$keep getName] [pin_slack $keep D] [pin_slack $keep Q] [sink_count $keep Q]]
