@@ -1,0 +1,40 @@
+# Timing of a tile database at one corner in one mode, with propagated
+# clocks. Set TGC_DB, TGC_CORNER and TGC_MODE, and TGC_SPEF for extracted
+# parasitics or TGC_PARASITICS (placement or global_routing) for estimates.
+
+source [file dirname [info script]]/session.tcl
+set corner $::env(TGC_CORNER)
+set mode $::env(TGC_MODE)
+load_level tgc_tile $::env(TGC_DB) $corner
+
+# An input delay with a reference pin can't be replaced in OpenSTA, so each
+# mode gets a session of its own.
+set ::clock_tree_built 1
+read_sdc constraints/tgc_tile/$mode.sdc
+
+set parasitics placement
+if {[info exists ::env(TGC_PARASITICS)]} {
+  set parasitics $::env(TGC_PARASITICS)
+}
+if {[info exists ::env(TGC_SPEF)] && $::env(TGC_SPEF) ne ""} {
+  read_spef $::env(TGC_SPEF)
+  set parasitics extracted
+} elseif {$parasitics eq "global_routing"} {
+  # Guides are not kept in the database, so the estimate needs a global
+  # route of its own.
+  set_routing_layers -signal Metal2-Metal5
+  set ::env(MAX_ROUTING_LAYER) Metal5
+  source [file dirname [info script]]/global_route.tcl
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "tile_timing: %s %s %s setup %.3f ns TNS %.3f ns hold %.3f ns" $mode $corner $parasitics $setup $tns $hold]
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,79 @@
+# Tile back end: clock tree, routing, GDS, views and sign-off
+
+# The back end runs at six threads whatever NUM_CORES the caller gives.
+TILE_CORES := 6
+TILE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) NUM_CORES=$(TILE_CORES) \
+	DESIGN_CONFIG=$(PROJECT)/flow/tgc_tile/config.mk
+TILE_OPENROAD = openroad -no_init -threads $(TILE_CORES) -exit
+TILE_BUILD = $(BUILD)/tgc_tile
+TILE_SETTINGS = flow/tgc_tile/config.mk flow/lib/common.mk
+TILE_CORNERS = slow fast
+
+.PHONY: tile-cts tile-grt tile-route tile-final tile-views tile-signoff tile-stage-balance
+
+# clock tree, with timing repair at both corners
+tile-cts: $(TILE_BUILD)/cts.odb $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/insertion_$(corner).rpt)
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/placed.odb flow/tgc_tile/clock.tcl $(TILE_SETTINGS) constraints/tgc_tile/func.sdc
+	$(TILE_BACKEND) clean_cts
+	$(TILE_BACKEND) cts
+	ln -sf $(TILE_RESULTS)/4_cts.odb $@
+
+$(TILE_BUILD)/insertion_%.rpt: $(TILE_BUILD)/cts.odb flow/lib/tile_insertion.tcl flow/lib/session.tcl
+	TGC_DB=$(TILE_RESULTS)/4_cts.odb TGC_CORNER=$* $(TILE_OPENROAD) -log $@.part flow/lib/tile_insertion.tcl
+	mv $@.part $@
+
+# global route with its repairs and antenna diodes
+tile-grt: $(TILE_BUILD)/grt.odb
+
+$(TILE_BUILD)/grt.odb: $(TILE_BUILD)/cts.odb flow/lib/global_route.tcl flow/tgc_tile/route_report.tcl
+	$(TILE_BACKEND) clean_route
+	$(TILE_BACKEND) grt
+	ln -sf $(TILE_RESULTS)/5_1_grt.odb $@
+
+# detailed route and fill cells
+tile-route: $(TILE_BUILD)/routed.odb
+
+$(TILE_BUILD)/routed.odb: $(TILE_BUILD)/grt.odb
+	rm -f $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.*
+	$(TILE_BACKEND) route
+	ln -sf $(TILE_RESULTS)/5_route.odb $@
+
+# final database, DEF, netlist, parasitics and GDS
+tile-final: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/routed.odb
+	$(TILE_BACKEND) clean_finish
+	$(TILE_BACKEND) finish
+	ln -sf $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/final.def
+	ln -sf $(TILE_RESULTS)/6_final.spef $(TILE_BUILD)/final.spef
+	ln -sf $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
+	ln -sf $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	ln -sf $(TILE_RESULTS)/6_final.odb $@
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb
+
+# Views for the engine from the routed tile with its extracted parasitics,
+# each corner in a session of its own, since with several corners loaded
+# the fast model gets the slow clock-to-output. They replace the placed
+# tile's views that tile-abstract writes under the same names.
+TILE_VIEW_CORNERS = typ fast slow
+tile-views: $(TILE_BUILD)/views.done
+
+$(TILE_BUILD)/views.done: $(TILE_BUILD)/final.odb flow/lib/abstract.tcl flow/lib/abstract_access.tcl \
+		flow/lib/session.tcl flow/lib/flow_sdc.tcl constraints/tgc_tile/func.sdc
+	rm -f $@ $(TILE_BUILD)/tgc_tile.lef
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/6_final.odb TGC_SPEF=$(TILE_RESULTS)/6_final.spef TGC_CORNER=$$corner \
+	    $(TILE_OPENROAD) -log $(TILE_BUILD)/views_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+	touch $@
+
+# stage balance on the routed tile
+tile-stage-balance: $(TILE_BUILD)/final.odb
+	TGC_DB=$(TILE_RESULTS)/6_final.odb TGC_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  $(TILE_OPENROAD) -log $(TILE_BUILD)/stage_balance_routed.log scripts/stage_balance.tcl
+
+# sign-off of the whole tile
+tile-signoff: $(TILE_BUILD)/final.odb
+	signoff run signoff/tgc_tile.toml --out $(BUILD)/signoff/tgc_tile -j $(TILE_CORES)
