@@ -42,14 +42,14 @@ module tgc_engine_tb;
 
   // ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic [191:0] sample_in_data = '0;
   logic sample_in_valid = 1'b0;
   logic sample_in_line_start = 1'b0;
   logic [63:0] sum_out_data;
   logic sum_out_valid;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic [15:0] ring_in_data = '0;
   logic ring_in_valid = 1'b0;
   logic ring_in_start = 1'b0;
@@ -853,12 +853,17 @@ module tgc_engine_tb;
       join_none
 
       // power-on reset of both domains
+      // The pins start high for three ring cycles, so that both reset synchronizers
+      // leave their unknown start state and the reset acts on a falling edge.
       ring_quiet();
       core_quiet();
-      #200;
+      #120;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      #160;
       core_watch = 1'b1;
       ring_watch = 1'b1;
-      #200;
+      #120;
       core_rst_n = 1'b1;
       ring_rst_n = 1'b1;
       repeat (4) @(negedge ring_clk);
