@@ -890,6 +890,20 @@ def core_reset(case):
     case.quiet_status()
     case.read(m.RING_STATUS)
 
+    # Core resets with the bridge idle after one transfer, so that request and acknowledge
+    # both stand at one. A reset that falls up to two core cycles before a ring edge
+    # clears the ring half while the acknowledge synchronizer still holds the one, and
+    # nothing may then read as busy or lost.
+    case.clear_ring_status()
+    for offset_ps in (5000, 12000, 16000, 19000):
+        case.clear_status()
+        case.ring_idle(SYNC)
+        case.reset("ring", CORE, offset_ps=offset_ps, cycles=4)
+        case.engine.core_reset()
+        case.wait_reset("ring", CORE, 4)
+        case.read(m.RING_STATUS)
+        case.quiet_status()
+
 
 def ring_reset(case):
     start_engine(case, first_end=700)
