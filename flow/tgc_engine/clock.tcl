@@ -1,10 +1,120 @@
-# Clock tree hook: port budgets against the built tree, then timing repair
+# Clock hook: SRAM parents, tile trunk and latencies on the built register
+# tree, then port budgets against the tree, SRAM hold cells and timing repair
 
+source $::env(TGC_FLOW_LIB)/engine_clock.tcl
+set block [ord::get_db_block]
+set clock_net [$block findNet core_clk]
+set register_roots [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM parents
+# A buffer in front of each capture gate drives the gate and the SRAM's clock
+# pin, so the macro and its 32 capture registers share one parent and the
+# gate's leaves keep 8 sinks at most.
+foreach pin $::sram_clock_pins {
+  lassign $pin sram_name clock_pin
+  set gate [$block findInst [regsub {u_sram/u_macro$} $sram_name u_capture_gate/u_cell]]
+  set gate_clock [$gate findITerm CLK]
+  regexp {tile_column\\?\[(\d+)\\?\].*bank_column\\?\[(\d+)\\?\]} $sram_name -> tile bank
+  lassign [pin_centre $gate_clock] gate_x gate_y
+  lassign [pin_centre [find_iterm $sram_name $clock_pin]] sram_x sram_y
+  set parent [insert_in_front sg13g2_buf_4 [list $gate_clock] sram_clock_parent_${tile}_$bank \
+    [expr {($gate_x + $sram_x) / 2}] [expr {($gate_y + $sram_y) / 2}]]
+  set parent_net [[$parent findITerm X] getNet]
+  $parent_net setSigType CLOCK
+  [find_iterm $sram_name $clock_pin] connect $parent_net
+}
+
+# tile trunk
+# A symmetric H in the south band: from a split point midway between the
+# pairs of tiles, equal arms to the middle of each pair, and equal arms on to
+# each tile's clock pin, with a buffer every 220 um or less.
+set tile_pins [lsort -real -index 0 [lmap pin $::tile_clock_pins {
+  set iterm [find_iterm {*}$pin]
+  list {*}[pin_centre $iterm] $iterm
+}]]
+set trunk_y [expr {[lindex $tile_pins 0 1] - $::env(TGC_TILE_HALO) - 6.0}]
+set left_x [expr {([lindex $tile_pins 0 0] + [lindex $tile_pins 1 0]) / 2}]
+set right_x [expr {([lindex $tile_pins 2 0] + [lindex $tile_pins 3 0]) / 2}]
+set split_x [expr {($left_x + $right_x) / 2}]
+proc arm_points {from to y} {
+  set count [expr {int(ceil(abs($to - $from) / 220.0))}]
+  return [lmap step [lsearch -all [lrepeat $count x] x] {list [expr {$from + ($to - $from) * ($step + 1) / $count}] $y}]
+}
+set trunk_root [place_buffer sg13g2_buf_8 tile_clock_split $clock_net $split_x $trunk_y]
+set index 0
+foreach {pair_x first second} [list $left_x 0 1 $right_x 2 3] {
+  set pair_net [buffer_chain sg13g2_buf_8 tile_clock_arm_$index $trunk_root [arm_points $split_x $pair_x $trunk_y]]
+  foreach tile [list $first $second] {
+    lassign [lindex $tile_pins $tile] pin_x pin_y iterm
+    set tile_net [buffer_chain sg13g2_buf_8 tile_clock_leg_$tile $pair_net [arm_points $pair_x $pin_x $trunk_y]]
+    $iterm connect $tile_net
+  }
+  incr index
+}
+estimate_parasitics -placement
+
+# latencies
+# The top's registers meet the tiles' registers: their mean arrival is the
+# tile pins' arrival plus the tile's own insertion from its Liberty. Tile
+# pins get TGC_TILE_CLOCK_NS unless the register tree is later than that
+# allows, or the latest register would pass TGC_CLOCK_LIMIT_NS. Delay shared
+# by both branches goes ahead of the split, where it drops out of every path
+# between them.
+set tile_iterms [lmap pin $tile_pins {lindex $pin 2}]
+set register_pins [top_register_clock_pins core_clk]
+set register_arrivals [lmap iterm $register_pins {clock_arrival $iterm}]
+set register_arrival [mean $register_arrivals]
+set register_spread [expr {[tcl::mathfunc::max {*}$register_arrivals] - $register_arrival}]
+set tile_arrival [tcl::mathfunc::max {*}[lmap iterm $tile_iterms {clock_arrival $iterm}]]
+set tile_slew [get_property [sta_pin [lindex $tile_iterms 0]] slew_max_rise]
+set tile_insertion [liberty_clock_insertion $::env(TGC_TILE_DIR)/tgc_tile_slow.lib core_clk $tile_slew]
+set register_target [expr {min($::env(TGC_TILE_CLOCK_NS) + $tile_insertion, $::env(TGC_CLOCK_LIMIT_NS) - $register_spread)}]
+set register_target [expr {max($register_target, $register_arrival)}]
+set tile_target [expr {$register_target - $tile_insertion}]
+set shared [expr {min($tile_target - $tile_arrival, $register_target - $register_arrival)}]
+utl::info FLW 984 [format "Tree: tile pins %.3f ns, registers %.3f ns mean and %.3f ns latest, tile insertion %.3f ns." \
+  $tile_arrival $register_arrival [expr {$register_arrival + $register_spread}] $tile_insertion]
+utl::info FLW 989 [format "Targets: tile pins %.3f ns, registers %.3f ns mean." $tile_target $register_target]
+
+set trunk_input [[$block findInst tile_clock_split] findITerm A]
+lassign [pin_centre [lindex $register_roots 0]] root_x root_y
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / [engine_dbu]}]
+set shared_cells [add_clock_delay [concat $register_roots [list $trunk_input]] [lindex $tile_iterms 0] \
+  $shared core_clock_delay $port_x [expr {$trunk_y - 12.0}]]
+set tile_cells [add_clock_delay [list $trunk_input] [lindex $tile_iterms 0] \
+  [expr {$tile_target - [clock_arrival [lindex $tile_iterms 0]]}] tile_clock_delay $split_x [expr {$trunk_y - 6.0}]]
+set register_arrival [mean [lmap iterm $register_pins {clock_arrival $iterm}]]
+set register_cells [add_clock_delay $register_roots [lindex $register_pins 0] \
+  [expr {$register_target - $register_arrival}] register_clock_delay $root_x $root_y]
+utl::info FLW 985 "Clock delay cells: [llength $shared_cells] shared, [llength $tile_cells] to the tiles,\
+ [llength $register_cells] to the registers."
+foreach iterm $tile_iterms {
+  utl::info FLW 986 [format "Clock at %s: %.3f ns." [[$iterm getInst] getName] [clock_arrival $iterm]]
+}
+utl::info FLW 987 [format "Clock at the top's registers: %.3f ns mean." [mean [lmap iterm $register_pins {clock_arrival $iterm}]]]
+
+# port budgets against the tree
 # The SDC's at_mean_arrival gives a reference pin once the tree exists, so
 # the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(TGC_SDC)
 source $::env(TGC_FLOW_LIB)/flow_sdc.tcl
+# The flow leaves the scan controls free so that shift paths get hold
+# repair. Their setup is judged in shift mode at 40 ns, and in functional
+# mode they are constant, so the flow does not repair it at 7.27 ns.
+set_false_path -setup -from [get_ports {scan_enable scan_mode}]
+# With scan_mode free, the reset pins also reach the whole reset net through
+# the synchronizers' scan bypass, a shift-mode path. In functional mode they
+# only feed the synchronizers' first stages, one short wire each.
+set_false_path -setup -from [get_ports {core_rst_n ring_rst_n}]
 estimate_parasitics -placement
+
+# SRAM hold cells
+source [file join [file dirname [info script]] sram_hold.tcl]
+
+# repair
 repair_timing_helper
 detailed_placement
