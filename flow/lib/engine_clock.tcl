@@ -76,19 +76,26 @@ proc insert_in_front {cell loads name x y} {
   return [sta::sta_to_db_inst $inst]
 }
 
-# Delay cells in front of the given loads of a net, one at a time at a
-# point, until the late arrival at a probe pin has grown by the given delay.
-# Returns the cells inserted, the last one first.
+# Delay in front of the given loads of a net, placed at a point: a buffer
+# that drives the loads, then delay cells ahead of it one at a time, each
+# driving only the next, until the late arrival at a probe pin has grown by
+# the given delay. Returns the cells inserted, the first in the chain first.
 proc add_clock_delay {loads probe delay name x y} {
-  set start [clock_arrival $probe]
   set inserted {}
+  if {$delay < 0.05} { return $inserted }
+  set start [clock_arrival $probe]
+  set driver [insert_in_front sg13g2_buf_8 $loads ${name}_driver $x $y]
+  [[$driver findITerm X] getNet] setSigType CLOCK
+  set inserted [list $driver]
+  set loads [list [$driver findITerm A]]
+  estimate_parasitics -placement
   set index 0
   while {1} {
     set remaining [expr {$delay - ([clock_arrival $probe] - $start)}]
     if {$remaining < 0.05} break
-    if {$remaining > 0.45} {
+    if {$remaining > 0.5} {
       set cell sg13g2_dlygate4sd3_1
-    } elseif {$remaining > 0.18} {
+    } elseif {$remaining > 0.22} {
       set cell sg13g2_dlygate4sd1_1
     } else {
       set cell sg13g2_buf_2
@@ -121,14 +128,16 @@ proc liberty_clock_insertion {file pin slew} {
   }
   set numbers {}
   foreach key {index_1 values} {
+    set list ""
     regexp "$key\\s*\\((\[^)\]*)\\)" $table -> list
     lappend numbers [regexp -all -inline {[-0-9.eE+]+} [string map {\\ " " \" " " , " "} $list]]
   }
   lassign $numbers slews delays
+  # a scalar table has no index
+  if {[llength $slews] <= 1} { return [lindex $delays 0] }
   # a table with a second index gives the first column of each row
   set stride [expr {[llength $delays] / [llength $slews]}]
   set delays [lmap index [lsearch -all $slews *] {lindex $delays [expr {$index * $stride}]}]
-  if {[llength $slews] == 1} { return [lindex $delays 0] }
   set last [expr {[llength $slews] - 2}]
   for {set index 0} {$index < $last} {incr index} {
     if {$slew <= [lindex $slews [expr {$index + 1}]]} break

@@ -28,3 +28,27 @@ export MACRO_PLACEMENT_TCL = $(TGC_FLOW_LIB)/macro_place.tcl
 export TGC_SCAN_CHAINS = core_clk:0,1,2,3 ring_clk:4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+
+# threads
+# The engine's back end shares the machine, so every stage runs at five
+# threads whatever the caller passes.
+override export NUM_CORES = 5
+
+# clock tree
+# The tiles' and SRAMs' clock pins are kept from the tree builder and hung
+# on the tree by the clock hook. Tile pins get 2.3 ns of the 4.6 ns budget,
+# and the latest register stays 0.1 ns inside it. Buffers 200 um apart gave
+# the register tree 0.5 ns less insertion than 100 um on this die.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_sinks.tcl
+export TGC_TILE_DIR = $(TILE_DIR)
+export TGC_TILE_CLOCK_NS = 2.3
+export TGC_CLOCK_LIMIT_NS = 4.5
+export CTS_BUF_DISTANCE = 200
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS
+# The tile's layout is merged from its own run.
+export ADDITIONAL_GDS += $(TILE_DIR)/final.gds
