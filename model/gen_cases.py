@@ -554,13 +554,20 @@ def commit_rules(case):
     case.read(m.RING_STATUS)
     case.clear_ring_status()
     case.quiet_status()
-    case.write_words(0, [0])
     case.write_table(0, first_table)
     case.write_words(1, [0])
     ready = case.ring_mark()
 
-    # commit with no patch while a line runs: swap at its end
+    # Bank 0 is written while a line runs with no patch and passes every zone end of bank 0's
+    # table. A zero-weighted line must start no slope reads, which would meet the writes.
     case.core_waits(ready, idle=20)
+    started = case.line([(400, RANDOM, 400)], mark_at_start=True)
+    case.ring_waits(started)
+    case.write_words(0, [0])
+    written = case.ring_mark()
+
+    # commit with no patch while a line runs: swap at its end
+    case.core_waits(written, idle=20)
     started = case.line([(100, RANDOM, 401)], mark_at_start=True, close=False)
     case.ring_waits(started)
     case.commit(0)
