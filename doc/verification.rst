@@ -90,7 +90,9 @@ in Verilator.
        cut by a gap or by a new header (``frame_cut``), and back-to-back
        reads, while 30 lines run.
    * - ``commit_rules``
-     - A commit with no patch during a line (swap at its end), ignored
+     - Slope writes into bank 0 while a line with no patch passes every
+       zone end of bank 0's table, then lines weighted with those words. A
+       commit with no patch during a line (swap at its end), ignored
        commits, a commit rejected for each zone end broken in turn, writes
        that must do nothing, writes into the active and pending banks
        (``write_dropped``) and aliased slope addresses.
@@ -145,16 +147,26 @@ Mutants
 -------
 
 Sign-off draws its mutants from the RTL and counts one as caught when a run
-fails or hangs. The runs of seeds 1, 2 and 3 at both levels pass the bar.
-One survivor of seed 3 at the engine level had an effect at the ports and is
-now caught by the ``core_reset`` run:
+fails or hangs. We ran the default draw and seeds 1, 2 and 3 at both levels,
+and every run passes the bar. Two survivors had an effect at the ports and
+are now caught:
+
+* ``rtl/tgc_line_control.v:86: u_line_control.line_weighted stuck at 1 in
+  'u_sample_in_valid & line_active & line_weighted', in the logic of
+  u_line_control.boundary_strobe`` (seed 1 engine 107). A zero-weighted line
+  then strobes zones and starts slope reads. With no patch the reads go to a
+  bank that the ring may be writing, and a read and a write that meet in one
+  cycle put the write at the read address. The ``commit_rules`` run now
+  writes bank 0 while such a line passes its zone ends, and weights lines
+  with those words afterwards.
 
 * ``rtl/tgc_sync.v:13: u_ring_bridge.u_acknowledge_sync.data_out is never
-  reset``. A core reset that falls up to two core cycles before a ring edge,
+  reset`` (seed 3 engine 100). A core reset that falls up to two core cycles before a ring edge,
   while request and acknowledge both stand at one, clears the ring half's
   request while the synchronizer still shows the old acknowledge. The
   bridge then reads as busy for one ring cycle and ``transfer_lost`` is set
-  with no write in flight.
+  with no write in flight. The ``core_reset`` run now makes four such
+  resets and reads ``RING_STATUS`` after each.
 
 The survivors below stay. For each, we worked through the RTL for an input
 sequence that changes a port, with the ports in every cycle and within the
@@ -170,13 +182,26 @@ outcome open.
      - Why no port changes
    * - ``rtl/tgc_line_control.v:85: u_line_control.start_weighted stuck at
        1 in '~start_weighted', in the logic of u_line_control.word_zero``
-       (seed 1 engine 29, seed 2 engine 16)
+       (default draw engine 29, seed 2 engine 16)
      - The first word of a zero-weighted line steps the phase-0 elements
        instead of clearing them. Its own weight is read before the step,
        and the next word of the line, or the line end, clears every
        accumulator at the following edge, before any weight reads the step.
+   * - ``rtl/tgc_line_control.v:95: u_line_control.line_word stuck at 1 in
+       'line_word & word_zero', in the logic of u_line_control.tile_zone_clear``
+       (seed 1 engine 18)
+     - The clear then also stands between lines while the engine arms or
+       holds no patch. Every accumulator is zero then, from the line end's
+       clear or the reset, and a weighted line starts only after arming has
+       ended, when the extra clear has gone.
+   * - ``rtl/tgc_sync.v:13: u_ring_bridge.u_acknowledge_sync.first_stage is
+       never reset`` (seed 1 engine 10)
+     - Either reset clears the core half's acknowledge within three core
+       cycles and keeps it at zero, since the ring half's request is cleared
+       too. The stage has sampled that zero long before the ring half is
+       released, and the stage after it is held in reset until then.
    * - ``rtl/tgc_slope_fetch.v:68: tile_column[0].u_slope_fetch.address_valid
-       is never reset`` (seed 1 engine 91)
+       is never reset`` (default draw engine 91)
      - The synchronized core reset is low for at least one core edge, at
        which the register reloads ``read_busy``, which the reset has
        cleared, while the next stage is held in reset. Only a reset pulse
@@ -188,7 +213,7 @@ outcome open.
        can load the slope feeder, but ``slope_valid`` is held in reset, and
        the feeder is always reloaded in the edge that sets ``slope_valid``.
    * - ``rtl/tgc_line_control.v:97: u_line_control.tile_clock_enable stuck at
-       1`` (seed 1 engine 101)
+       1`` (default draw engine 101)
      - The root clock gate only saves power. When the enable is low, every
        valid, clear, strobe and slope write in the tile is low and every data
        register behind them is gated by a valid, so extra tile clock edges
@@ -208,12 +233,20 @@ outcome open.
    * - ``rtl/tgc_slope_fetch.v:172: tile_column[0].u_slope_fetch.slope_valid
        stuck at 1`` (seed 2 engine 102) and
        ``rtl/tgc_element_bank.v:37: u_element_bank.slope_input_valid stuck at
-       1`` (seed 2 tile 92)
+       1`` (seed 1 tile 105, seed 2 tile 92)
      - Between bursts the slope feeder and the tile's slope input register
        hold the last pair written, so each extra shadow write repeats a value
        that its shadow pair already holds. A pair left by a reset is
        overwritten by the zone-0 burst of the arming that must come before
        any weighted line.
+   * - ``rtl/tgc_element_bank.v:57: u_element_bank.element[15].shadow_write
+       stuck at 1`` (seed 1 tile 107) and ``rtl/tgc_element_bank.v:57:
+       'slope_input_element == INDEX' stuck at 1, in the logic of
+       u_element_bank.element[15].shadow_write`` (seed 1 tile 109)
+     - Element 15's shadow pair then also takes the other elements' words.
+       Element 15 is the last word of every burst, the slope input register
+       holds it between bursts, and every strobe comes after a burst has
+       ended, so at each strobe the pair holds its own word.
    * - ``rtl/tgc_slope_fetch.v:61: 'read_element == 4'd15' stuck at 0, in the
        logic of tile_column[2].u_slope_fetch.read_busy`` (seed 3 engine 92)
      - The sequencer keeps re-reading the zone it was last asked for, so
@@ -230,21 +263,22 @@ outcome open.
        burst ends 22 cycles after a boundary strobe while a valid zone lasts
        at least 32, so they never meet.
    * - ``rtl/tgc_tile_control.v:62: u_control.control_clear is never reset``
-       (seed 1 tile 3, and as ``tile_column[1].u_tile.u_control.control_clear``
-       seed 2 engine 91)
+       (default draw tile 3, seed 1 tile 92, and as
+       ``tile_column[1].u_tile.u_control.control_clear`` seed 2 engine 91)
      - A clear left from before a reset acts at the first tile edge after
        it, on accumulators that the reset has already cleared.
    * - ``rtl/tgc_tile_control.v:72: u_control.control_strobe is never reset``
-       (seed 1 tile 97)
+       (default draw tile 97)
      - A strobe left from before a reset copies the shadow pairs into the
        active pairs at the first tile edge after it. After a reset the
        engine holds no patch, so every weighted line comes after an arming,
        whose strobe loads the active pairs again, and zero-weighted lines
        clear the accumulators at every word.
    * - ``rtl/tgc_tile_control.v:85: u_control.stage_s1_valid is never reset``
-       (seed 1 tile 103), ``rtl/tgc_tile_control.v:72: u_control.control_valid
-       is never reset`` (seed 2 tile 98) and ``rtl/tgc_tile_control.v:85:
-       u_control.stage_w1_valid is never reset`` (seed 2 tile 108)
+       (default draw tile 103), ``rtl/tgc_tile_control.v:72:
+       u_control.control_valid is never reset`` (seed 1 tile 104, seed 2
+       tile 98) and ``rtl/tgc_tile_control.v:85: u_control.stage_w1_valid is
+       never reset`` (seed 1 tile 2, seed 2 tile 108)
      - A valid left from before a reset sends one bubble down the pipeline
        with phase 0, since the phase registers are reset. It loads S4 as
        the first phase of a sample but never reaches S5, and the first word
@@ -259,7 +293,7 @@ outcome open.
      - Why the bench cannot tell
    * - ``rtl/tgc_reset_sync.v:20: u_core_reset_ring_sync.scan_mode stuck at 1
        as the condition of 'scan_mode ? reset_in_n : second_stage', in the
-       logic of u_ring_reset_core_sync.reset_out_n`` (seed 1 engine 99)
+       logic of u_ring_reset_core_sync.reset_out_n`` (default draw engine 99)
      - The ring reset reaches the core half of the bridge without its
        synchronizer. The core half is cleared as ``ring_rst_n`` falls, up to
        three core cycles early, so a transfer whose request reaches the core
