@@ -285,6 +285,13 @@ outcome open.
        of the next line, which always has phase 0 and runs one stage behind
        it, reloads every register it touched.
 
+Six of these were also built by hand as mutants of every instance, not
+only the drawn one: the first word's clear, the clear between lines, the
+clock enable stuck at one, the tail counter stepping by two, the endless
+read and ``slope_valid`` stuck at one. All twelve runs pass on each from
+all-ones and random starts. That agrees with the reasoning above but does
+not prove it.
+
 .. list-table:: Survivors whose only effect is left open by the specification
    :header-rows: 1
    :widths: 45 55
