@@ -132,16 +132,27 @@ in Verilator.
 Figures
 -------
 
-=================================  ==============  ======================================
-Figure                             Value           Printed by
-=================================  ==============  ======================================
-``latency_cycles``                 13              every run
-``element_samples_per_cycle``      16.000          ``workload``
-``load_start_ns``, ``load_end_ns`` 171,430.1 and   ``workload``: the middle 500 samples of
-                                   185,974.1       a throughput line, the full-load window
-``idle_start_ns``, ``idle_end_ns`` 210,902.5 and   ``workload``: 2,800 cycles between lines
-                                   231,264.1       while the ring writes, the idle window
-=================================  ==============  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Value
+     - Printed by
+   * - ``latency_cycles``
+     - 13
+     - every run
+   * - ``element_samples_per_cycle``
+     - 16.000
+     - ``workload``
+   * - ``load_start_ns``, ``load_end_ns``
+     - 171,430.1 and 185,974.1
+     - ``workload``: the middle 500 samples of a throughput line, the
+       full-load window
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - 210,902.5 and 231,264.1
+     - ``workload``: 2,800 cycles between lines while the ring writes, the
+       idle window
 
 Mutants
 -------
@@ -328,15 +339,19 @@ missing synchronizer is left to the crossings check of sign-off.
 Gate-level simulation
 ---------------------
 
-`signoff` runs every run on the synthesized netlist of each level from three
-random start states and from all ones. All twelve runs pass at both levels.
-Before the power-on reset started with the pins high, every run failed from
-random starts in the first cycles that the bench judged (``sum_out_data
-changed to 811440e9f81d5a80 between words``): a reset synchronizer that
-starts at zero never gives the asynchronously reset registers a falling
-edge, so they kept their random start values. That was the bench's fault,
-not the design's. The check on the final netlist cannot run yet, since
-neither level has a final database, so sign-off fails it.
+`signoff` runs every run on the synthesized and on the final netlist of
+each level, from three random start states and from all ones. The level's
+own module comes from the netlist and the rest of the bench's design from
+the RTL, so the engine's runs take the tiles as RTL and the tile's runs
+judge the tile's netlists in place. All twelve runs pass on both netlists at
+both levels (24 of 24 items each), and no netlist differs from the RTL.
+
+Before the power-on reset started with the pins high, all twelve runs
+failed from the first random start, mostly in the first cycle that the
+bench judged (``sum_out_data changed to 811440e9f81d5a80 between words``).
+A reset synchronizer that starts at zero never gives the asynchronously
+reset registers a falling edge, so they kept their random start values.
+That was the bench's fault, not the design's.
 
 What is not checked
 -------------------
@@ -346,9 +361,9 @@ What is not checked
 * Reset pulses shorter than the specification's minimum of 160 ns, a
   ``ring_station_id`` that changes while the ring runs, and stopped clocks.
   The specification gives no outcome for them.
-* The depth counter's hold at 65,535. It needs a line of 262,144 cycles,
-  which would make one run take longer than all twelve together, and the
-  mutant runs repeat every run many times.
+* The depth counter's hold at 65,535. It needs a line of 262,144 cycles
+  (1.9 ms), more simulated time than all twelve runs together, and the
+  mutant and gate-level checks repeat every run many times.
 * Timing. The bench runs without delays on the RTL and on the synthesized
   netlist, with the kit's SRAM model. Unknown values are checked only where
   the bench tests for them, since Verilator has two states. The four-state
