@@ -10,7 +10,6 @@ CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
 CELL_MODELS := $(CHECKS)/models/sg13g2_cells.v
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2
 
 .PHONY: check-own check-own-cases
 .PHONY: check-xprop check-xprop-cases
@@ -76,10 +75,18 @@ check-fanout:
 	mkdir -p $(CHECKS)/fanout
 	$(call fanout,tgc_tile,$(BUILD)/tgc_tile/placed.odb,placed)
 	$(call fanout,tgc_engine,$(BUILD)/tgc_engine/placed.odb,placed)
-	$(call fanout,tgc_tile,$(FLOW_RESULTS)/tgc_tile/base/4_cts.odb,cts)
-	$(call fanout,tgc_engine,$(FLOW_RESULTS)/tgc_engine/base/4_cts.odb,cts)
+	$(call fanout,tgc_tile,$(BUILD)/tgc_tile/cts.odb,cts)
+	$(call fanout,tgc_engine,$(BUILD)/tgc_engine/cts.odb,cts)
 
 check-fanout-cases:
 	mkdir -p $(CHECKS)/fanout
 	! TGC_EDIT=tests/cases/fanout_bad_net.tcl $(call fanout,tgc_tile,$(BUILD)/tgc_tile/placed.odb,bad)
 	grep -q "over the limit: control_valid .* 36 sinks (data net)" $(CHECKS)/fanout/tgc_tile_bad.log
+
+# idle against full-load standard-cell power, from the workload run's windows
+check-idle-power:
+	python3 scripts/idle_power.py
+
+check-idle-power-cases:
+	! python3 scripts/idle_power.py --edit tests/cases/idle_power_tile_clock_on.sed > $(CHECKS)/power/tile_clock_on.log
+	grep -q "^idle_power: FAIL, idle power is .* of full load" $(CHECKS)/power/tile_clock_on.log

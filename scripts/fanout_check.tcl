@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [$net getName] 1
@@ -108,7 +111,7 @@ foreach inst [$block getInsts] {
     lappend clones $inst
   }
 }
-puts "fanout_check: [llength $clones] clone registers (slow corner, func mode, placement parasitics)"
+puts "fanout_check: [llength $clones] clone registers (slow corner, func mode, placement parasitics, [expr {$tree_built ? "propagated" : "ideal"}] clocks)"
 if {[llength $clones]} {
   puts [format "  %-58s %9s %9s %6s" register "D slack" "Q slack" "Q sinks"]
 }
