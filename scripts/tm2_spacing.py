@@ -87,7 +87,15 @@ def main():
         None,
         False,
     )
-    print(f"tm2_spacing: {wide.count()} wide parts (over {WIDTH_UM:g} um), limit {SPACE_UM:g} um where the run exceeds {RUN_UM:g} um")
+
+    # widest line, by the largest shrink that leaves metal
+    low, high = 0, int(round(50 / layout.dbu))
+    while high - low > 1:
+        middle = (low + high) // 2
+        low, high = (middle, high) if not metal.sized(-middle).is_empty() else (low, middle)
+    widest = 2 * low * layout.dbu
+    print(f"tm2_spacing: {wide.count()} wide parts (over {WIDTH_UM:g} um, widest line {widest:.2f} um), "
+          f"limit {SPACE_UM:g} um where the run exceeds {RUN_UM:g} um")
 
     # a gap between two wide lines is found from both sides
     violations = {}
