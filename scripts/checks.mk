@@ -1,7 +1,7 @@
-# Project checks beside sign-off: four-state reset, scan shift, TopMetal2
-# spacing, fanout and idle power, and each check seen failing on its bad
-# case. They read what the flow has built and rebuild nothing, so a missing
-# database fails the check.
+# Project checks beside sign-off, and each one failing on its bad case
+
+# The checks read what the flow has built and rebuild nothing, so a missing
+# database fails its check.
 
 BUILD ?= build
 CHECKS := $(BUILD)/checks

@@ -1,10 +1,5 @@
-# Scan chains of a placed database, traced from each scan_in port to a
-# scan_out port, and the netlist that the shift simulation runs on.
+# Scan chains of a placed database, traced from scan_in to scan_out, and its netlist
 #   TGC_DB=build/tgc_tile/placed.odb TGC_OUT=build/checks/scan/tgc_tile openroad -no_init -exit scripts/scan_shift.tcl
-# Writes OUT.v (write_verilog) and OUT.chains, one line a chain:
-#   chain SCAN_IN SCAN_OUT INVERTED segment ...
-# where a segment is "flops:N" (N flops of this level, named on the
-# following "flop" lines) or "block:INSTANCE:BIT" (chain BIT of a hardened block).
 
 set database $::env(TGC_DB)
 set output $::env(TGC_OUT)
@@ -62,6 +57,9 @@ proc reached {net inverted} {
   return $found
 }
 
+# One line a chain, "chain SCAN_IN SCAN_OUT INVERTED SEGMENT ...", where a
+# segment is flops:N (N flops of this level, listed on the flop lines that
+# follow) or block:INSTANCE:BIT (chain BIT of a hardened block).
 set channel [open $output.chains w]
 set failures 0
 set on_chain [dict create]
