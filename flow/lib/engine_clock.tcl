@@ -76,19 +76,22 @@ proc insert_in_front {cell loads name x y} {
   return [sta::sta_to_db_inst $inst]
 }
 
-# Delay in front of the given loads of a net, placed at a point: a buffer
-# that drives the loads, then delay cells ahead of it one at a time, each
-# driving only the next, until the late arrival at a probe pin has grown by
-# the given delay. Returns the cells inserted, the first in the chain first.
-proc add_clock_delay {loads probe delay name x y} {
+# Delay in front of the given loads of a net, placed at a point: with a
+# driver cell, a buffer of that cell drives the loads first. Delay cells go
+# ahead one at a time, each driving only the next, until the late arrival at
+# a probe pin has grown by the given delay. Returns the cells inserted, the
+# first in the chain first.
+proc add_clock_delay {loads probe delay name x y {driver sg13g2_buf_8}} {
   set inserted {}
   if {$delay < 0.05} { return $inserted }
   set start [clock_arrival $probe]
-  set driver [insert_in_front sg13g2_buf_8 $loads ${name}_driver $x $y]
-  [[$driver findITerm X] getNet] setSigType CLOCK
-  set inserted [list $driver]
-  set loads [list [$driver findITerm A]]
-  estimate_parasitics -placement
+  if {$driver ne ""} {
+    set inst [insert_in_front $driver $loads ${name}_driver $x $y]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    set inserted [list $inst]
+    set loads [list [$inst findITerm A]]
+    estimate_parasitics -placement
+  }
   set index 0
   while {1} {
     set remaining [expr {$delay - ([clock_arrival $probe] - $start)}]
@@ -108,6 +111,40 @@ proc add_clock_delay {loads probe delay name x y} {
     estimate_parasitics -placement
   }
   return $inserted
+}
+
+# Delay cells for a delay at the slow corner, from their delays with a light
+# load: longest first, until less than half the smallest step is left.
+proc delay_cells {delay} {
+  set cells {}
+  foreach {cell step} {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.09} {
+    while {$delay > $step - 0.045} {
+      lappend cells $cell
+      set delay [expr {$delay - $step}]
+    }
+  }
+  return $cells
+}
+
+# A chain of cells in front of one load, placed at a point, without timing
+# updates in between.
+proc add_delay_chain {load cells name x y} {
+  set index 0
+  foreach cell $cells {
+    set inst [insert_in_front $cell [list $load] ${name}_$index $x $y]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    set load [$inst findITerm A]
+    incr index
+  }
+}
+
+# Register clock pins of a clock, grouped by the net that drives them.
+proc leaf_groups {clock} {
+  set groups [dict create]
+  foreach iterm [top_register_clock_pins $clock] {
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  return $groups
 }
 
 # Rising-edge insertion delay of the tile's own tree at an input slew, from

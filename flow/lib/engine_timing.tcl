@@ -1,6 +1,7 @@
 # Timing of the engine at one corner in one mode, with propagated clocks.
-# Set TGC_DB, TGC_CORNER, TGC_MODE and TGC_PARASITICS: placement, a global
-# route guide file, or a SPEF file.
+# Set TGC_DB, TGC_CORNER, TGC_MODE and TGC_PARASITICS: placement, global
+# (a global route of its own, since the database keeps no guides) or a SPEF
+# file.
 
 source [file dirname [info script]]/session.tcl
 set corner $::env(TGC_CORNER)
@@ -15,8 +16,11 @@ read_sdc constraints/tgc_engine/$mode.sdc
 set parasitics $::env(TGC_PARASITICS)
 switch -glob $parasitics {
   placement { estimate_parasitics -placement }
-  *.guide {
-    read_guides $parasitics
+  global {
+    set ::env(MAX_ROUTING_LAYER) TopMetal2
+    set_routing_layers -signal Metal2-TopMetal2
+    source [file dirname [info script]]/global_route.tcl
+    global_route -allow_congestion
     estimate_parasitics -global_routing
   }
   default { read_spef $parasitics }

@@ -1,5 +1,8 @@
 # Engine back end: clock tree, global and detailed routing, GDS and sign-off.
 # Each target reruns its own stage from the database of the stage before.
+# Stages depend on the flow's result files, not on the links of the stages
+# before, so that a back-end target never rebuilds the tile or the
+# engine's placement: engine-place does that.
 
 ENGINE_BUILD = $(BUILD)/tgc_engine
 ENGINE_OPENROAD = openroad -no_init -threads 5 -exit
@@ -18,41 +21,41 @@ engine-final: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds
 engine-insertion: $(ENGINE_BUILD)/insertion_slow.rpt $(ENGINE_BUILD)/insertion_fast.rpt
 
 # clock tree, SRAM hold cells and repair at both corners
-$(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.odb flow/tgc_engine/clock_sinks.tcl flow/tgc_engine/clock.tcl \
+$(ENGINE_BUILD)/cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/tgc_engine/clock_sinks.tcl flow/tgc_engine/clock.tcl \
 		flow/tgc_engine/sram_hold.tcl flow/lib/engine_clock.tcl $(ENGINE_SETTINGS) constraints/tgc_engine/func.sdc
 	$(ENGINE_FLOW) clean_cts
 	$(ENGINE_FLOW) do-cts
 	ln -sf $(ENGINE_RESULTS)/4_cts.odb $@
 
-$(ENGINE_BUILD)/insertion_%.rpt: $(ENGINE_BUILD)/cts.odb flow/lib/engine_insertion.tcl flow/lib/engine_clock.tcl
+$(ENGINE_BUILD)/insertion_%.rpt: $(ENGINE_RESULTS)/4_cts.odb flow/lib/engine_insertion.tcl flow/lib/engine_clock.tcl
 	TGC_DB=$(ENGINE_RESULTS)/4_cts.odb TGC_CORNER=$* TGC_PARASITICS=placement \
 	  $(ENGINE_OPENROAD) -log $@.part flow/lib/engine_insertion.tcl
 	mv $@.part $@
 
 # global routing with the tile-edge antenna cells, repair and antenna repair
-$(ENGINE_BUILD)/grt.odb: $(ENGINE_BUILD)/cts.odb flow/tgc_engine/global_route.tcl flow/lib/global_route.tcl
+$(ENGINE_BUILD)/grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/tgc_engine/global_route.tcl flow/lib/global_route.tcl
 	$(ENGINE_FLOW) clean_route
 	$(ENGINE_FLOW) do-5_1_grt
 	ln -sf $(ENGINE_RESULTS)/5_1_grt.odb $@
 
 # detailed routing, antenna repair and filler cells
-$(ENGINE_BUILD)/route.odb: $(ENGINE_BUILD)/grt.odb
+$(ENGINE_BUILD)/route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	rm -f $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ln -sf $(ENGINE_RESULTS)/5_route.odb $@
 
 # final database, extraction report and the GDS with the tile and SRAM merged
-$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/route.odb
+$(ENGINE_BUILD)/final.odb: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_FLOW) clean_finish
 	$(ENGINE_FLOW) do-finish
 	ln -sf $(ENGINE_RESULTS)/6_final.odb $@
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb $(BUILD)/tgc_tile/final.gds
+$(ENGINE_BUILD)/final.gds: $(ENGINE_RESULTS)/6_final.odb
 	$(ENGINE_FLOW) do-gds
 	ln -sf $(ENGINE_RESULTS)/6_final.gds $@
 
 # routed picture for the run records
-engine-picture: $(ENGINE_BUILD)/final.odb
+engine-picture: $(ENGINE_RESULTS)/6_final.odb
 	echo 'read_db $(ENGINE_RESULTS)/6_final.odb; write_def $(BUILD)/pictures/tgc_engine_routed.def' > $(BUILD)/pictures/engine_def.tcl
 	$(ENGINE_OPENROAD) $(BUILD)/pictures/engine_def.tcl
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/pictures/tgc_engine_routed.def \
@@ -60,5 +63,5 @@ engine-picture: $(ENGINE_BUILD)/final.odb
 	  --layers $(PLATFORM_DIR)/sg13g2.lyp --out runs/pictures/tgc_engine_routed.png
 
 # sign-off of the engine, after the tile's own run
-engine-signoff: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds
+engine-signoff:
 	signoff run signoff/tgc_engine.toml --out $(BUILD)/signoff/tgc_engine -j 5

@@ -26,6 +26,42 @@ foreach pin $::sram_clock_pins {
   [find_iterm $sram_name $clock_pin] connect $parent_net
 }
 
+# leaf skew
+# The tree builder leaves the leaves of the register tree up to 0.9 ns
+# apart, mostly between gated branches of two to five levels. Each leaf that
+# arrives more than 0.1 ns before the 95th percentile of all leaves gets delay
+# cells ahead of its leaf buffer, so that hold repair need not slow data
+# paths that setup needs. A second pass catches what the first one left and
+# the leaves below a delayed gate.
+estimate_parasitics -placement
+set trimmed 0
+set groups [leaf_groups core_clk]
+set means [dict map {net pins} $groups {mean [lmap iterm $pins {clock_arrival $iterm}]}]
+set sorted [lsort -real [dict values $means]]
+set leaf_target [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set groups [leaf_groups core_clk]
+  set means [dict map {net pins} $groups {mean [lmap iterm $pins {clock_arrival $iterm}]}]
+  dict for {net leaf_mean} $means {
+    if {$leaf_mean > $leaf_target - 0.1} continue
+    set pins [dict get $groups $net]
+    # Only a leaf buffer that drives registers alone is delayed, since
+    # delay ahead of a branch that also drives buffers or gates would add to
+    # the delay of the leaves below it.
+    set iterms [[$block findNet $net] getITerms]
+    set driver [lindex [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength $iterms] != [llength $pins] + 1} continue
+    set cells [delay_cells [expr {$leaf_target - $leaf_mean}]]
+    if {![llength $cells]} continue
+    lassign [pin_centre [[$driver getInst] findITerm A]] x y
+    add_delay_chain [[$driver getInst] findITerm A] $cells leaf_delay_$trimmed $x $y
+    incr trimmed
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 991 [format "Leaves delayed: %d, up to the 95th percentile leaf at %.3f ns." $trimmed $leaf_target]
+
 # tile trunk
 # A symmetric H in the south band: from a split point midway between the
 # pairs of tiles, equal arms to the middle of each pair, and equal arms on to

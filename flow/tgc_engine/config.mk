@@ -45,6 +45,11 @@ export TGC_TILE_CLOCK_NS = 2.3
 export TGC_CLOCK_LIMIT_NS = 4.5
 export CTS_BUF_DISTANCE = 200
 
+# repair
+# The first routed engine read 0.45 ns worse setup after extraction than at
+# global route, so repair keeps 0.2 ns in hand.
+export SETUP_SLACK_MARGIN = 0.2
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
