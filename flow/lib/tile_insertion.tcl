@@ -56,7 +56,7 @@ puts [format "tile_insertion: %d flip-flops, late arrival min %.3f mean %.3f max
 puts "tile_insertion: first $first, last $last"
 report_clock_latency -clocks core_clk -digits 3
 if {$max_late > $limit} {
-  puts [format "tile_insertion: FAIL, %.3f ns over the limit of %.3f ns" $max_late $limit]
+  puts [format "tile_insertion: FAIL, latest arrival %.3f ns is over the limit of %.3f ns" $max_late $limit]
   exit 1
 }
 puts [format "tile_insertion: PASS, limit %.3f ns" $limit]

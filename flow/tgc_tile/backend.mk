@@ -8,6 +8,9 @@ TILE_OPENROAD = openroad -no_init -threads $(TILE_CORES) -exit
 TILE_BUILD = $(BUILD)/tgc_tile
 TILE_SETTINGS = flow/tgc_tile/config.mk flow/lib/common.mk
 TILE_CORNERS = slow fast
+TILE_TARGETS = tile-cts tile-grt tile-route tile-final tile-views tile-signoff tile-stage-balance tile-picture
+$(TILE_TARGETS): NUM_CORES = $(TILE_CORES)
+$(TILE_TARGETS): OPENROAD = $(TILE_OPENROAD)
 
 .PHONY: tile-cts tile-grt tile-route tile-final tile-views tile-signoff tile-stage-balance
 
@@ -77,3 +80,22 @@ tile-stage-balance: $(TILE_BUILD)/final.odb
 # sign-off of the whole tile
 tile-signoff: $(TILE_BUILD)/final.odb
 	signoff run signoff/tgc_tile.toml --out $(BUILD)/signoff/tgc_tile -j $(TILE_CORES)
+
+# the insertion report seen failing on a limit that the tree cannot meet
+.PHONY: tile-insertion-case
+tile-insertion-case: $(TILE_BUILD)/cts.odb
+	! TGC_DB=$(TILE_RESULTS)/4_cts.odb TGC_CORNER=slow TGC_LIMIT_NS=1.0 \
+	  $(TILE_OPENROAD) -log $(TILE_BUILD)/insertion_bad.log flow/lib/tile_insertion.tcl
+	grep -q "^tile_insertion: FAIL, latest arrival .* is over the limit of 1.000 ns" $(TILE_BUILD)/insertion_bad.log
+
+# routed picture for the run records
+TILE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+.PHONY: tile-picture
+tile-picture: $(TILE_BUILD)/final.odb
+	mkdir -p $(BUILD)/pictures
+	echo 'read_db $(TILE_RESULTS)/6_final.odb; write_def $(BUILD)/pictures/tgc_tile_routed.def' > $(BUILD)/pictures/tile_def.tcl
+	$(TILE_OPENROAD) $(BUILD)/pictures/tile_def.tcl
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/pictures/tgc_tile_routed.def \
+	  --lef $(TILE_PLATFORM)/lef/sg13g2_tech.lef --lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --gds $(TILE_PLATFORM)/gds/sg13g2_stdcell.gds --layers $(TILE_PLATFORM)/sg13g2.lyp --width 900 \
+	  --out runs/pictures/tgc_tile_routed.png
