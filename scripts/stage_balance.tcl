@@ -1,13 +1,14 @@
 # Stage balance of the tile's arithmetic pipeline (design review DR-1)
 #
-# Worst setup slack at the D pins of each arithmetic stage at the slow corner in functional
-# mode, grouped by the stage name in the register names. Control bits that
+# Worst setup slack at the D pins of each arithmetic stage at the slow corner,
+# functional mode, grouped by the stage name in the register names. Bits that
 # ride along a stage (valid, phase) are not arithmetic and are left out. The
 # check fails when the tightest and loosest stages lie more than 1.5 ns apart,
 # when a stage has no endpoint, or when a stage's slack cannot be read.
 #
 # Environment: TGC_DB (database), TGC_SPEF (optional; else placement
-# parasitics), TGC_LIMIT_NS (default 1.5).
+# parasitics with ideal clocks; with a SPEF the clocks are propagated),
+# TGC_LIMIT_NS (default 1.5).
 
 source flow/lib/session.tcl
 
@@ -20,7 +21,8 @@ load_level tgc_tile $database slow
 read_sdc constraints/tgc_tile/func.sdc
 if {[info exists ::env(TGC_SPEF)] && $::env(TGC_SPEF) ne ""} {
   read_spef $::env(TGC_SPEF)
-  set parasitics "extracted ($::env(TGC_SPEF))"
+  set_propagated_clock [all_clocks]
+  set parasitics "extracted ($::env(TGC_SPEF)), propagated clocks"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
