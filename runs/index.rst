@@ -12,11 +12,18 @@ footprints). Overflow and DRC count need routing and are blank until then.
 Run    Level       Stage        WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC  Area        Record
 =====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
 T1     tgc_tile    placement    0.000        0.000      +0.122                    60.9%       `T1 <T1_tile_place.rst>`_
+T2     tgc_tile    sign-off     +1.256       0.000      +0.026     0         0    67.2%       `T2 <T2_tile_route.rst>`_
+T3     tgc_tile    sign-off     +0.217       0.000      +0.050     0         0    66.1%       `T3 <T3_tile_clock_area.rst>`_
+T4     tgc_tile    sign-off     +1.305       0.000      +0.047     0         0    64.7%       `T4 <T4_tile_signoff.rst>`_
 E1     tgc_engine  placement    -0.433       -1.136     -0.554                                `E1, E2 <E1_engine_place.rst>`_
 E2     tgc_engine  placement    0.000        0.000      -0.555                    54.0%       `E1, E2 <E1_engine_place.rst>`_
 =====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
 
-The worst setup slack is positive in T1 (+1.323 ns) and E2 (+0.111 ns), so
-WNS reads zero. The runs are made by ``make engine-place`` at 8 threads and
+Where WNS is given with a sign it is the worst setup slack, positive when
+the clock is met. At placement the worst slack is positive in T1 (+1.323 ns)
+and E2 (+0.111 ns), so WNS reads zero. Sign-off figures are at the worst
+corner of every mode, with extracted parasitics and propagated clocks; hold
+is the fast corner's. T4 is the tile that the engine uses, and its whole
+sign-off run gave SIGNOFF PASS. The runs are made by ``make engine-place`` at 8 threads and
 repeat to the picosecond. The pictures of the placed levels are in
 ``pictures/``.
