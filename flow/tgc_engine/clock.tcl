@@ -45,17 +45,24 @@ for {set pass 0} {$pass < 2} {incr pass} {
   dict for {net leaf_mean} $means {
     if {$leaf_mean > $leaf_target - 0.1} continue
     set pins [dict get $groups $net]
-    # Only a leaf buffer that drives registers alone is delayed, since
-    # delay ahead of a branch that also drives buffers or gates would add to
-    # the delay of the leaves below it.
-    set iterms [[$block findNet $net] getITerms]
-    set driver [lindex [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    if {[llength $iterms] != [llength $pins] + 1} continue
+    # A leaf buffer that drives registers alone gets the delay ahead of
+    # it. Registers that share their net with buffers or gates get a leaf
+    # buffer of their own first, since delay ahead of a branch would add to
+    # the leaves below it.
     set cells [delay_cells [expr {$leaf_target - $leaf_mean}]]
     if {![llength $cells]} continue
-    lassign [pin_centre [[$driver getInst] findITerm A]] x y
-    add_delay_chain [[$driver getInst] findITerm A] $cells leaf_delay_$trimmed $x $y
+    set iterms [[$block findNet $net] getITerms]
+    set driver [lindex [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} continue
+    set leaf [$driver getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]] || [llength $iterms] != [llength $pins] + 1} {
+      set points [lmap iterm $pins {pin_centre $iterm}]
+      set leaf [insert_in_front sg13g2_buf_4 $pins leaf_buffer_$trimmed \
+        [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+      [[$leaf findITerm X] getNet] setSigType CLOCK
+    }
+    lassign [pin_centre [$leaf findITerm A]] x y
+    add_delay_chain [$leaf findITerm A] $cells leaf_delay_$trimmed $x $y
     incr trimmed
   }
   estimate_parasitics -placement
@@ -131,6 +138,31 @@ foreach iterm $tile_iterms {
   utl::info FLW 986 [format "Clock at %s: %.3f ns." [[$iterm getInst] getName] [clock_arrival $iterm]]
 }
 utl::info FLW 987 [format "Clock at the top's registers: %.3f ns mean." [mean [lmap iterm $register_pins {clock_arrival $iterm}]]]
+
+# clock fanout
+# The kit's fanout limit of 8 binds clock nets too, and the tree builder
+# gave the ring clock's root 16 sinks. Any clock buffer that drives more
+# than 8 pins gets its sinks split, by position, under buffers of 8 or less.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_centre $iterm] 0]}]]
+  set chunks [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($chunks)))}]
+  for {set index 0} {$index < $chunks} {incr index} {
+    set chunk [lmap load [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {lindex $load 0}]
+    set points [lmap iterm $chunk {pin_centre $iterm}]
+    set x [mean [lmap point $points {lindex $point 0}]]
+    set y [mean [lmap point $points {lindex $point 1}]]
+    set split [insert_in_front sg13g2_buf_8 $chunk clock_split_[$inst getName]_$index $x $y]
+    [[$split findITerm X] getNet] setSigType CLOCK
+  }
+  utl::info FLW 992 "Clock buffer [$inst getName]: [llength $loads] sinks split under $chunks buffers."
+}
+estimate_parasitics -placement
 
 # port budgets against the tree
 # The SDC's at_mean_arrival gives a reference pin once the tree exists, so

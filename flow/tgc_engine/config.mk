@@ -49,6 +49,11 @@ export CTS_BUF_DISTANCE = 200
 # The first routed engine read 0.45 ns worse setup after extraction than at
 # global route, so repair keeps 0.2 ns in hand.
 export SETUP_SLACK_MARGIN = 0.2
+# Hold on the same run was 0.12 ns worse after extraction at the fast
+# corner, and pin slews and loads moved past their limits.
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
