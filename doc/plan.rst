@@ -509,8 +509,10 @@ core area is the tile footprints plus the top's cells and SRAMs over 0.53::
     4 x 492,762 + (200,734 + 395,908) / 0.53 = 3,097,000 um2
     height = 3,097,000 / 2,644 = 1,171.8 um
 
-The die is 2,664.48 x 1,194.48 um (3.18 mm2), a ratio of 2.23 against the
-required 2.2. Utilization at the floorplan is 58.8% in the tile and 52.9% at
+The first die was 2,664.48 x 1,194.48 um. The registered zone-table check
+that came later added 2,300 um2 to the top, so the die is now
+2,664.48 x 1,198.26 um (3.19 mm2) with a core of 2,644.32 x 1,175.58 um, a
+ratio of 2.22 against the required 2.2. Utilization at the floorplan is 58.8% in the tile and 52.9% at
 the top (counted outside the tile footprints), against 59% and 53%.
 
 ================================  =====================  ================================
