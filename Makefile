@@ -174,3 +174,19 @@ handoff: $(BUILD)/tgc_engine/final.gds $(BUILD)/tgc_tile/final.gds scripts/hando
 	  done; \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	done
+
+# sign-off of both levels from a clean checkout: the tile to GDS and views,
+# the engine on them, the command at each level, then the project's own
+# checks and the hand-off views. Every step runs, and any failure fails the
+# target at the end.
+.PHONY: signoff
+SIGNOFF_RUN_CORES := 8
+
+signoff:
+	$(MAKE) tile-views
+	$(MAKE) engine-final
+	status=0; \
+	signoff run signoff/tgc_tile.toml --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
+	signoff run signoff/tgc_engine.toml --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
+	$(MAKE) -k tile-stage-balance check-floorplan check-own handoff || status=1; \
+	exit $$status

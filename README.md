@@ -12,57 +12,59 @@ the output registers and a 25 MHz register ring.
 
 The engine after placement (run E2): four tiles in one row at the bottom,
 each with its two SRAMs above it, and the top's cells in the bands around
-them.
+them. The routed tile is in `runs/pictures/tgc_tile_routed.png`.
 
-**Status: not signed off.** Both levels are placed at full size with the
-clock met at placement. Clock trees, routing, GDS and the whole sign-off run
-are still to come.
+**Status: not signed off.** The tile (`tgc_tile`) is routed and its whole
+sign-off run gave SIGNOFF PASS (run T4). The engine (`tgc_engine`) is routed
+to a GDS on the tile's routed views (run E4), but its sign-off run on that
+layout still fails on setup, hold, port register skew, clock slew, SRAM
+output capacitance and one clock fanout, and its DRC, LVS and function
+checks have not been run on a routed engine yet. RTL freeze is at commit
+`9a41eca`.
 
 ## Targets
 
-Figures come from the runs named, at commit `2270032` or later where the run
-names no commit. "Open" means not measured yet.
+Figures come from the runs named in `runs/index.rst`. The tile's sign-off
+figures are from commit `7bcd5fb`, the engine's from the E4 layout (flow
+at commit `ceb8ef1`), and the bench's from every commit since `9a41eca`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 16 element-samples a cycle | 16.0 | bench `workload` (`signoff --only bench`) |
-| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs | bench, every run |
-| Core clock, slow corner with OCV | 7.2727 ns | met at placement: tile +1.323 ns, engine +0.111 ns (ideal clocks) | runs T1, E2 |
-| Hold at slow and fast corners | 0 ns | open (tile +0.122 ns, engine -0.555 ns before hold repair) | runs T1, E2 |
-| Stage balance | spread at most 1.5 ns | 1.436 ns on the placed tile | run T1, `scripts/stage_balance.tcl` |
-| Fanout after placement | at most 24 | open | `scripts/fanout_check.tcl` |
-| Idle power against full load | at most 15% | open | `scripts/idle_power.*` |
-| Clock insertion through the hierarchy | at most 4.6 ns | open (no clock tree yet) | |
-| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,194.48 um, 2.23, one row | run E2, `make check-floorplan` |
-| Utilization | tile 59%, top 53% | 58.8% and 52.9% at the floorplan | runs T1, E2 |
-| Channels between tiles | at most 25 um | 24.96 um | run E2 |
-| Layers | tile Metal5, top TopMetal2 | as set in the flow and checked | `make check-floorplan` |
-| Static IR drop | 1.5% a level (3% in all) | open | |
-| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,412, top 6,318 after synthesis, without buffers | `make tile-synth engine-synth` |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; the rest not run | CI |
+| Throughput | 16 element-samples a cycle | 16.0 | bench `workload` |
+| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | bench, every run; gatesim |
+| Core clock, slow corner with OCV, tile | 7.2727 ns | +1.305 ns setup, +0.047 ns hold (fast) | T4 sign-off |
+| Core clock, slow corner with OCV, engine | 7.2727 ns | -0.257 ns setup, -0.111 ns hold (fast) | E4, sign-off timing group |
+| Stage balance | spread at most 1.5 ns | 1.286 ns on the routed tile, extracted, propagated clocks | `scripts/stage_balance.tcl` on T4 |
+| Fanout after placement | at most 24 | 24 (tile), 16 (engine); clones are the RTL's copies, not chosen from placed timing | `make check-fanout` |
+| Idle power against full load | at most 15% | 3.5% (2.17 of 61.74 mW, synthesized netlists, typical corner, no wires or tree: an estimate) | `make check-idle-power` |
+| Clock insertion through the hierarchy | at most 4.6 ns | 3.91 ns latest at the slow corner (tile pin 2.3 ns, tile 1.41 ns) | E4, `flow/lib/engine_insertion.tcl` |
+| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um, 2.22, one row | E4 floorplan |
+| Utilization | tile 59%, top 53% | 58.8% and 52.9% at the floorplan | T4, E4 |
+| Channels between tiles | at most 25 um | 24.96 um | `make check-floorplan` |
+| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check; tile routing check passes | T4 |
+| Static IR drop | 1.5% a level | tile 0.016%; engine not run | T4 sign-off |
+| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um, so no line is under the rule | `make check-tm2` |
+| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells; top 6,959 after synthesis, buffers included | T4 sign-off, synthesis |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; engine FAIL (see above) | `signoff run` |
 
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the reference model (`model/`), the
-full RTL (`rtl/`), the engine testbench with 12 runs (`tb/`), constraints by
-level and mode, the flow through placement at both levels, the floorplan and
-scan check, and the stage-balance check.
+review table (`doc/design_review.rst`), the reference model, the full RTL,
+the engine testbench with 12 runs (`doc/verification.rst`), constraints by
+level and mode, the flow to GDS at both levels, the tile's sign-off, the
+floorplan and scan check, the project's own checks (stage balance, four-state
+reset, scan shift through every chain of both levels, TM2.bR, fanout, idle
+power), and RTL freeze with coverage in CI (100% of lines and branches).
 
-Open: clock trees at both levels, hold repair (including the SRAM inputs of
-DR-2), routing, GDS, the tile's timing views from its routed layout, the
-whole `signoff` run at both levels, idle power, fanout, insertion delay, flat
-timing, IR drop and TM2.bR on the final layout, and RTL freeze. The engine's
-worst path at placement (+0.111 ns, the zone-table check of a commit) is to
-be moved into the table writes before RTL freeze.
-
-Surviving mutants (the mutants check passes at both levels): the tile
-leaves a missing reset on three control registers that the next line
-reloads before use, and the engine leaves the line control's zero-weight
-select on the first word of a zero-weighted line, a missing reset on a
-slope-fetch address flag, the scan bypass of one reset synchronizer, and the
-tile clock enable stuck at one. None of these has yet been shown to be
-visible at the ports, and no test has been added for them.
+Open at the engine: setup and hold at sign-off, port register skew, clock
+slew, the SRAM outputs' capacitance and a clock fanout (E4 figures above, E5
+in progress), the whole sign-off run with DRC and LVS, IR drop, the flat
+timing script across the hierarchy, and the hand-off views (`make handoff`
+runs on the tile; not yet on a signed-off engine). Clones are the RTL's own
+copies of the wide selects; none was chosen from placed timing, so that
+requirement is open. The surviving mutants at both levels are listed in
+`doc/verification.rst` with the reason no port shows each.
 
 ## Building and testing
 
@@ -84,7 +86,10 @@ both levels, runs the floorplan and scan check with its bad cases, and runs
 `signoff run --early` on the tile's placed database and the engine's
 synthesized netlist.
 
-Other targets: `make tile-place`, `make engine-place`, `make
+Other targets: `make signoff` (both levels from a clean checkout to GDS,
+the `signoff` command at each level, the project's own checks and the
+hand-off views; it takes hours), `make tile-views`, `make engine-final`,
+`make handoff`, `make
 check-floorplan`, and the project's own checks in `scripts/checks.mk`.
 `build/` holds every result and is never committed; `make` rebuilds it from
 the committed files.
