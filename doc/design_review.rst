@@ -26,15 +26,16 @@ Findings
      - high
      - Weight multiply split over W0 and W1, sample multiply over S1 and S2,
        adder tree as a 4:2 compressor and one add. S0 is not a stage.
-     - stage-balance script on placed timing (open until it has run)
+     - stage-balance script: 1.436 ns on the placed tile (run T1), 1.286 ns
+       on the routed tile with extracted parasitics (run T4)
    * - DR-2
      - SRAM address, data and mask need 0.85 to 0.91 ns of hold at the slow
        corner. A register under the SRAM's clock gives about 0.31 ns.
      - medium
      - Hold repair at both corners in the band each SRAM faces. Byte mask
        tied high.
-     - sign-off hold at the slow and fast corners at the top (open: needs
-       the routed top)
+     - sign-off hold at the slow and fast corners at the top: still open,
+       -0.111 ns at the fast corner on the first routed engine (run E4)
    * - DR-3
      - An SRAM clock pin on one leaf with its 32 capture registers gives 33
        sinks, and a clone of 24 loads gives 24, against the kit's fanout
@@ -42,8 +43,9 @@ Findings
      - medium
      - SRAM clock pin and capture registers under one parent with leaves of
        at most 8. Clones of at most 24 loads through one buffer level.
-     - sign-off electrical check and the fanout-after-placement script
-       (open: needs the clock tree)
+     - sign-off electrical check (passes on the tile, run T4; the engine's
+       ring clock root had 16 sinks in run E4, still open) and the
+       fanout-after-placement script
    * - DR-4
      - Five lanes need 320 words per SRAM, a 240-bit sample bus and 640
        elements. Three lanes give 12 element-samples a cycle.
@@ -54,7 +56,7 @@ Findings
      - The first outline gives 56 to 61% at the top, against 53%.
      - medium
      - The top is sized from its own cell area.
-     - floorplan check on the placed top
+     - floorplan check on the placed top: 52.9% (run E2)
    * - DR-6
      - An engine leaving ring reset on a data beat counts it as a header and
        stays out of step.
@@ -95,8 +97,8 @@ Findings
        above the lower SRAM.
      - medium
      - The upper SRAM is mirrored (MX) and faces the north band.
-     - global route of the top and its congestion map (open: needs the
-       routed top)
+     - global route of the top: no overflow, and detailed route with no
+       violation (run E4)
    * - DR-12
      - The top 16 bits of the 24-bit sum can never saturate.
      - medium
@@ -123,7 +125,7 @@ Findings
      - high
      - Resets assert and release on clock edges. SRAM input registers and
        the bridge payload have no reset.
-     - crossings check (open: needs the final netlist) and the
+     - crossings check on the routed engine (run E4) and the
        ``reset_sweep_core`` run
    * - R2-4
      - A commit cut by a ring reset and repeated by the host swapped back to
@@ -137,7 +139,9 @@ Findings
      - medium
      - They count from the mean clock arrival at the engine's registers at
        each corner, as the neighbours are clocked with matched insertion.
-     - sign-off port timing and clock checks (open: needs the clock tree)
+     - sign-off port timing and clock checks: pass on the tile (run T4);
+       the engine's port register skew is still open (0.61 ns against
+       0.5 ns, run E4)
    * - R2-6
      - A station leaving reset mid-frame forwarded a frame's tail, which the
        next station took as the rest of another frame.
