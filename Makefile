@@ -188,5 +188,19 @@ signoff:
 	status=0; \
 	signoff run signoff/tgc_tile.toml --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
 	signoff run signoff/tgc_engine.toml --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
-	$(MAKE) -k tile-stage-balance check-floorplan check-own handoff || status=1; \
+	$(MAKE) -k tile-stage-balance check-flat check-floorplan check-own handoff || status=1; \
+	exit $$status
+
+# flat timing of the engine with the tiles' routed netlists in place, from
+# the two levels' sign-off runs, at both corners in both modes
+.PHONY: check-flat
+check-flat:
+	mkdir -p $(BUILD)/flat
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  TGC_TILE_OUT=$(BUILD)/signoff/tgc_tile TGC_ENGINE_OUT=$(BUILD)/signoff/tgc_engine \
+	  TGC_CORNER=$$corner TGC_MODE=$$mode sta -no_init -exit scripts/flat_timing.tcl \
+	    > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^flat_timing" $(BUILD)/flat/$${mode}_$$corner.log; \
+	done; done; \
 	exit $$status
