@@ -19,7 +19,8 @@ sign-off run gave SIGNOFF PASS (run T4). The engine (`tgc_engine`) is routed
 to a GDS on the tile's routed views (run E4), but its sign-off run on that
 layout still fails on setup, hold, port register skew, clock slew, SRAM
 output capacitance and one clock fanout, and its DRC, LVS and function
-checks have not been run on a routed engine yet. RTL freeze is at commit
+checks have not been run on a routed engine yet. Flat timing with the
+tiles' routed netlists in place reads the same misses. RTL freeze is at commit
 `9a41eca`.
 
 ## Targets
@@ -34,6 +35,7 @@ at commit `ceb8ef1`), and the bench's from every commit since `9a41eca`.
 | Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | bench, every run; gatesim |
 | Core clock, slow corner with OCV, tile | 7.2727 ns | +1.305 ns setup, +0.047 ns hold (fast) | T4 sign-off |
 | Core clock, slow corner with OCV, engine | 7.2727 ns | -0.257 ns setup, -0.111 ns hold (fast) | E4, sign-off timing group |
+| Flat timing across the hierarchy | no negative slack, both corners and modes | -0.257 ns setup (slow), -0.111 ns hold (fast), as at the engine's sign-off | E4, `make check-flat` |
 | Stage balance | spread at most 1.5 ns | 1.286 ns on the routed tile, extracted, propagated clocks | `scripts/stage_balance.tcl` on T4 |
 | Fanout after placement | at most 24 | 24 (tile), 16 (engine); clones are the RTL's copies, not chosen from placed timing | `make check-fanout` |
 | Idle power against full load | at most 15% | 3.5% (2.17 of 61.74 mW, synthesized netlists, typical corner, no wires or tree: an estimate) | `make check-idle-power` |
@@ -55,12 +57,12 @@ the engine testbench with 12 runs (`doc/verification.rst`), constraints by
 level and mode, the flow to GDS at both levels, the tile's sign-off, the
 floorplan and scan check, the project's own checks (stage balance, four-state
 reset, scan shift through every chain of both levels, TM2.bR, fanout, idle
-power), and RTL freeze with coverage in CI (100% of lines and branches).
+power, flat timing), and RTL freeze with coverage in CI (100% of lines and branches).
 
 Open at the engine: setup and hold at sign-off, port register skew, clock
 slew, the SRAM outputs' capacitance and a clock fanout (E4 figures above, E5
-in progress), the whole sign-off run with DRC and LVS, IR drop, the flat
-timing script across the hierarchy, and the hand-off views (`make handoff`
+in progress), the whole sign-off run with DRC and LVS, IR drop, flat timing
+across the hierarchy, and the hand-off views (`make handoff`
 runs on the tile; not yet on a signed-off engine). Clones are the RTL's own
 copies of the wide selects; none was chosen from placed timing, so that
 requirement is open. The surviving mutants at both levels are listed in
