@@ -17,6 +17,8 @@ T3     tgc_tile    sign-off     +0.217       0.000      +0.050     0         0  
 T4     tgc_tile    sign-off     +1.305       0.000      +0.047     0         0    64.7%       `T4 <T4_tile_signoff.rst>`_
 E1     tgc_engine  placement    -0.433       -1.136     -0.554                                `E1, E2 <E1_engine_place.rst>`_
 E2     tgc_engine  placement    0.000        0.000      -0.555                    54.0%       `E1, E2 <E1_engine_place.rst>`_
+E3     tgc_engine  global rt.   +0.35                              0                             `E3 <E3_engine_clock_tree.rst>`_
+E4     tgc_engine  sign-off     -0.257                  -0.111     0         0    84.9% all   `E4 <E4_engine_routed.rst>`_
 =====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
@@ -24,6 +26,10 @@ the clock is met. At placement the worst slack is positive in T1 (+1.323 ns)
 and E2 (+0.111 ns), so WNS reads zero. Sign-off figures are at the worst
 corner of every mode, with extracted parasitics and propagated clocks; hold
 is the fast corner's. T4 is the tile that the engine uses, and its whole
-sign-off run gave SIGNOFF PASS. The runs are made by ``make engine-place`` at 8 threads and
+sign-off run gave SIGNOFF PASS. E3's setup is the flow's own figure after
+repair at the clock tree, on the placed tile's views. E4 was timed by
+sign-off's timing, layout and logic groups only (no DRC, LVS or function
+checks), and its area counts the tiles and SRAMs as well. TNS was not read
+for E3 and E4. The runs are made by ``make engine-place`` at 8 threads and
 repeat to the picosecond. The pictures of the placed levels are in
 ``pictures/``.
