@@ -8,11 +8,12 @@ lanes of four elements each) and a top level (`tgc_engine`) with the input
 registers, the line control, eight 256x32 SRAMs that hold the slope patches,
 the output registers and a 25 MHz register ring.
 
-![Placed engine](runs/pictures/tgc_engine_placed.png)
+![Routed engine](runs/pictures/tgc_engine_routed.png)
 
-The engine after placement (run E2): four tiles in one row at the bottom,
-each with its two SRAMs above it, and the top's cells in the bands around
-them. The routed tile is in `runs/pictures/tgc_tile_routed.png`.
+The engine after routing (run E4): four tiles in one row at the bottom,
+drawn as their abstracts, each with its two SRAMs above it, and the top's
+cells and wires in the bands around them. The routed tile is in
+`runs/pictures/tgc_tile_routed.png`.
 
 **Status: not signed off.** The tile (`tgc_tile`) is routed and its whole
 sign-off run gave SIGNOFF PASS (run T4). The engine (`tgc_engine`) is routed
