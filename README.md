@@ -21,8 +21,14 @@ to a GDS on the tile's routed views (run E4), but its sign-off run on that
 layout still fails on setup, hold, port register skew, clock slew, SRAM
 output capacitance and one clock fanout, and its DRC, LVS and function
 checks have not been run on a routed engine yet. Flat timing with the
-tiles' routed netlists in place reads the same misses. RTL freeze is at commit
-`9a41eca`.
+tiles' routed netlists in place reads the same misses.
+
+RTL freeze is not declared yet. The RTL last changed at commit `9a41eca`
+(a registered zone-table check per bank), and the engine's worst setup path
+on the routed layout now ends on that check's register (-0.257 ns). If the
+flow cannot close it, the check takes a second cycle in the RTL, which the
+bridge's spacing of transfers (at least 15 core cycles) allows, and the RTL
+is frozen after that.
 
 ## Targets
 
@@ -58,11 +64,12 @@ the engine testbench with 12 runs (`doc/verification.rst`), constraints by
 level and mode, the flow to GDS at both levels, the tile's sign-off, the
 floorplan and scan check, the project's own checks (stage balance, four-state
 reset, scan shift through every chain of both levels, TM2.bR, fanout, idle
-power, flat timing), and RTL freeze with coverage in CI (100% of lines and branches).
+power, flat timing), and coverage in CI (100% of lines and branches).
 
 Open at the engine: setup and hold at sign-off, port register skew, clock
-slew, the SRAM outputs' capacitance and a clock fanout (E4 figures above, E5
-in progress), the whole sign-off run with DRC and LVS, IR drop, flat timing
+slew, the SRAM outputs' capacitance and a clock fanout (E4 figures above; a
+further engine run with rebalanced clock leaves and repair margins was not
+finished), the whole sign-off run with DRC and LVS, IR drop, flat timing
 across the hierarchy, and the hand-off views (`make handoff`
 runs on the tile; not yet on a signed-off engine). Clones are the RTL's own
 copies of the wide selects; none was chosen from placed timing, so that
