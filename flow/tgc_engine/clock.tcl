@@ -29,7 +29,7 @@ foreach pin $::sram_clock_pins {
 # leaf skew
 # The tree builder leaves the leaves of the register tree up to 0.9 ns
 # apart, mostly between gated branches of two to five levels. Each leaf that
-# arrives more than 0.1 ns before the 95th percentile of all leaves gets delay
+# arrives more than 0.2 ns before the 95th percentile of all leaves gets delay
 # cells ahead of its leaf buffer, so that hold repair need not slow data
 # paths that setup needs. A second pass catches what the first one left and
 # the leaves below a delayed gate.
@@ -43,7 +43,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set groups [leaf_groups core_clk]
   set means [dict map {net pins} $groups {mean [lmap iterm $pins {clock_arrival $iterm}]}]
   dict for {net leaf_mean} $means {
-    if {$leaf_mean > $leaf_target - 0.1} continue
+    if {$leaf_mean > $leaf_target - 0.2} continue
     set pins [dict get $groups $net]
     # A leaf buffer that drives registers alone gets the delay ahead of
     # it. Registers that share their net with buffers or gates get a leaf
@@ -163,6 +163,17 @@ foreach inst [$block getInsts] {
   utl::info FLW 992 "Clock buffer [$inst getName]: [llength $loads] sinks split under $chunks buffers."
 }
 estimate_parasitics -placement
+
+# rules of the added clock nets
+# insert_buffer copies the tree's non-default rule to every net that it
+# makes, and 400 short nets inside delay chains with double spacing kept
+# global routing from converging. Only the tree builder's own nets keep it.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[regexp {^(leaf_delay|leaf_buffer|clock_split|core_clock_delay|tile_clock|register_clock_delay|sram_clock_parent)} [file tail [$net getName]]]} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # port budgets against the tree
 # The SDC's at_mean_arrival gives a reference pin once the tree exists, so

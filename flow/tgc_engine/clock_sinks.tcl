@@ -21,32 +21,9 @@ foreach iterm [[$block findNet core_clk] getITerms] {
 }
 utl::info FLW 980 "Clock pins held back from the tree: [llength $::tile_clock_pins] tiles, [llength $::sram_clock_pins] SRAMs."
 
-# capture registers
-# Each SRAM output goes straight into its capture register, and an output
-# pin may drive only 0.06 pF, so every register that an output pin drives
-# is moved in front of that pin, 3 um outside the halo, before its clock
-# tree is built. Placement had left some up to 0.1 pF of wire away.
-set dbu [$block getDbUnitsPerMicron]
-set offset [expr {round(($::env(TGC_SRAM_HALO) + 3.0) * $dbu)}]
-foreach pin $::sram_clock_pins {
-  set sram [$block findInst [lindex $pin 0]]
-  set box [$sram getBBox]
-  foreach iterm [$sram getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax] ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
-        [$load getInst] setLocation $x $y
-      }
-    }
-  }
-}
-
 # capture gates
 # Each SRAM's capture gate is moved to the middle of the 32 capture
-# registers that it clocks, at the macro's pins, so that its parent can serve
+# registers that it clocks, so that its parent can serve
 # the SRAM's clock pin too. Placement had left some gates beside the lower
 # SRAM, 250 um from the upper SRAM's registers.
 foreach pin $::sram_clock_pins {

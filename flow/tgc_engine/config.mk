@@ -49,9 +49,10 @@ export CTS_BUF_DISTANCE = 200
 # The first routed engine read 0.45 ns worse setup after extraction than at
 # global route, so repair keeps 0.2 ns in hand.
 export SETUP_SLACK_MARGIN = 0.2
-# Hold on the same run was 0.12 ns worse after extraction at the fast
-# corner, and pin slews and loads moved past their limits.
-export HOLD_SLACK_MARGIN = 0.1
+# Pin slews and loads on the same run moved past their limits after
+# extraction. A hold margin of 0.1 ns, with the trimmed leaves, added 1,000
+# cells to the bands and global routing no longer converged.
+export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

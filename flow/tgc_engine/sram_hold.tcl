@@ -3,8 +3,7 @@
 # These pins need up to 0.91 ns of hold at the slow corner, so each one that
 # misses gets delay cells right in front of it, in the band that the macro's
 # pins face, before the general repair runs. A cell goes 3 um outside the
-# halo, below a lower SRAM and above an upper one, and a small buffer after
-# it drives the pin, whose slew limit is 0.6 ns.
+# halo, below a lower SRAM and above an upper one.
 proc sram_hold_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,8 +39,7 @@ for {set round 0} {$round < 2} {incr round} {
     set cell [expr {$deficit > 0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
     regexp {tile_column\\?\[(\d+)\\?\].*bank_column\\?\[(\d+)\\?\]} [$inst getName] -> tile bank
     set name sram_hold_${tile}_${bank}_[regsub -all {\W+} [[$iterm getMTerm] getName] _]$round
-    set pin_buffer [insert_in_front sg13g2_buf_2 [list $iterm] ${name}_pin $x $y]
-    insert_in_front $cell [list [$pin_buffer findITerm A]] $name $x $y
+    insert_in_front $cell [list $iterm] $name $x $y
     incr sram_hold_cells
   }
   estimate_parasitics -placement
