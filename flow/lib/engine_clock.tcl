@@ -183,3 +183,25 @@ proc liberty_clock_insertion {file pin slew} {
   lassign [lrange $delays $index [expr {$index + 1}]] d0 d1
   return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
 }
+
+# A leaf buffer of the given cell next to each group of register clock pins
+# whose driver stands further than the given distance from the group's
+# centre, so that the long wire is driven ahead of the pins' slew. Returns
+# the number of groups served.
+proc buffer_far_leaves {clock distance cell} {
+  set count 0
+  dict for {net pins} [leaf_groups $clock] {
+    set net [[ord::get_db_block] findNet $net]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} continue
+    set points [lmap iterm $pins {pin_centre $iterm}]
+    set x [mean [lmap point $points {lindex $point 0}]]
+    set y [mean [lmap point $points {lindex $point 1}]]
+    lassign [pin_centre $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $distance} continue
+    set inst [insert_in_front $cell $pins far_leaf_$count $x $y]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    incr count
+  }
+  return $count
+}

@@ -5,6 +5,8 @@
 # engine's placement: engine-place does that.
 
 ENGINE_BUILD = $(BUILD)/tgc_engine
+ENGINE_ECO_RESULTS = $(WORK)/results/ihp-sg13g2/tgc_engine/eco
+ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco
 ENGINE_OPENROAD = openroad -no_init -threads 5 -exit
 ENGINE_SETTINGS = flow/tgc_engine/config.mk flow/lib/common.mk
 ENGINE_TILE_VIEWS = $(BUILD)/tgc_tile/tgc_tile.lef $(wildcard $(BUILD)/tgc_tile/tgc_tile_*.lib)
@@ -12,11 +14,13 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 	$(BUILD)/sram/$(SRAM).lef $(BUILD)/tgc_tile/tgc_tile.lef
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: engine-cts engine-grt engine-route engine-final engine-insertion engine-picture engine-signoff
+.PHONY: engine-cts engine-grt engine-route engine-routed engine-eco engine-final engine-insertion engine-picture engine-signoff
 
 engine-cts: $(ENGINE_BUILD)/cts.odb engine-insertion
 engine-grt: $(ENGINE_BUILD)/grt.odb
 engine-route: $(ENGINE_BUILD)/route.odb
+engine-routed: $(ENGINE_BUILD)/routed.odb
+engine-eco: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
 engine-final: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds
 engine-insertion: $(ENGINE_BUILD)/insertion_slow.rpt $(ENGINE_BUILD)/insertion_fast.rpt
 
@@ -44,19 +48,38 @@ $(ENGINE_BUILD)/route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ln -sf $(ENGINE_RESULTS)/5_route.odb $@
 
-# final database, extraction report and the GDS with the tile and SRAM merged
-$(ENGINE_BUILD)/final.odb: $(ENGINE_RESULTS)/5_route.odb
+# final database of the routed engine, extraction report and GDS
+$(ENGINE_BUILD)/routed.odb: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_FLOW) clean_finish
 	$(ENGINE_FLOW) do-finish
 	ln -sf $(ENGINE_RESULTS)/6_final.odb $@
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_RESULTS)/6_final.odb
-	$(ENGINE_FLOW) do-gds
-	ln -sf $(ENGINE_RESULTS)/6_final.gds $@
+# ECO on the routed engine against sign-off's own parasitics of the routed
+# layout, then the final database and the GDS with the tile and SRAM merged
+# from the ECO's flow variant
+$(ENGINE_BUILD)/routed_parasitics.done: $(ENGINE_BUILD)/routed.odb
+	ln -sf $(ENGINE_RESULTS)/6_final.odb $(ENGINE_BUILD)/final.odb
+	signoff run signoff/tgc_engine.toml --only parasitics --out $(BUILD)/signoff/tgc_engine_routed -j 5
+	touch $@
+
+$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_BUILD)/routed_parasitics.done flow/tgc_engine/eco.tcl \
+		flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl
+	mkdir -p $(@D)
+	TGC_DB=$(ENGINE_RESULTS)/6_final.odb TGC_SPEF_DIR=$(BUILD)/signoff/tgc_engine_routed/parasitics TGC_OUT=$(@D) \
+	  $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco.log flow/tgc_engine/eco.tcl
+
+$(ENGINE_BUILD)/final.odb: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
+	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
+	$(ENGINE_ECO_FLOW) do-6_report
+	ln -sf $(ENGINE_ECO_RESULTS)/6_final.odb $@
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_ECO_RESULTS)/6_final.odb
+	$(ENGINE_ECO_FLOW) do-gds
+	ln -sf $(ENGINE_ECO_RESULTS)/6_final.gds $@
 
 # routed picture for the run records
-engine-picture: $(ENGINE_RESULTS)/6_final.odb
-	echo 'read_db $(ENGINE_RESULTS)/6_final.odb; write_def $(BUILD)/pictures/tgc_engine_routed.def' > $(BUILD)/pictures/engine_def.tcl
+engine-picture: $(ENGINE_ECO_RESULTS)/6_final.odb
+	echo 'read_db $(ENGINE_ECO_RESULTS)/6_final.odb; write_def $(BUILD)/pictures/tgc_engine_routed.def' > $(BUILD)/pictures/engine_def.tcl
 	$(ENGINE_OPENROAD) $(BUILD)/pictures/engine_def.tcl
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/pictures/tgc_engine_routed.def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(BUILD)/sram/$(SRAM).gds \

@@ -164,13 +164,22 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# far leaves
+# The tree builder left some leaf buffers up to 800 um from their
+# registers (feeder registers in the south band under a gate in band M), so
+# the clock pins there saw 170 ps of slew at the typical corner against
+# 150. Each such group gets a leaf buffer of its own beside it.
+set far_leaves [buffer_far_leaves core_clk 150.0 sg13g2_buf_8]
+utl::info FLW 993 "Far leaves given a buffer of their own: $far_leaves."
+estimate_parasitics -placement
+
 # rules of the added clock nets
 # insert_buffer copies the tree's non-default rule to every net that it
 # makes, and 400 short nets inside delay chains with double spacing kept
 # global routing from converging. Only the tree builder's own nets keep it.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
-  if {[regexp {^(leaf_delay|leaf_buffer|clock_split|core_clock_delay|tile_clock|register_clock_delay|sram_clock_parent)} [file tail [$net getName]]]} {
+  if {[regexp {^(leaf_delay|leaf_buffer|far_leaf|clock_split|core_clock_delay|tile_clock|register_clock_delay|sram_clock_parent)} [file tail [$net getName]]]} {
     $net setNonDefaultRule NULL
   }
 }
@@ -181,14 +190,7 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 read_sdc $::env(TGC_SDC)
 source $::env(TGC_FLOW_LIB)/flow_sdc.tcl
-# The flow leaves the scan controls free so that shift paths get hold
-# repair. Their setup is judged in shift mode at 40 ns, and in functional
-# mode they are constant, so the flow does not repair it at 7.27 ns.
-set_false_path -setup -from [get_ports {scan_enable scan_mode}]
-# With scan_mode free, the reset pins also reach the whole reset net through
-# the synchronizers' scan bypass, a shift-mode path. In functional mode they
-# only feed the synchronizers' first stages, one short wire each.
-set_false_path -setup -from [get_ports {core_rst_n ring_rst_n}]
+source [file join [file dirname [info script]] flow_exceptions.tcl]
 estimate_parasitics -placement
 
 # SRAM hold cells
