@@ -17,32 +17,33 @@ cells and wires in the bands around them. The routed tile is in
 
 **Status: not signed off.** The tile (`tgc_tile`) is routed and its whole
 sign-off run gave SIGNOFF PASS (run T4). The engine (`tgc_engine`) is routed
-to a GDS on the tile's routed views (run E4), but its sign-off run on that
-layout still fails on setup, hold, port register skew, clock slew, SRAM
-output capacitance and one clock fanout, and its DRC, LVS and function
-checks have not been run on a routed engine yet. Flat timing with the
-tiles' routed netlists in place reads the same misses.
+to a GDS on the tile's routed views, and after one ECO round on the routed
+database (run E6) its sign-off timing, layout and logic groups pass setup
+(+0.518 ns), hold (+0.041 ns), the clock checks and crossings, but still
+fail on electrical (a few SRAM address slews and driver loads) and on equiv
+and rtl (the tiles' scan inputs rewired by the stitching, and an undecided
+proof). Its DRC, LVS and function checks have not been run on a routed
+engine yet. Flat timing with the tiles' routed netlists in place finds one
+hold miss of 5 ps at the slow corner that the engine's own sign-off cannot
+see. Every miss is listed in `signoff/pending`.
 
-RTL freeze is not declared yet. The RTL last changed at commit `9a41eca`
-(a registered zone-table check per bank), and the engine's worst setup path
-on the routed layout now ends on that check's register (-0.257 ns). If the
-flow cannot close it, the check takes a second cycle in the RTL, which the
-bridge's spacing of transfers (at least 15 core cycles) allows, and the RTL
-is frozen after that.
+RTL freeze is declared at commit `9a41eca`. The runs since then called for
+no RTL change: the engine's worst routed path, which ends on the registered
+zone-table check, met timing after the ECO.
 
 ## Targets
 
 Figures come from the runs named in `runs/index.rst`. The tile's sign-off
-figures are from commit `7bcd5fb`, the engine's from the E4 layout (flow
-at commit `ceb8ef1`), and the bench's from every commit since `9a41eca`.
+figures are from commit `7bcd5fb`, the engine's from the E6 layout (flow
+at commit `209e311`), and the bench's from every commit since `9a41eca`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 element-samples a cycle | 16.0 | bench `workload` |
 | Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | bench, every run; gatesim |
 | Core clock, slow corner with OCV, tile | 7.2727 ns | +1.305 ns setup, +0.047 ns hold (fast) | T4 sign-off |
-| Core clock, slow corner with OCV, engine | 7.2727 ns | -0.257 ns setup, -0.111 ns hold (fast) | E4, sign-off timing group |
-| Flat timing across the hierarchy | no negative slack, both corners and modes | -0.257 ns setup (slow), -0.111 ns hold (fast), as at the engine's sign-off | E4, `make check-flat` |
+| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.518 ns setup, +0.041 ns hold | E6, sign-off timing group |
+| Flat timing across the hierarchy | no negative slack, both corners and modes | setup +0.455 ns (slow); hold -0.005 ns (slow), +0.029 ns (fast) | E6, `make check-flat` |
 | Stage balance | spread at most 1.5 ns | 1.286 ns on the routed tile, extracted, propagated clocks | `scripts/stage_balance.tcl` on T4 |
 | Fanout after placement | at most 24 | 24 (tile), 16 (engine); clones are the RTL's copies, not chosen from placed timing | `make check-fanout` |
 | Idle power against full load | at most 15% | 3.5% (2.17 of 61.74 mW, synthesized netlists, typical corner, no wires or tree: an estimate) | `make check-idle-power` |
@@ -54,7 +55,7 @@ at commit `ceb8ef1`), and the bench's from every commit since `9a41eca`.
 | Static IR drop | 1.5% a level | tile 0.016%; engine not run | T4 sign-off |
 | TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um, so no line is under the rule | `make check-tm2` |
 | Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells; top 6,959 after synthesis, buffers included | T4 sign-off, synthesis |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; engine FAIL (see above) | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; engine: electrical, equiv, rtl open, decks and function not run on the routed engine | `signoff run` |
 
 ## Closed and open
 
@@ -64,14 +65,14 @@ the engine testbench with 12 runs (`doc/verification.rst`), constraints by
 level and mode, the flow to GDS at both levels, the tile's sign-off, the
 floorplan and scan check, the project's own checks (stage balance, four-state
 reset, scan shift through every chain of both levels, TM2.bR, fanout, idle
-power, flat timing), and coverage in CI (100% of lines and branches).
+power, flat timing), coverage in CI (100% of lines and branches) and RTL
+freeze.
 
-Open at the engine: setup and hold at sign-off, port register skew, clock
-slew, the SRAM outputs' capacitance and a clock fanout (E4 figures above; a
-further engine run with rebalanced clock leaves and repair margins was not
-finished), the whole sign-off run with DRC and LVS, IR drop, flat timing
-across the hierarchy, and the hand-off views (`make handoff`
-runs on the tile; not yet on a signed-off engine). Clones are the RTL's own
+Open at the engine: electrical (SRAM address slew, a few driver loads),
+equiv and rtl (tile scan inputs, an undecided proof), the flat hold miss of
+5 ps, the whole sign-off run with DRC, LVS and the function checks, IR drop,
+and the hand-off views (`make handoff` runs on the tile; not yet on a
+signed-off engine). Clones are the RTL's own
 copies of the wide selects; none was chosen from placed timing, so that
 requirement is open. The surviving mutants at both levels are listed in
 `doc/verification.rst` with the reason no port shows each.
