@@ -5,8 +5,6 @@
 # engine's placement: engine-place does that.
 
 ENGINE_BUILD = $(BUILD)/tgc_engine
-ENGINE_ECO_RESULTS = $(WORK)/results/ihp-sg13g2/tgc_engine/eco
-ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco
 ENGINE_OPENROAD = openroad -no_init -threads 5 -exit
 ENGINE_SETTINGS = flow/tgc_engine/config.mk flow/lib/common.mk
 ENGINE_TILE_VIEWS = $(BUILD)/tgc_tile/tgc_tile.lef $(wildcard $(BUILD)/tgc_tile/tgc_tile_*.lib)
@@ -20,7 +18,7 @@ engine-cts: $(ENGINE_BUILD)/cts.odb engine-insertion
 engine-grt: $(ENGINE_BUILD)/grt.odb
 engine-route: $(ENGINE_BUILD)/route.odb
 engine-routed: $(ENGINE_BUILD)/routed.odb
-engine-eco: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
+engine-eco: $(BUILD)/flow/results/ihp-sg13g2/tgc_engine/eco2/6_final.odb
 engine-final: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds
 engine-insertion: $(ENGINE_BUILD)/insertion_slow.rpt $(ENGINE_BUILD)/insertion_fast.rpt
 
@@ -54,32 +52,37 @@ $(ENGINE_BUILD)/routed.odb: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_FLOW) do-finish
 	ln -sf $(ENGINE_RESULTS)/6_final.odb $@
 
-# ECO on the routed engine against sign-off's own parasitics of the routed
-# layout, then the final database and the GDS with the tile and SRAM merged
-# from the ECO's flow variant
-$(ENGINE_BUILD)/routed_parasitics.done: $(ENGINE_BUILD)/routed.odb
-	ln -sf $(ENGINE_RESULTS)/6_final.odb $(ENGINE_BUILD)/final.odb
-	signoff run signoff/tgc_engine.toml --only parasitics --out $(BUILD)/signoff/tgc_engine_routed -j 5
-	touch $@
+# ECO rounds on the routed engine, each against sign-off's own parasitics
+# of the database before it: the first from the routed database with 20%
+# slew and load margins, the second from the first round's with 40%. The
+# final database and the GDS, with the tile and SRAM merged, come from the
+# second round's flow variant.
+ENGINE_ECO1 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco
+ENGINE_ECO2 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco2
+ENGINE_ECO_SCRIPTS = flow/tgc_engine/eco.tcl flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl
+eco_round = mkdir -p $(2) && ln -sf $(1)/6_final.odb $(ENGINE_BUILD)/final.odb && \
+	signoff run signoff/tgc_engine.toml --only parasitics --out $(BUILD)/signoff/tgc_engine_$(3) -j 5 && \
+	TGC_DB=$(1)/6_final.odb TGC_SPEF_DIR=$(BUILD)/signoff/tgc_engine_$(3)/parasitics TGC_OUT=$(2) TGC_REPAIR_MARGIN=$(4) \
+	  $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco_$(3).log flow/tgc_engine/eco.tcl && \
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc && \
+	$(ENGINE_FLOW) FLOW_VARIANT=$(notdir $(2)) do-6_report
 
-$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_BUILD)/routed_parasitics.done flow/tgc_engine/eco.tcl \
-		flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl
-	mkdir -p $(@D)
-	TGC_DB=$(ENGINE_RESULTS)/6_final.odb TGC_SPEF_DIR=$(BUILD)/signoff/tgc_engine_routed/parasitics TGC_OUT=$(@D) \
-	  $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco.log flow/tgc_engine/eco.tcl
+$(ENGINE_ECO1)/6_final.odb: $(ENGINE_BUILD)/routed.odb $(ENGINE_ECO_SCRIPTS)
+	$(call eco_round,$(ENGINE_RESULTS),$(ENGINE_ECO1),routed,20)
 
-$(ENGINE_BUILD)/final.odb: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
-	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
-	$(ENGINE_ECO_FLOW) do-6_report
-	ln -sf $(ENGINE_ECO_RESULTS)/6_final.odb $@
+$(ENGINE_ECO2)/6_final.odb: $(ENGINE_ECO1)/6_final.odb
+	$(call eco_round,$(ENGINE_ECO1),$(ENGINE_ECO2),eco,40)
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_ECO_RESULTS)/6_final.odb
-	$(ENGINE_ECO_FLOW) do-gds
-	ln -sf $(ENGINE_ECO_RESULTS)/6_final.gds $@
+$(ENGINE_BUILD)/final.odb: $(ENGINE_ECO2)/6_final.odb
+	ln -sf $(ENGINE_ECO2)/6_final.odb $@
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_ECO2)/6_final.odb
+	$(ENGINE_FLOW) FLOW_VARIANT=eco2 do-gds
+	ln -sf $(ENGINE_ECO2)/6_final.gds $@
 
 # routed picture for the run records
-engine-picture: $(ENGINE_ECO_RESULTS)/6_final.odb
-	echo 'read_db $(ENGINE_ECO_RESULTS)/6_final.odb; write_def $(BUILD)/pictures/tgc_engine_routed.def' > $(BUILD)/pictures/engine_def.tcl
+engine-picture: $(ENGINE_BUILD)/final.odb
+	echo 'read_db $(ENGINE_BUILD)/final.odb; write_def $(BUILD)/pictures/tgc_engine_routed.def' > $(BUILD)/pictures/engine_def.tcl
 	$(ENGINE_OPENROAD) $(BUILD)/pictures/engine_def.tcl
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/pictures/tgc_engine_routed.def \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(BUILD)/sram/$(SRAM).gds \

@@ -1,7 +1,7 @@
 # Engine ECO on the routed database: far clock leaves, then electrical and
 # timing repair against sign-off's parasitics of both corners, and
 # incremental routing of what changed. Set TGC_DB (the routed database),
-# TGC_SPEF_DIR (a sign-off run's parasitics folder) and TGC_OUT (the flow
+# TGC_SPEF_DIR (a sign-off run's parasitics folder), TGC_OUT (the flow
 # variant's results folder, which gets 6_1_fill.odb and its SDC) and
 # TGC_REPAIR_MARGIN (slew and load margin in percent).
 
