@@ -19,17 +19,23 @@ E1     tgc_engine  placement    -0.433       -1.136     -0.554                  
 E2     tgc_engine  placement    0.000        0.000      -0.555                    54.0%       `E1, E2 <E1_engine_place.rst>`_
 E3     tgc_engine  global rt.   +0.35                              0                             `E3 <E3_engine_clock_tree.rst>`_
 E4     tgc_engine  sign-off     -0.257                  -0.111     0         0    84.9% all   `E4 <E4_engine_routed.rst>`_
+E5     tgc_engine  sign-off     -0.135                  -0.132     0         0                `E5 <E5_engine_leaf_balance.rst>`_
+E6     tgc_engine  ECO 1        +0.518                  +0.041     0         0                `E6, E7 <E6_engine_eco.rst>`_
+E7     tgc_engine  ECO 2        +0.392                  +0.012     0         0    85.0% all   `E6, E7 <E6_engine_eco.rst>`_
 =====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
 the clock is met. At placement the worst slack is positive in T1 (+1.323 ns)
 and E2 (+0.111 ns), so WNS reads zero. Sign-off figures are at the worst
 corner of every mode, with extracted parasitics and propagated clocks; hold
-is the fast corner's. T4 is the tile that the engine uses, and its whole
-sign-off run gave SIGNOFF PASS. E3's setup is the flow's own figure after
+is the worst over corners. T4 is the tile that the engine uses, and its
+whole sign-off run gave SIGNOFF PASS. E7 is the engine's final database, and
+its whole sign-off run gave SIGNOFF OPEN, with DRC and LVS clean and four
+items pending. E3's setup is the flow's own figure after
 repair at the clock tree, on the placed tile's views. E4 was timed by
 sign-off's timing, layout and logic groups only (no DRC, LVS or function
-checks), and its area counts the tiles and SRAMs as well. TNS was not read
-for E3 and E4. The runs are made by ``make engine-place`` at 8 threads and
-repeat to the picosecond. The pictures of the placed levels are in
-``pictures/``.
+checks), and the engine's area counts the tiles and SRAMs as well. TNS was
+not read for E3 to E7 (sign-off reports the worst slack). T1, E1 and E2 are
+made by ``make engine-place`` at 8 threads and repeat to the picosecond. The
+back-end runs use the targets of each level's ``backend.mk``, at 6 threads
+for the tile and 5 for the engine. The pictures are in ``pictures/``.

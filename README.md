@@ -17,33 +17,33 @@ cells and wires in the bands around them. The routed tile is in
 
 **Status: not signed off.** The tile (`tgc_tile`) is routed and its whole
 sign-off run gave SIGNOFF PASS (run T4). The engine (`tgc_engine`) is routed
-to a GDS on the tile's routed views, and after one ECO round on the routed
-database (run E6) its sign-off timing, layout and logic groups pass setup
-(+0.518 ns), hold (+0.041 ns), the clock checks and crossings, but still
-fail on electrical (a few SRAM address slews and driver loads) and on equiv
-and rtl (the tiles' scan inputs rewired by the stitching, and an undecided
-proof). Its DRC, LVS and function checks have not been run on a routed
-engine yet. Flat timing with the tiles' routed netlists in place finds one
-hold miss of 5 ps at the slow corner that the engine's own sign-off cannot
-see. Every miss is listed in `signoff/pending`.
+to a GDS on the tile's routed views and repaired by two scripted ECO rounds
+on the routed database (run E7). Its whole sign-off run gave SIGNOFF OPEN:
+every check passes, DRC, LVS, timing at every corner and mode, IR drop and
+the function checks included, except four items listed in
+`signoff/pending`: three SRAM address pins over their slew limit and one
+driver over its load (electrical), the tiles' scan inputs rewired by the
+chain order (equiv and rtl), and the figure record that only a passing run
+writes. Flat timing with the tiles' routed netlists in place passes at both
+corners in both modes.
 
 RTL freeze is declared at commit `9a41eca`. The runs since then called for
 no RTL change: the engine's worst routed path, which ends on the registered
-zone-table check, met timing after the ECO.
+zone-table check, met timing after the ECO rounds.
 
 ## Targets
 
 Figures come from the runs named in `runs/index.rst`. The tile's sign-off
-figures are from commit `7bcd5fb`, the engine's from the E6 layout (flow
-at commit `209e311`), and the bench's from every commit since `9a41eca`.
+figures are from commit `7bcd5fb`, the engine's from the E7 layout (flow
+at commit `07ecfb3`), and the bench's from every commit since `9a41eca`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 element-samples a cycle | 16.0 | bench `workload` |
 | Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | bench, every run; gatesim |
 | Core clock, slow corner with OCV, tile | 7.2727 ns | +1.305 ns setup, +0.047 ns hold (fast) | T4 sign-off |
-| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.518 ns setup, +0.041 ns hold | E6, sign-off timing group |
-| Flat timing across the hierarchy | no negative slack, both corners and modes | setup +0.455 ns (slow); hold -0.005 ns (slow), +0.029 ns (fast) | E6, `make check-flat` |
+| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.392 ns setup, +0.012 ns hold | E7, whole sign-off run |
+| Flat timing across the hierarchy | no negative slack, both corners and modes | setup +0.392 ns, hold +0.006 ns (slow); hold +0.023 ns (fast) | E7, `make check-flat` |
 | Stage balance | spread at most 1.5 ns | 1.286 ns on the routed tile, extracted, propagated clocks | `scripts/stage_balance.tcl` on T4 |
 | Fanout after placement | at most 24 | 24 (tile), 16 (engine); clones are the RTL's copies, not chosen from placed timing | `make check-fanout` |
 | Idle power against full load | at most 15% | 3.5% (2.17 of 61.74 mW, synthesized netlists, typical corner, no wires or tree: an estimate) | `make check-idle-power` |
@@ -52,10 +52,10 @@ at commit `209e311`), and the bench's from every commit since `9a41eca`.
 | Utilization | tile 59%, top 53% | 58.8% and 52.9% at the floorplan | T4, E4 |
 | Channels between tiles | at most 25 um | 24.96 um | `make check-floorplan` |
 | Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check; tile routing check passes | T4 |
-| Static IR drop | 1.5% a level | tile 0.016%; engine not run | T4 sign-off |
+| Static IR drop | 1.5% a level | tile 0.016%, engine 0.128% | T4, E7 sign-off |
 | TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um, so no line is under the rule | `make check-tm2` |
 | Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells; top 6,959 after synthesis, buffers included | T4 sign-off, synthesis |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; engine: electrical, equiv, rtl open, decks and function not run on the routed engine | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (T4); engine OPEN with 4 pending items (E7) | `signoff run` |
 
 ## Closed and open
 
@@ -68,11 +68,11 @@ reset, scan shift through every chain of both levels, TM2.bR, fanout, idle
 power, flat timing), coverage in CI (100% of lines and branches) and RTL
 freeze.
 
-Open at the engine: electrical (SRAM address slew, a few driver loads),
-equiv and rtl (tile scan inputs, an undecided proof), the flat hold miss of
-5 ps, the whole sign-off run with DRC, LVS and the function checks, IR drop,
-and the hand-off views (`make handoff` runs on the tile; not yet on a
-signed-off engine). Clones are the RTL's own
+Open at the engine: the SRAM address slews and one driver load
+(electrical), the chain order that rewires tile 0's scan inputs (equiv and
+rtl: putting the tiles first in each chain keeps them on the ports), the
+figure record, and the engine's hand-off views from a signed-off layout
+(`make handoff` has run on the tile only). Clones are the RTL's own
 copies of the wide selects; none was chosen from placed timing, so that
 requirement is open. The surviving mutants at both levels are listed in
 `doc/verification.rst` with the reason no port shows each.
