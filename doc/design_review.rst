@@ -34,8 +34,9 @@ Findings
      - medium
      - Hold repair at both corners in the band each SRAM faces. Byte mask
        tied high.
-     - sign-off hold at the slow and fast corners at the top: still open,
-       -0.111 ns at the fast corner on the first routed engine (run E4)
+     - sign-off hold at the slow and fast corners at the top: -0.111 ns on
+       the first routed engine (run E4), +0.012 ns after the ECO rounds
+       (run E7)
    * - DR-3
      - An SRAM clock pin on one leaf with its 32 capture registers gives 33
        sinks, and a clone of 24 loads gives 24, against the kit's fanout
@@ -43,9 +44,9 @@ Findings
      - medium
      - SRAM clock pin and capture registers under one parent with leaves of
        at most 8. Clones of at most 24 loads through one buffer level.
-     - sign-off electrical check (passes on the tile, run T4; the engine's
-       ring clock root had 16 sinks in run E4, still open) and the
-       fanout-after-placement script
+     - sign-off electrical check: clock fanout passes on the tile (run T4)
+       and on the engine after its ring clock root was split (run E7), and
+       the fanout-after-placement script
    * - DR-4
      - Five lanes need 320 words per SRAM, a 240-bit sample bus and 640
        elements. Three lanes give 12 element-samples a cycle.
@@ -139,9 +140,8 @@ Findings
      - medium
      - They count from the mean clock arrival at the engine's registers at
        each corner, as the neighbours are clocked with matched insertion.
-     - sign-off port timing and clock checks: pass on the tile (run T4);
-       the engine's port register skew is still open (0.61 ns against
-       0.5 ns, run E4)
+     - sign-off port timing and clock checks: pass on the tile (run T4) and
+       on the engine (run E7; 0.61 ns of port register skew in run E4)
    * - R2-6
      - A station leaving reset mid-frame forwarded a frame's tail, which the
        next station took as the rest of another frame.
