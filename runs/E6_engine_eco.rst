@@ -1,5 +1,5 @@
-E6 and E7: two ECO rounds on the routed engine, and the whole sign-off run
-===========================================================================
+E6 to E8: ECO rounds on the routed engine, and the whole sign-off run
+=====================================================================
 
 E5 routed cleanly but missed sign-off by small margins in many places:
 setup -0.135 ns on a ring-bridge path into a zone-table gate, hold -0.132 ns
@@ -39,23 +39,37 @@ placed cells (no fill)                                      13,327
 ==============================  ============  ============  ============
 
 E7 is the engine's final database (``build/tgc_engine/final.odb`` and
-``final.gds``). Its top registers arrive 3.40 ns after the clock pin on
-sign-off's own mean at the slow corner, and the port registers lie within
-0.38 ns of it. What E7 leaves is one net in tile 1's upper SRAM column: the
-second round's repair put a ``sg13g2_buf_1`` 240 um from address pin
-``A_ADDR[0]``, which then saw 0.852 ns of slew against the pin's 0.595 ns,
-and two more address pins and one 320 fF load are near their limits. A third
-round, or a pin buffer in the north band for each SRAM input whose driver
-stands far from it, was not run.
+``final.gds``). On sign-off's extraction its top registers arrive at 3.57 ns
+mean (2.93 to 4.10 ns) at the slow corner, the tile pins at 2.37 to 2.46 ns,
+the SRAM clock pins at 2.48 to 3.02 ns and the ring registers at 0.92 ns
+(``flow/lib/engine_insertion.tcl`` on sign-off's SPEF); at the fast corner
+the top registers arrive at 1.57 ns mean. The whole sign-off run on E7
+(``signoff run signoff/tgc_engine.toml --out build/signoff/tgc_engine -j
+5``, 15 min, of which DRC 15 min in parallel with the rest) ended in::
 
-The whole sign-off run on E7 (``signoff run signoff/tgc_engine.toml``) gave
-SIGNOFF OPEN: DRC and LVS found nothing, every mode and corner met setup
-and hold, IR drop was 0.128%, and bench, coverage, mutants, gate-level
-simulation, crossings, clocks and the tile's level check passed. What failed
-is on the pending list: the address slews and one load above
-(``electrical``), four scan inputs of tile 0 that the chain order drives
-from the top's last scan flop where the RTL wires them to the ports
-(``equiv`` and ``rtl``), and ``record``, which a passing run writes. Flat
-timing with the tiles' routed netlists in place (``make check-flat``)
-passed at both corners in both modes: setup +0.392 ns and hold +0.006 ns at
-the slow corner, hold +0.023 ns at the fast one.
+    PASS  lvs          11 of 11 items passed, 291 s
+    PASS  drc          3 of 3 items passed, 917 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN tgc_engine (not signed off): 27 passed; open: equiv, rtl, electrical, record
+
+What E7 leaves open is one net in tile 1's upper SRAM column: the second
+round's repair put a ``sg13g2_buf_1`` 240 um from address pin ``A_ADDR[0]``,
+which then saw 0.852 ns of slew against the pin's 0.595 ns, and two more
+address pins and one 320 fF load sit just over their limits. The equiv and
+rtl items are the four scan inputs of tile 0 that the scan stitching drives
+from the top's chain.
+
+E8, a third round from E7 (40% margins), added a buffer in front of every
+SRAM input whose driver stood more than 60 um away (134 of them) and routed
+968 nets again. It made the layout worse, and was not kept::
+
+    fail setup/func/slow_1p08V_125C: -0.98022 ns (at least 0), u_ring_bridge/transfer_address[10]$_DFF_P_/Q to u_line_control/table_bank[1].table_entry[8].u_entry_gate/u_cell/GATE
+    fail hold/func/fast_1p32V_m40C: -0.23367 ns (at least 0) ... 53 of 5385 endpoints miss
+
+Each round repairs on the parasitics of the routes before it and then
+routes hundreds of nets anew, so the round's own new wires go unjudged: in
+E8 a line-control gate ended up driving a rerouted net with 3.6 ns of slew.
+The rounds stop at E7. The next fix belongs before routing: the upper
+SRAMs' address and data registers should stand in the north band in front
+of their pins, as the plan places them, rather than be rescued by buffers
+afterwards.

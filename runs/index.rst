@@ -22,6 +22,7 @@ E4     tgc_engine  sign-off     -0.257                  -0.111     0         0  
 E5     tgc_engine  sign-off     -0.135                  -0.132     0         0                `E5 <E5_engine_leaf_balance.rst>`_
 E6     tgc_engine  ECO 1        +0.518                  +0.041     0         0                `E6, E7 <E6_engine_eco.rst>`_
 E7     tgc_engine  ECO 2        +0.392                  +0.012     0         0    85.0% all   `E6, E7 <E6_engine_eco.rst>`_
+E8     tgc_engine  ECO 3        -0.980                  -0.234     0         0                `E6 to E8 <E6_engine_eco.rst>`_
 =====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
 
 Where WNS is given with a sign it is the worst setup slack, positive when

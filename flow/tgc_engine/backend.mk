@@ -5,6 +5,8 @@
 # engine's placement: engine-place does that.
 
 ENGINE_BUILD = $(BUILD)/tgc_engine
+ENGINE_ECO1 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco
+ENGINE_ECO2 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco2
 ENGINE_OPENROAD = openroad -no_init -threads 5 -exit
 ENGINE_SETTINGS = flow/tgc_engine/config.mk flow/lib/common.mk
 ENGINE_TILE_VIEWS = $(BUILD)/tgc_tile/tgc_tile.lef $(wildcard $(BUILD)/tgc_tile/tgc_tile_*.lib)
@@ -18,7 +20,7 @@ engine-cts: $(ENGINE_BUILD)/cts.odb engine-insertion
 engine-grt: $(ENGINE_BUILD)/grt.odb
 engine-route: $(ENGINE_BUILD)/route.odb
 engine-routed: $(ENGINE_BUILD)/routed.odb
-engine-eco: $(BUILD)/flow/results/ihp-sg13g2/tgc_engine/eco2/6_final.odb
+engine-eco: $(ENGINE_ECO2)/6_final.odb
 engine-final: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds
 engine-insertion: $(ENGINE_BUILD)/insertion_slow.rpt $(ENGINE_BUILD)/insertion_fast.rpt
 
@@ -57,8 +59,6 @@ $(ENGINE_BUILD)/routed.odb: $(ENGINE_RESULTS)/5_route.odb
 # slew and load margins, the second from the first round's with 40%. The
 # final database and the GDS, with the tile and SRAM merged, come from the
 # second round's flow variant.
-ENGINE_ECO1 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco
-ENGINE_ECO2 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco2
 ENGINE_ECO_SCRIPTS = flow/tgc_engine/eco.tcl flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl
 eco_round = mkdir -p $(2) && ln -sf $(1)/6_final.odb $(ENGINE_BUILD)/final.odb && \
 	signoff run signoff/tgc_engine.toml --only parasitics --out $(BUILD)/signoff/tgc_engine_$(3) -j 5 && \
