@@ -10,7 +10,7 @@ the output registers and a 25 MHz register ring.
 
 ![Routed engine](runs/pictures/tgc_engine_routed.png)
 
-The engine after routing (run E4): four tiles in one row at the bottom,
+The engine after routing and its ECO rounds (run E7): four tiles in one row at the bottom,
 drawn as their abstracts, each with its two SRAMs above it, and the top's
 cells and wires in the bands around them. The routed tile is in
 `runs/pictures/tgc_tile_routed.png`.
@@ -47,7 +47,7 @@ at commit `07ecfb3`), and the bench's from every commit since `9a41eca`.
 | Stage balance | spread at most 1.5 ns | 1.286 ns on the routed tile, extracted, propagated clocks | `scripts/stage_balance.tcl` on T4 |
 | Fanout after placement | at most 24 | 24 (tile), 16 (engine); clones are the RTL's copies, not chosen from placed timing | `make check-fanout` |
 | Idle power against full load | at most 15% | 3.5% (2.17 of 61.74 mW, synthesized netlists, typical corner, no wires or tree: an estimate) | `make check-idle-power` |
-| Clock insertion through the hierarchy | at most 4.6 ns | 3.91 ns latest at the slow corner (tile pin 2.3 ns, tile 1.41 ns) | E4, `flow/lib/engine_insertion.tcl` |
+| Clock insertion through the hierarchy | at most 4.6 ns | 4.10 ns latest at the slow corner (tile pins 2.37 to 2.46 ns, tile registers 3.82 ns mean) | E7, `flow/lib/engine_insertion.tcl` |
 | Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um, 2.22, one row | E4 floorplan |
 | Utilization | tile 59%, top 53% | 58.8% and 52.9% at the floorplan | T4, E4 |
 | Channels between tiles | at most 25 um | 24.96 um | `make check-floorplan` |
