@@ -85,3 +85,15 @@ max = 20
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at 53% utilization with the tiles in one row, fixed at RTL freeze:
+# 2,664.48 x 1,198.26 um, about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 3196000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.1
+max = 2.3

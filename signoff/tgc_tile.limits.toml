@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.2]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "Metal5"
+
+# outline at 59% utilization, fixed at RTL freeze: 629.76 x 782.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 493300
