@@ -157,23 +157,15 @@ clean-flow:
 
 # the project's own checks beside sign-off
 -include scripts/checks.mk
+-include scripts/idle_power.mk
+-include formal/mutants.mk
 
 # back end of each level: clock tree, routing, GDS and views
 -include flow/tgc_tile/backend.mk
 -include flow/tgc_engine/backend.mk
 
-# hand-off views of the engine for chip integration (and of the tile beside it)
-.PHONY: handoff
-HANDOFF := $(BUILD)/handoff
-
-handoff: $(BUILD)/tgc_engine/final.gds $(BUILD)/tgc_tile/final.gds scripts/handoff.tcl
-	for level in tgc_tile tgc_engine; do \
-	  for corner in slow typ fast; do \
-	    TGC_LEVEL=$$level TGC_CORNER=$$corner TGC_OUT=$(HANDOFF)/$$level \
-	      $(OPENROAD) -log $(HANDOFF)/$${level}_$$corner.log scripts/handoff.tcl || exit 1; \
-	  done; \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	done
+# hand-off views of both levels for chip integration
+-include scripts/handoff.mk
 
 # sign-off of both levels from a clean checkout: the tile to GDS and views,
 # the engine on them, the command at each level, then the project's own

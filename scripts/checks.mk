@@ -16,7 +16,6 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
 .PHONY: check-scan check-scan-tile check-scan-engine check-scan-cases
 .PHONY: check-tm2 check-tm2-cases
 .PHONY: check-fanout check-fanout-cases
-.PHONY: check-idle-power check-idle-power-cases
 
 check-own: check-xprop check-scan check-tm2 check-fanout check-idle-power
 check-own-cases: check-xprop-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases
@@ -82,11 +81,3 @@ check-fanout-cases:
 	mkdir -p $(CHECKS)/fanout
 	! TGC_EDIT=tests/cases/fanout_bad_net.tcl $(call fanout,tgc_tile,$(BUILD)/tgc_tile/placed.odb,bad)
 	grep -q "over the limit: control_valid .* 36 sinks (data net)" $(CHECKS)/fanout/tgc_tile_bad.log
-
-# idle against full-load standard-cell power, from the workload run's windows
-check-idle-power:
-	python3 scripts/idle_power.py
-
-check-idle-power-cases:
-	! python3 scripts/idle_power.py --edit tests/cases/idle_power_tile_clock_on.sed > $(CHECKS)/power/tile_clock_on.log
-	grep -q "^idle_power: FAIL, idle power is .* of full load" $(CHECKS)/power/tile_clock_on.log
