@@ -90,12 +90,12 @@ $(BUILD)/tgc_engine/synth.v: $(ENGINE_RTL) designs/tgc_engine.json constraints/t
 	$(ENGINE_FLOW) $(ENGINE_RESULTS)/1_2_yosys.v
 	mkdir -p $(@D) && ln -sf $(ENGINE_RESULTS)/1_2_yosys.v $@
 
-$(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(BUILD)/tgc_tile/tgc_tile.lef flow/tgc_engine/floorplan.tcl flow/tgc_engine/pdn.tcl $(FLOORPLAN_LIB) flow/lib/macro_place.tcl
+$(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(BUILD)/tgc_tile/tgc_tile.lef flow/tgc_engine/floorplan.tcl flow/tgc_engine/sram_registers.tcl flow/tgc_engine/pdn.tcl $(FLOORPLAN_LIB) flow/lib/macro_place.tcl
 	$(ENGINE_FLOW) clean_floorplan
 	$(ENGINE_FLOW) floorplan
 	ln -sf $(ENGINE_RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb flow/lib/scan_stitch.tcl
+$(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb flow/lib/scan_stitch.tcl flow/tgc_engine/global_place.tcl
 	$(ENGINE_FLOW) clean_place
 	$(ENGINE_FLOW) place
 	ln -sf $(ENGINE_RESULTS)/3_place.odb $@
@@ -151,6 +151,10 @@ check-floorplan-cases:
 	  $(OPENROAD) -log $(BUILD)/tgc_engine/check_floorplan_bad.log scripts/check_floorplan.tcl
 	grep -q "^FAIL tgc_engine channels" $(BUILD)/tgc_engine/check_floorplan_bad.log
 	grep -q "^FAIL tgc_engine SRAM columns" $(BUILD)/tgc_engine/check_floorplan_bad.log
+	! TGC_LEVEL=tgc_engine TGC_EDIT=tests/cases/scan_order_bad_engine.tcl \
+	  $(OPENROAD) -log $(BUILD)/tgc_engine/check_scan_order_bad.log scripts/check_floorplan.tcl
+	grep -q "^FAIL tgc_engine scan chain 0 on core_clk: this level's flops come before 4 blocks" \
+	  $(BUILD)/tgc_engine/check_scan_order_bad.log
 
 clean-flow:
 	rm -rf $(WORK) $(BUILD)/tgc_tile $(BUILD)/tgc_engine $(BUILD)/sram

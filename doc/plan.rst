@@ -377,9 +377,10 @@ Scan and clock gating
 
 Full scan has separate chains for each domain, so no lockup latch is needed,
 and no chain ends on a synchronizer's first stage. ``tgc_tile`` has four
-chains. The engine has five: chains 0 to 3 run through the top's core
-registers and then chain ``c`` of tiles 0 to 3 in turn, and chain 4 holds the
-ring domain. Clock gates (``tgc_clock_gate`` around ``sg13g2_slgcp_1``) take
+chains. The engine has five: chains 0 to 3 run through chain ``c`` of tiles
+0 to 3 in turn and then through the top's core registers, so that each
+tile's ``scan_in`` pins are driven as the RTL wires them, and chain 4 holds
+the ring domain. Clock gates (``tgc_clock_gate`` around ``sg13g2_slgcp_1``) take
 ``scan_enable`` on their test enable, so every gate is open while a chain
 shifts and works as in function during capture.
 
@@ -469,11 +470,21 @@ pins north into the north band (DR-11). The ring station sits at the west
 edge. The tiles keep a 5 um halo and the SRAMs a 10 um halo, and the 25 um
 channels between tiles carry wires only.
 
-Tile pins follow the same flow: ``sample_*``, ``zone_*``, ``clock_enable``,
-``core_clk`` and ``core_rst_n`` on the south edge, ``sum_*`` on the north
-edge and ``scan_*`` on the west edge. ``slope_*`` is on the south edge too,
-although the slope feeder stands in band M north of the tile. That costs up to
-about 0.8 mm of wire on 37 nets and is a candidate for the next floorplan.
+Each SRAM's address, data, mask and enable registers and its capture
+registers are kept by a placement region in a band five rows (18.9 um) deep
+just outside its halo, in front of its pins. After global placement each of
+them moves along the band to its own pin's column. The SRAM pins' slew limit
+(0.595 ns at the slow corner) is then met by the register itself rather than
+by repair buffers on a long net, and the hold delay cells that the clock-tree
+step puts in front of the pins stand in the same band.
+
+Tile pins follow the same flow. ``sample_*``, ``zone_*``, ``clock_enable``,
+``core_clk`` and ``core_rst_n`` come from the south band and stand on the
+south edge. ``sum_*`` leaves on the north edge under the gap west of the
+SRAMs, and ``slope_*`` enters on the north edge under the lower SRAM's data
+outputs, where the slope feeder stands in band M. ``scan_enable`` and
+``scan_in`` stand on the west edge and ``scan_out`` on the east edge, so that
+chain ``c`` crosses each 25 um channel straight into the next tile.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

@@ -83,9 +83,9 @@ proc utilization {block settings} {
   return [expr {100.0 * $cells / $core}]
 }
 
-# Scan chains: each one from its scan_in port through scan flops and blocks
-# to its scan_out port, its flops all on its own clock, and every scan flop
-# on exactly one chain. Buffers along the way are passed through.
+# Scan chains: each one from its scan_in port through the blocks below, as
+# the RTL links them, then this level's scan flops to its scan_out port, its
+# flops all on its own clock, and every scan flop on exactly one chain. Buffers along the way are passed through.
 proc next_scan_element {net} {
   set found {}
   set nets [list $net]
@@ -135,6 +135,7 @@ proc check_chains {level settings} {
       set flops 0
       set blocks {}
       set wrong_clock 0
+      set flops_before_blocks 0
       set ended ""
       while {$ended eq ""} {
         set next [next_scan_element $net]
@@ -156,6 +157,7 @@ proc check_chains {level settings} {
             set net [[$object findITerm Q] getNet]
           }
           block {
+            if {$flops} { incr flops_before_blocks }
             lappend blocks [$object getName]
             set net [[$object findITerm "scan_out\[$bit\]"] getNet]
           }
@@ -164,12 +166,14 @@ proc check_chains {level settings} {
       }
       if {$ended ne "ok"} {
         fail "$level scan chain $chain on $clock: $ended"
+      } elseif {$flops_before_blocks} {
+        fail "$level scan chain $chain on $clock: this level's flops come before [llength $blocks] blocks, whose scan_in pins the RTL drives from the port"
       } elseif {$wrong_clock} {
         fail "$level scan chain $chain on $clock: $wrong_clock flops of another clock"
       } elseif {$flops == 0} {
         fail "$level scan chain $chain on $clock: no flops"
       } else {
-        pass "$level scan chain $chain on $clock: $flops flops[expr {[llength $blocks] ? ", then [join $blocks {, }]" : ""}]"
+        pass "$level scan chain $chain on $clock: [expr {[llength $blocks] ? "[join $blocks {, }], then " : ""}]$flops flops"
       }
     }
   }
@@ -374,7 +378,7 @@ if {$level eq "tgc_engine"} {
   }
   check_layers $level $settings TopMetal2 TopMetal2
 } else {
-  check_pin_sides $level {sample_* south slope_* south zone_* south clock_enable south core_clk south core_rst_n south sum_* north scan_* west}
+  check_pin_sides $level {sample_* south slope_* north zone_* south clock_enable south core_clk south core_rst_n south sum_* north scan_out* east scan_* west}
   check_layers $level $settings Metal5 Metal5
 }
 

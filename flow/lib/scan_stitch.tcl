@@ -3,10 +3,12 @@
 # TGC_SCAN_CHAINS pairs each clock with its chains, as in "core_clk:0,1,2,3".
 # A clock's scan flops are cut into equal stripes across the core, one chain a
 # stripe, and each stripe is walked in a serpentine of 20 um bands. A chain
-# starts at its scan_in port and goes on to whatever that port drove before,
-# the chain of the blocks below as the RTL links them. It is followed from
-# each block's scan_in[i] to its scan_out[i], through any buffers that
-# placement put between them, and its end drives scan_out.
+# starts at its scan_in port and runs first through whatever that port drives
+# in the RTL, the chain of the blocks below as the RTL links them, so that
+# the blocks' scan_in pins keep the RTL's drivers. It is followed from each
+# block's scan_in[i] to its scan_out[i], through any buffers that placement
+# put between them, then through this level's stripe, and its end drives
+# scan_out.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -124,21 +126,8 @@ dict for {chain flops} $chain_flops {
   }
   set next_loads [lmap item [$head getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
 
+  # blocks below, as the RTL links them
   set previous $head
-  foreach inst $flops {
-    [$inst findITerm SCD] connect $previous
-    set output [$inst findITerm Q]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "scan_[$inst getName]"]
-    }
-    set previous [$output getNet]
-  }
-
-  # hand on to the blocks below, then follow them to the chain's end
-  foreach iterm $next_loads {
-    $iterm disconnect
-    $iterm connect $previous
-  }
   set path {}
   while {[llength $next_loads]} {
     set iterm [lindex $next_loads 0]
@@ -160,6 +149,17 @@ dict for {chain flops} $chain_flops {
     set previous [$output getNet]
     set next_loads [lmap item [$previous getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
   }
+
+  # this level's stripe
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_[$inst getName]"]
+    }
+    set previous [$output getNet]
+  }
+
   set old [$scan_out getNet]
   set buffer [buffer_pin $old driver]
   if {[llength $buffer] == 1} {
@@ -183,8 +183,8 @@ dict for {chain flops} $chain_flops {
       odb::dbNet_destroy $old
     }
   }
-  set end [expr {[llength $path] ? "through [join $path {, }] to " : "to "}][$scan_out getName]
-  utl::info FLW 922 "Scan chain $chain: [llength $flops] flops from [$scan_in getName] $end."
+  set blocks [expr {[llength $path] ? "through [join $path {, }], then " : ""}]
+  utl::info FLW 922 "Scan chain $chain: from [$scan_in getName] ${blocks}[llength $flops] flops to [$scan_out getName]."
 }
 
 # every scan flop on a chain

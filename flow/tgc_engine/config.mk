@@ -24,6 +24,8 @@ export TGC_ROW_MACROS = tgc_tile
 export TGC_CHANNEL = 25
 export TGC_TILE_HALO = 5
 export TGC_SRAM_HALO = 10
+export TGC_SRAM_ROWS = 5
+export TGC_LEVEL_DIR = $(LEVEL_DIR)
 export MACRO_PLACEMENT_TCL = $(TGC_FLOW_LIB)/macro_place.tcl
 export TGC_SCAN_CHAINS = core_clk:0,1,2,3 ring_clk:4
 export MIN_ROUTING_LAYER = Metal2
@@ -33,6 +35,11 @@ export MAX_ROUTING_LAYER = TopMetal2
 # The engine's back end shares the machine, so every stage runs at five
 # threads whatever the caller passes.
 override export NUM_CORES = 5
+
+# placement
+# The SRAM registers, fixed in front of their pins by the floorplan, are
+# released before the chains are stitched by location.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 
 # clock tree
 # The tiles' and SRAMs' clock pins are kept from the tree builder and hung

@@ -98,14 +98,43 @@ foreach sram $srams {
     [expr {double([$box xMax]) / $dbu + $sram_halo}] [expr {double([$box yMax]) / $dbu + $sram_halo}]
 }
 
+# SRAM registers
+# Each SRAM's input and capture registers stand in the rows in front of its
+# pins, each near its own pin's column.
+source $::env(TGC_LEVEL_DIR)/sram_registers.tcl
+place_sram_registers $sram_halo $::env(TGC_SRAM_ROWS)
+
 # channels
-# The channels between tiles are kept for wires: placement may put only
-# repair buffers there.
+# The channels between tiles carry wires only, so the rows beside the tiles
+# and their halos stop at each channel. A row left in a channel would need its own supply
+# stripe, since the core grid's stripes fall on the tiles' edges there.
+set channels {}
 for {set index 1} {$index < [llength $tiles]} {incr index} {
-  set x0 [expr {[dict get $column_x [expr {$index - 1}]] + $tile_width + $tile_halo}]
-  set x1 [expr {[dict get $column_x $index] - $tile_halo}]
-  set channel_box [hard_blockage $x0 [expr {$tile_y - $tile_halo}] $x1 [expr {$tile_y + $tile_height + $tile_halo}]]
-  $channel_box setSoft
+  lappend channels [list [expr {round(([dict get $column_x [expr {$index - 1}]] + $tile_width) * $dbu)}] \
+    [expr {round([dict get $column_x $index] * $dbu)}]]
+}
+set tile_bottom [expr {round(($tile_y - $tile_halo) * $dbu)}]
+set tile_top [expr {round(($tile_y + $tile_height + $tile_halo) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $tile_bottom || [$box yMin] >= $tile_top} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach channel [concat $channels [list [list $end $end]]] {
+    lassign $channel channel_start channel_end
+    set count [expr {($channel_start - $x) / $site_width}]
+    if {$count > 0} {
+      odb::dbRow_create $block ${name}_$piece $site $x $y $orient HORIZONTAL $count $site_width
+      incr piece
+    }
+    set x [expr {$x + int(ceil(double($channel_end - $x) / $site_width)) * $site_width}]
+  }
 }
 
 # south edge

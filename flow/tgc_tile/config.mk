@@ -13,6 +13,9 @@ export TGC_MARGIN = 4.80 7.56
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TGC_SCAN_CHAINS = core_clk:0,1,2,3
+# The engine stands each column's SRAM (416.64 um wide) flush with the
+# tile's east edge, and the slope pins face its data outputs.
+export TGC_SRAM_WIDTH = 416.64
 
 # clock tree
 # Gates and registers lie up to 1 mm of wire from the root gate at the south
