@@ -81,6 +81,10 @@ $(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.checked flow/lib/abstra
 	done
 
 # engine
+# The engine is placed on the placed tile's views in CI, and on the routed
+# tile's views for sign-off (make signoff sets ENGINE_TILE_SOURCE).
+ENGINE_TILE_SOURCE ?= $(BUILD)/tgc_tile/tgc_tile.lef
+
 engine-synth: $(BUILD)/tgc_engine/synth.v
 engine-floorplan: $(BUILD)/tgc_engine/floorplan.odb
 engine-place: $(BUILD)/tgc_engine/placed.checked $(BUILD)/tgc_engine/place_timing.rpt
@@ -90,7 +94,7 @@ $(BUILD)/tgc_engine/synth.v: $(ENGINE_RTL) designs/tgc_engine.json constraints/t
 	$(ENGINE_FLOW) $(ENGINE_RESULTS)/1_2_yosys.v
 	mkdir -p $(@D) && ln -sf $(ENGINE_RESULTS)/1_2_yosys.v $@
 
-$(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(BUILD)/tgc_tile/tgc_tile.lef flow/tgc_engine/floorplan.tcl flow/tgc_engine/sram_registers.tcl flow/tgc_engine/pdn.tcl $(FLOORPLAN_LIB) flow/lib/macro_place.tcl
+$(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(ENGINE_TILE_SOURCE) flow/tgc_engine/floorplan.tcl flow/tgc_engine/sram_registers.tcl flow/tgc_engine/pdn.tcl $(FLOORPLAN_LIB) flow/lib/macro_place.tcl
 	$(ENGINE_FLOW) clean_floorplan
 	$(ENGINE_FLOW) floorplan
 	ln -sf $(ENGINE_RESULTS)/2_floorplan.odb $@
@@ -180,7 +184,7 @@ SIGNOFF_RUN_CORES := 8
 
 signoff:
 	$(MAKE) tile-views
-	$(MAKE) engine-final
+	$(MAKE) ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done engine-final engine-insertion
 	status=0; \
 	signoff run signoff/tgc_tile.toml --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
 	signoff run signoff/tgc_engine.toml --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \

@@ -1,15 +1,11 @@
 # Engine back end: clock tree, global and detailed routing, GDS and sign-off.
-# Each target reruns its own stage from the database of the stage before.
-# Stages depend on the flow's result files, not on the links of the stages
-# before, so that a back-end target never rebuilds the tile or the
-# engine's placement: engine-place does that.
+# Each target reruns its own stage and those before it that are out of date.
 
 ENGINE_BUILD = $(BUILD)/tgc_engine
 ENGINE_ECO1 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco
 ENGINE_ECO2 = $(WORK)/results/ihp-sg13g2/tgc_engine/eco2
 ENGINE_OPENROAD = openroad -no_init -threads 5 -exit
 ENGINE_SETTINGS = flow/tgc_engine/config.mk flow/lib/common.mk
-ENGINE_TILE_VIEWS = $(BUILD)/tgc_tile/tgc_tile.lef $(wildcard $(BUILD)/tgc_tile/tgc_tile_*.lib)
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(BUILD)/sram/$(SRAM).lef $(BUILD)/tgc_tile/tgc_tile.lef
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -25,31 +21,31 @@ engine-final: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds
 engine-insertion: $(ENGINE_BUILD)/insertion_slow.rpt $(ENGINE_BUILD)/insertion_fast.rpt
 
 # clock tree, SRAM hold cells and repair at both corners
-$(ENGINE_BUILD)/cts.odb: $(ENGINE_RESULTS)/3_place.odb flow/tgc_engine/clock_sinks.tcl flow/tgc_engine/clock.tcl \
-		flow/tgc_engine/sram_hold.tcl flow/lib/engine_clock.tcl $(ENGINE_SETTINGS) constraints/tgc_engine/func.sdc
+$(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.checked flow/tgc_engine/clock_sinks.tcl flow/tgc_engine/clock.tcl \
+		flow/tgc_engine/sram_hold.tcl flow/lib/engine_clock.tcl flow/lib/rebuffer_chains.tcl $(ENGINE_SETTINGS) constraints/tgc_engine/func.sdc
 	$(ENGINE_FLOW) clean_cts
 	$(ENGINE_FLOW) do-cts
 	ln -sf $(ENGINE_RESULTS)/4_cts.odb $@
 
-$(ENGINE_BUILD)/insertion_%.rpt: $(ENGINE_RESULTS)/4_cts.odb flow/lib/engine_insertion.tcl flow/lib/engine_clock.tcl
+$(ENGINE_BUILD)/insertion_%.rpt: $(ENGINE_BUILD)/cts.odb flow/lib/engine_insertion.tcl flow/lib/engine_clock.tcl
 	TGC_DB=$(ENGINE_RESULTS)/4_cts.odb TGC_CORNER=$* TGC_PARASITICS=placement \
 	  $(ENGINE_OPENROAD) -log $@.part flow/lib/engine_insertion.tcl
 	mv $@.part $@
 
 # global routing with the tile-edge antenna cells, repair and antenna repair
-$(ENGINE_BUILD)/grt.odb: $(ENGINE_RESULTS)/4_cts.odb flow/tgc_engine/global_route.tcl flow/lib/global_route.tcl
+$(ENGINE_BUILD)/grt.odb: $(ENGINE_BUILD)/cts.odb flow/tgc_engine/global_route.tcl flow/lib/global_route.tcl
 	$(ENGINE_FLOW) clean_route
 	$(ENGINE_FLOW) do-5_1_grt
 	ln -sf $(ENGINE_RESULTS)/5_1_grt.odb $@
 
 # detailed routing, antenna repair and filler cells
-$(ENGINE_BUILD)/route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+$(ENGINE_BUILD)/route.odb: $(ENGINE_BUILD)/grt.odb
 	rm -f $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ln -sf $(ENGINE_RESULTS)/5_route.odb $@
 
 # final database of the routed engine, extraction report and GDS
-$(ENGINE_BUILD)/routed.odb: $(ENGINE_RESULTS)/5_route.odb
+$(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/route.odb
 	$(ENGINE_FLOW) clean_finish
 	$(ENGINE_FLOW) do-finish
 	ln -sf $(ENGINE_RESULTS)/6_final.odb $@

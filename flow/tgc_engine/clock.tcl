@@ -198,4 +198,6 @@ source [file join [file dirname [info script]] sram_hold.tcl]
 
 # repair
 repair_timing_helper
+source $::env(TGC_FLOW_LIB)/rebuffer_chains.tcl
+remove_rebuffer_chains
 detailed_placement

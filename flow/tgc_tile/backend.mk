@@ -17,7 +17,7 @@ $(TILE_TARGETS): OPENROAD = $(TILE_OPENROAD)
 # clock tree, with timing repair at both corners
 tile-cts: $(TILE_BUILD)/cts.odb $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/insertion_$(corner).rpt)
 
-$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/placed.odb flow/tgc_tile/clock.tcl $(TILE_SETTINGS) constraints/tgc_tile/func.sdc
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/placed.odb flow/tgc_tile/clock.tcl flow/lib/rebuffer_chains.tcl $(TILE_SETTINGS) constraints/tgc_tile/func.sdc
 	$(TILE_BACKEND) clean_cts
 	$(TILE_BACKEND) cts
 	ln -sf $(TILE_RESULTS)/4_cts.odb $@

@@ -19,5 +19,7 @@ set_max_delay 4.8 -to $balanced
 
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(TGC_FLOW_LIB)/rebuffer_chains.tcl
+remove_rebuffer_chains
 unset_path_exceptions -setup -to $balanced
 detailed_placement
