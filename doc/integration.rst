@@ -3,69 +3,300 @@ Geyserite-TGC integration notes
 
 The engine is delivered as one hard block, ``tgc_engine``, which the chip
 places eight times. It contains four copies of the hardened ``tgc_tile`` and
-eight SRAMs, all inside its own outline. The chip sees only the engine's
-ports, supplies and views.
+eight SRAMs, all inside its own outline, and the chip sees only the engine's
+ports, supplies and views. The engine is not signed off yet (see *Open
+checks*), and every figure below is from run E7, its final database so far.
+The tables marked as generated are rewritten by ``make integration-tables``
+from the database, the sign-off reports and the model check, so the final
+run replaces them.
 
 Views
 -----
 
 ``make handoff`` builds every view from the committed files into
-``build/handoff/``, with the tile's views beside the engine's.
+``build/handoff/tgc_engine/``, with the tile's views in
+``build/handoff/tgc_tile/``. The tile's views are needed only to rebuild the
+engine.
 
-===========================  ==============================================  ================
-View                         File in ``build/handoff/tgc_engine/``           Corners
-===========================  ==============================================  ================
-layout                       ``tgc_engine.gds``
-abstract                     ``tgc_engine.lef``
-timing model                 ``tgc_engine_slow.lib``, ``_typ.lib``,          one a session
-                             ``_fast.lib``
-netlist                      ``tgc_engine.v``
-parasitics                   ``tgc_engine_slow.spef``, ``_typ.spef``,
-                             ``_fast.spef``
-constraints                  ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``
-===========================  ==============================================  ================
+.. generated views (scripts/integration_tables.py, run E7)
 
-The tile's own views (``build/tgc_tile/``) are needed only to rebuild the
-engine. Until the engine is signed off, these views come from a layout that
-is not signed off, and the README's status says which checks are still open.
+===================  ====================================================  =====================  ===============================================================================================
+View                 File in ``build/handoff/tgc_engine/``                 Corners                Made by
+===================  ====================================================  =====================  ===============================================================================================
+layout               ``tgc_engine.gds``                                                           run E7 (flow at ``07ecfb3``)
+abstract             ``tgc_engine.lef``                                                           ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
+timing model, func   ``tgc_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``  one a session          ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
+timing model, shift  ``tgc_engine_shift_slow.lib`` and so on               one a session          ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
+netlist              ``tgc_engine.v``                                                             ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
+parasitics           ``tgc_engine_slow.spef`` and so on                    sign-off's extraction  run E7 (flow at ``07ecfb3``)
+constraints          ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``                            ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
+===================  ====================================================  =====================  ===============================================================================================
+
+.. end of generated views
+
+The timing models are written one corner and one mode a session, because a
+session with several corners loaded gives the fast model the slow
+clock-to-output. The functional model (``tgc_engine_<corner>.lib``) times
+the chip in function and the shift model (``tgc_engine_shift_<corner>.lib``)
+in scan shift, so the chip needs no case analysis inside the block. The
+parasitics are those that sign-off extracted from the same database. The
+constraints are the engine's own sign-off SDCs, which source the sign-off
+helper ``/opt/signoff/sdc.tcl`` and time the ports from the mean clock
+arrival at the engine's registers.
 
 Placement in the chip
 ---------------------
 
-The engine is 2,664.48 x 1,194.48 um. Samples enter on the south edge below
+The engine is 2,664.48 x 1,198.26 um. Samples enter on the south edge below
 the tile that takes them, sums leave on the north edge above the tile that
-makes them, and the ring and test pins are on the west edge, so that the
-engines of a row can chain their rings from west to east. ``core_clk`` enters
-at the centre of the south edge.
+makes them, and the ring and test pins are on the west edge. ``core_clk``
+enters at the centre of the south edge. The pins sit at the die edge on
+Metal3 (west) and Metal4 (south and north), 1 um deep, and the abstract
+leaves each one open with one spacing of its layer around it. Their places,
+read from the database, are below. ``make integration-tables`` also checks
+that the LEF abstract carries every pin on the same layer and at the same
+place.
 
-The supply pins are the TopMetal2 stripes (4 um wide at a 75.6 um pitch)
-for ``VDD`` and ``VSS``. The chip grid lands on them. The engine uses no
-TopMetal2 for signals, and it keeps its TopMetal2 lines under the 5 um width
-at which the kit's TM2.bR spacing rule applies. The engine's static drop is
-budgeted at 1.5% of the supply inside the engine, the tile's share included,
-and the chip grid must hold its own drop to the engine's pins within the rest
-of the 3% that the requirements allow.
+.. generated pins (scripts/integration_tables.py, run E7)
+
+===========================  ======  =====  ======  ==========================
+Port                         Dir     Edge   Layer   Centre along the edge (um)
+===========================  ======  =====  ======  ==========================
+``sample_in_data[47:0]``     input   south  Metal4  45.12 to 654.72
+``sample_in_data[95:48]``    input   south  Metal4  699.84 to 1309.44
+``sample_in_valid``          input   south  Metal4  1326.24
+``sample_in_line_start``     input   south  Metal4  1330.08
+``core_clk``                 input   south  Metal4  1334.40
+``core_rst_n``               input   south  Metal4  1338.24
+``sample_in_data[143:96]``   input   south  Metal4  1354.56 to 1964.16
+``sample_in_data[191:144]``  input   south  Metal4  2009.28 to 2618.88
+``ring_clk``                 input   west   Metal3  856.80
+``ring_rst_n``               input   west   Metal3  862.68
+``ring_in_data[15:0]``       input   west   Metal3  868.98 to 961.38
+``ring_in_start``            input   west   Metal3  967.68
+``ring_in_valid``            input   west   Metal3  973.56
+``ring_out_data[15:0]``      output  west   Metal3  979.86 to 1072.26
+``ring_out_start``           output  west   Metal3  1078.56
+``ring_out_valid``           output  west   Metal3  1084.44
+``ring_station_id[2:0]``     input   west   Metal3  1090.74 to 1102.92
+``scan_enable``              input   west   Metal3  1109.22
+``scan_mode``                input   west   Metal3  1115.52
+``scan_in[4:0]``             input   west   Metal3  1121.40 to 1146.18
+``scan_out[4:0]``            output  west   Metal3  1152.48 to 1176.84
+``sum_out_data[15:0]``       output  north  Metal4  45.12 to 226.08
+``sum_out_valid``            output  north  Metal4  238.08
+``sum_out_data[31:16]``      output  north  Metal4  699.84 to 892.80
+``sum_out_data[47:32]``      output  north  Metal4  1354.56 to 1547.52
+``sum_out_data[63:48]``      output  north  Metal4  2009.28 to 2202.24
+===========================  ======  =====  ======  ==========================
+
+.. end of generated pins
+
+``ring_in_*`` and ``ring_out_*`` both stand on the west edge, about 100 um
+apart, so a station's input and output leave the same side of the engine.
+The chip chains the rings by wiring each engine's ``ring_out_*`` to the
+``ring_in_*`` of the next engine's west edge, and the last ``ring_out_*``
+back to the ring's host. In a column of engines with their west edges in
+one line, a link is about one engine height (1.2 mm) along that line. In a
+row of engines, the next engine's west edge faces this engine's east edge,
+so every link runs the width of one engine (2.66 mm) in the channel north
+or south of the row. Mirroring every second engine makes every second link
+short and the others twice as long. A link must fit in what the ring's budgets leave: a beat leaves one
+engine 16 ns after ``ring_clk`` reaches its registers and must reach the
+next one 16 ns before the following edge, so the wire and the ``ring_clk``
+skew between the two engines share 8 ns of the 40 ns cycle.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the TopMetal2 stripes of ``VDD`` and ``VSS``, where the
+chip grid lands. The engine uses no TopMetal2 for signals and keeps its
+TopMetal2 lines at 4 um, under the 5 um width at which the kit's TM2.bR
+spacing rule applies.
+
+.. generated supplies (scripts/integration_tables.py, run E7)
+
+=======  =========  =======  ==========  ==========  ================  ===============
+Pin      Layer      Stripes  Width (um)  Pitch (um)  Centres, y (um)   Extent, x (um)
+=======  =========  =======  ==========  ==========  ================  ===============
+``VSS``  TopMetal2  16       4           75.6        24.94 to 1158.94  10.08 to 2654.4
+``VDD``  TopMetal2  16       4           75.6        34.94 to 1168.94  10.08 to 2654.4
+=======  =========  =======  ==========  ==========  ================  ===============
+
+.. end of generated supplies
+
+The requirements allow 3% of static drop per rail from the chip's supply to
+any cell. The engine's share is 1.5%, which covers the top level and the
+tile inside it, so the chip grid must hold its own drop from the bumps to
+the engine's TopMetal2 pins within the other 1.5% (18 mV of the 1.2 V
+nominal supply). The engine's drop measured by sign-off, with the TopMetal2
+pins as ideal supplies, is far below its share:
+
+.. generated drop (scripts/integration_tables.py, run E7)
+
+==============  =======  ===========  ========  ======  ========
+Level           Rail     Static drop            Budget  Sign-off
+==============  =======  ===========  ========  ======  ========
+``tgc_engine``  ``VSS``  0.092%       1.11 mV   1.5%    OPEN
+``tgc_engine``  ``VDD``  0.128%       1.54 mV   1.5%    OPEN
+``tgc_tile``    ``VSS``  0.015%       0.177 mV  1.5%    PASS
+``tgc_tile``    ``VDD``  0.016%       0.19 mV   1.5%    PASS
+==============  =======  ===========  ========  ======  ========
+
+.. end of generated drop
+
+The tile's drop is measured in the tile's own run, with its Metal5 pins as
+ideal supplies, and adds to the engine's. The 1.5% left to the chip is its
+budget whatever the engine measures, since the engine's share stays
+reserved for the final layout.
 
 Clocks and timing
 -----------------
 
 ``core_clk`` runs at 137.5 MHz and ``ring_clk`` at 25 MHz, asynchronous to
-each other. The port budgets of *Geyserite-TGC interface* count from the mean
-arrival of each clock at the engine's registers. The chip must therefore
-clock the ADC front end and the cable serializer with the same insertion as
-the engine's registers, which is at most 4.6 ns from the ``core_clk`` pin at
-the slow corner. Every engine on the chip has the same tree and the same
-13-cycle latency, so the downstream delay stage can align them.
+each other. The port budgets of *Geyserite-TGC interface* (*Timing at the
+ports*) count from the mean arrival of each clock at the engine's
+registers. The chip must therefore clock the ADC front end and the cable
+serializer with the same insertion as the engine's registers, measured from
+the engine's ``core_clk`` pin, and the ring's neighbours with that of
+``ring_clk``. The mean arrivals at sign-off, with the spread of the
+registers on port paths around the mean in picoseconds, are:
+
+.. generated insertion (scripts/integration_tables.py, run E7)
+
+============  ===========  ============  ===========
+Clock         Slow (ns)    Typical (ns)  Fast (ns)
+============  ===========  ============  ===========
+``core_clk``  3.401 (321)  2.181 (179)   1.499 (123)
+``ring_clk``  0.876 (30)   0.559 (18)    0.375 (14)
+============  ===========  ============  ===========
+
+.. end of generated insertion
+
+The cap of 4.6 ns on clock insertion binds the latest register, which run
+E7 clocks 4.10 ns after the pin at the slow corner. Every engine on the chip
+has the same tree and the same 13-cycle latency, so the downstream delay
+stage can align them.
+
+The models are made for the chip to time them with the same 5% derates as
+the engine's sign-off:
+
+* Setup and hold arcs already hold the engine's derates (late data against
+  the early clock for setup, early data against the late clock for hold),
+  and no clock uncertainty. The chip applies no ``-cell_check`` derate to
+  the engine.
+* Clock-to-output arcs are nominal, and the chip's ``-cell_delay`` derates
+  act on them as on any cell. They are tables over the output load.
+* Setup and hold arcs are scalars, taken at the transition that a
+  ``sg13g2_buf_4`` gives at each pin, without that driver's delay, which the
+  chip's own driver replaces.
+* The crossings of each reset pin into the other clock's synchronizer are
+  bounded with ``set_max_delay -ignore_clock_latency`` in the engine's SDC.
+  The chip must keep those bounds, and the setup arcs of
+  ``core_rst_n`` to ``ring_clk`` and ``ring_rst_n`` to ``core_clk`` hold no
+  clock latency for that reason. Those crossings have no hold arc.
+* The clock pins carry the insertion inside the engine as clock tree paths
+  (earliest and latest register or macro clock pin, nominal), for the chip's
+  clock tree builder.
+
+``make check-model`` times each model in a wrapper with the engine's SDC
+and compares every port group with timing of the routed engine on
+sign-off's parasitics, at the slow and fast corners in both modes. It fails
+on a difference over 20 ps that is not explained in
+``scripts/model_check.toml``. The largest differences, model minus layout,
+are:
+
+.. generated accuracy (scripts/integration_tables.py, run E7)
+
+=================  =========  =========
+Port group         Slow (ps)  Fast (ps)
+=================  =========  =========
+``line_controls``  0          0
+``resets``         +24        +16
+``ring_in``        -7         +7
+``ring_out``       +7         +6
+``sample_data``    0          0
+``scan_in``        +7         +6
+``scan_out``       -12        -17
+``strap``          +7         +7
+``sum_out``        -2         -1
+=================  =========  =========
+
+.. end of generated accuracy
+
+The one group over 20 ps is ``resets``, on ``core_rst_n``: its pin carries
+136 fF of routed wire before the first buffer, and the model can hold that
+only as a lumped pin capacitance. A ``sg13g2_buf_4`` at the chip is then
+about 24 ps slower into the model than into the real wire at the slow
+corner, so the model is that much pessimistic for setup and optimistic for
+hold on this pin. The chip should drive ``core_rst_n`` from a buffer next
+to the pin, or keep 25 ps of hold margin on it.
 
 In scan shift both clocks run at 25 MHz, ``scan_enable`` and ``scan_mode``
 are 1, and the five chains (four on ``core_clk``, one on ``ring_clk``) shift
-from ``scan_in`` to ``scan_out``.
+from ``scan_in`` to ``scan_out``. In function both pins must be 0.
 
-Resets and straps
------------------
+Resets, strap and tie-offs
+--------------------------
 
-Each reset must stay low for at least 160 ns with both clocks running.
-``ring_station_id`` is a strap, different in every engine of one ring, and
-must not change while ``ring_rst_n`` is high. The host writes a patch and
-commits it as *Geyserite-TGC interface* (*Host sequence*) describes, and
-repeats any transfer that a status flag reports lost.
+Each reset pin (``core_rst_n``, ``ring_rst_n``) is active low and must stay
+low for at least 160 ns with both clocks running, which clears both halves
+of the ring bridge (*Geyserite-TGC engine specification*, *Reset lengths*).
+The resets need no order: either one alone leaves the other domain running,
+and both together are equally legal. After a pin rises, its domain leaves
+reset at the second rising edge of its clock and acts on its inputs from the
+third, so the first line start that the engine accepts is sampled at the
+third ``core_clk`` edge. After a core reset the engine holds no patch, and
+the host writes the whole patch and its zone table again before it commits
+(*Geyserite-TGC interface*, *Host sequence*).
+
+``ring_station_id[2:0]`` is a strap. It must differ between the engines of
+one ring and must not change while ``ring_rst_n`` is high. The engine's SDC
+times it as a ring input, and sign-off treats it as a static crossing.
+
+The SRAMs' BIST ports are tied off inside the engine (every ``A_BIST_*``
+input at 0), with ``A_DLY`` at 1 and the byte mask at all ones, so the chip
+has no BIST access to them and no pin to tie. Scan is the engine's only
+test access.
+
+Open checks
+-----------
+
+Sign-off of run E7 ended in SIGNOFF OPEN. Every check that is open, with
+the reason recorded in ``signoff/pending``, and every check that sign-off
+noted as not made:
+
+.. generated open (scripts/integration_tables.py, run E7)
+
+``equiv`` (open)
+   macros: 4 of 1632 macro inputs differ from the synthesised netlist: tile_column[0].u_tile/scan_in[0], tile_column[0].u_tile/scan_in[1], tile_column[0].u_tile/scan_in[2], tile_column[0].u_tile/scan_in[3]
+
+   Reason: run E7: each core chain runs through the top's registers before the tiles (the specification's order in Scan and clock gating), so tile 0's four scan_in pins are driven by the top's last scan flop where the RTL wires them to the scan_in ports, and 4 of 1632 macro inputs differ; putting the tiles first in each chain would keep them on the ports, and is not done yet. The engine's scan shift check passes on every chain meanwhile
+
+``rtl`` (open)
+   registers: 2 of 2327 registers' next states are undecided, with differences elsewhere: u_line_control.table_bank[0].bank_valid, u_line_control.table_bank[1].bank_valid; macros: 4 of 1632 macro inputs differ from the RTL: tile_column[0].u_tile/scan_in[0], tile_column[0].u_tile/scan_in[1], tile_column[0].u_tile/scan_in[2], tile_column[0].u_tile/scan_in[3]
+
+   Reason: run E7: the same four tile 0 scan_in pins differ from the RTL, and with that difference the random runs cannot settle the two zone-table validity registers (table_bank[*].bank_valid) that the proof leaves undecided
+
+``electrical`` (open)
+   slew/func/slow_1p08V_125C: 3 pins over; worst tile_column[1].u_slope_fetch/bank_column[1].u_sram/u_macro/A_ADDR[0] 0.8519 ns (at most 0.5952), tile_column[1].u_slope_fetch/bank_column[1].u_sram/u_macro/A_ADDR[3] 0.7554 ns (at most 0.5952); capacitance/func/slow_1p08V_125C: 1 pins over; worst wire7175/X 320 fF (at most 300); and 4 more items
+
+   Reason: after the second ECO round (run E7): 3 SRAM address pins over their slew limit (tile 1 upper SRAM A_ADDR[0] 0.852 ns against 0.595 ns at the slow corner, driven by a repair buffer 240 um from the pin) and 1 driver over its capacitance limit (wire7175 320 fF against 300 fF)
+
+``record`` (open)
+   run: runs/signoff.csv has no row for tgc_engine: run once with --record, and commit it
+
+   Reason: runs/signoff.csv has no engine row until an engine run passes
+
+``antenna`` (not checked)
+   not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of tgc_tile
+
+   Reason: a note of the sign-off run
+
+.. end of generated open
+
+The hand-off itself leaves open that the LEF abstract has no antenna
+values for the engine's inputs, as for the tile above, so the chip's router
+cannot judge antennas on nets into the engine. The models and the abstract
+come from a layout that is not signed off, and they will be made again from
+the final run.

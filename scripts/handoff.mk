@@ -1,12 +1,89 @@
 # hand-off views of the engine for chip integration (and of the tile beside it)
-.PHONY: handoff
-HANDOFF := $(BUILD)/handoff
+.PHONY: handoff handoff-engine handoff-tile check-model check-model-case
 
-handoff: $(BUILD)/tgc_engine/final.gds $(BUILD)/tgc_tile/final.gds scripts/handoff.tcl
-	for level in tgc_tile tgc_engine; do \
-	  for corner in slow typ fast; do \
-	    TGC_LEVEL=$$level TGC_CORNER=$$corner TGC_OUT=$(HANDOFF)/$$level \
-	      $(OPENROAD) -log $(HANDOFF)/$${level}_$$corner.log scripts/handoff.tcl || exit 1; \
+# The views come from each level's final database and sign-off's parasitics
+# of it. Other databases can be named on the command line.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_ENGINE_DB ?= $(BUILD)/tgc_engine/final.odb
+HANDOFF_ENGINE_GDS ?= $(BUILD)/tgc_engine/final.gds
+HANDOFF_ENGINE_SPEF ?= $(BUILD)/signoff/tgc_engine/parasitics
+HANDOFF_TILE_DB ?= $(BUILD)/tgc_tile/final.odb
+HANDOFF_TILE_GDS ?= $(BUILD)/tgc_tile/final.gds
+HANDOFF_TILE_SPEF ?= $(BUILD)/signoff/tgc_tile/parasitics
+HANDOFF_TILE_VIEWS ?= $(BUILD)/tgc_tile
+HANDOFF_OPENROAD := openroad -no_init -threads 3 -exit
+HANDOFF_SCRIPTS := scripts/handoff.tcl flow/lib/session.tcl flow/lib/abstract_access.tcl
+
+# one level: port transitions, then the model of each mode, one corner a
+# session; the GDS and sign-off's parasitics are copied as they are
+handoff_level = mkdir -p $(HANDOFF)/$(1)/work && \
+	for corner in slow typ fast; do \
+	  case $$corner in slow) extracted=slow_1p08V_125C;; typ) extracted=typ_1p20V_25C;; fast) extracted=fast_1p32V_m40C;; esac; \
+	  for step in ports:func views:func views:shift; do \
+	    TGC_LEVEL=$(1) TGC_DB=$(2) TGC_SPEF=$(3)/$$extracted.spef TGC_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
+	    TGC_CORNER=$$corner TGC_STEP=$${step%:*} TGC_MODE=$${step\#*:} TGC_OUT=$(HANDOFF)/$(1) \
+	      $(HANDOFF_OPENROAD) -log $(HANDOFF)/$(1)/work/$${step%:*}_$${step\#*:}_$$corner.log scripts/handoff.tcl || exit 1; \
 	  done; \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	done
+	  cp $(3)/$$extracted.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+	done && \
+	cp $(4) $(HANDOFF)/$(1)/$(1).gds
+
+handoff: handoff-tile handoff-engine
+
+handoff-engine: $(HANDOFF_ENGINE_DB) $(HANDOFF_ENGINE_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff_level,tgc_engine,$(HANDOFF_ENGINE_DB),$(HANDOFF_ENGINE_SPEF),$(HANDOFF_ENGINE_GDS))
+
+handoff-tile: $(HANDOFF_TILE_DB) $(HANDOFF_TILE_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff_level,tgc_tile,$(HANDOFF_TILE_DB),$(HANDOFF_TILE_SPEF),$(HANDOFF_TILE_GDS))
+
+# The engine's models against its routed layout at the slow and fast
+# corners, in both modes. Each side is timed in a session of its own.
+MODEL_CHECK := $(HANDOFF)/model_check
+MODEL_CHECK_REQUIRED := $(addprefix func:,sample_data line_controls sum_out ring_in ring_out strap resets) \
+	$(addprefix shift:,scan_in scan_out resets)
+
+model_side = TGC_SIDE=model TGC_LEVEL=tgc_engine TGC_MODE=$(1) TGC_CORNER=$(2) TGC_MODEL=$(3) TGC_OUT=$(4) \
+	sta -no_init -exit scripts/model_check.tcl > $(basename $(4)).log 2>&1
+
+check-model: scripts/model_check.tcl scripts/model_check.py scripts/model_check.toml
+	mkdir -p $(MODEL_CHECK)
+	for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) extracted=slow_1p08V_125C;; fast) extracted=fast_1p32V_m40C;; esac; \
+	  model=$(HANDOFF)/tgc_engine/tgc_engine_$$corner.lib; \
+	  if [ $$mode = shift ]; then model=$(HANDOFF)/tgc_engine/tgc_engine_shift_$$corner.lib; fi; \
+	  TGC_SIDE=layout TGC_LEVEL=tgc_engine TGC_MODE=$$mode TGC_CORNER=$$corner TGC_DB=$(HANDOFF_ENGINE_DB) \
+	  TGC_SPEF=$(HANDOFF_ENGINE_SPEF)/$$extracted.spef TGC_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
+	  TGC_OUT=$(MODEL_CHECK)/layout_$${mode}_$$corner.tsv \
+	    $(HANDOFF_OPENROAD) -log $(MODEL_CHECK)/layout_$${mode}_$$corner.log scripts/model_check.tcl || exit 1; \
+	  $(call model_side,$$mode,$$corner,$$model,$(MODEL_CHECK)/model_$${mode}_$$corner.tsv) || exit 1; \
+	done; done
+	python3 scripts/model_check.py --layout $(MODEL_CHECK)/layout_*.tsv --model $(MODEL_CHECK)/model_*.tsv \
+	  --explained scripts/model_check.toml --required $(MODEL_CHECK_REQUIRED) > $(MODEL_CHECK)/model_check.log; \
+	  status=$$?; cat $(MODEL_CHECK)/model_check.log; exit $$status
+
+# the check seen failing on a model that the committed edit script spoils
+check-model-case: tests/cases/model_check_bad_model.tcl
+	mkdir -p $(MODEL_CHECK)/bad
+	tclsh tests/cases/model_check_bad_model.tcl $(HANDOFF)/tgc_engine/tgc_engine_slow.lib $(MODEL_CHECK)/bad/tgc_engine_slow.lib
+	$(call model_side,func,slow,$(MODEL_CHECK)/bad/tgc_engine_slow.lib,$(MODEL_CHECK)/bad/model_func_slow.tsv)
+	! python3 scripts/model_check.py --layout $(MODEL_CHECK)/layout_func_slow.tsv --model $(MODEL_CHECK)/bad/model_func_slow.tsv \
+	  --explained scripts/model_check.toml > $(MODEL_CHECK)/bad/model_check.log
+	grep -q "^model_check: FAIL, func slow sample_data core_clk setup: the model differs by -[12][0-9][0-9] ps" $(MODEL_CHECK)/bad/model_check.log
+	grep -q "^model_check: FAIL, func slow line_controls core_clk hold: the model differs by -[12][0-9][0-9] ps" $(MODEL_CHECK)/bad/model_check.log
+	grep -q "^model_check: FAIL, func slow sum_out core_clk output_max: 65 ports have paths on the layout, 64 in the model" $(MODEL_CHECK)/bad/model_check.log
+
+# tables of the integration notes, from the engine's database, the sign-off
+# reports of both levels, the hand-off LEF and the model check
+.PHONY: integration-tables
+HANDOFF_ENGINE_REPORT ?= $(BUILD)/signoff/tgc_engine/report.json
+HANDOFF_TILE_REPORT ?= $(BUILD)/signoff/tgc_tile/report.json
+INTEGRATION_RUN ?= E7
+INTEGRATION_COMMIT ?= 07ecfb3
+
+integration-tables: scripts/integration_pins.tcl scripts/integration_tables.py
+	TGC_DB=$(HANDOFF_ENGINE_DB) TGC_LEF=$(HANDOFF)/tgc_engine/tgc_engine.lef TGC_OUT=$(HANDOFF)/tgc_engine_pins.tsv \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF)/integration_pins.log scripts/integration_pins.tcl
+	grep -q "^integration_pins: [0-9]* pins, each in the abstract" $(HANDOFF)/integration_pins.log
+	python3 scripts/integration_tables.py --doc doc/integration.rst --pins $(HANDOFF)/tgc_engine_pins.tsv \
+	  --engine-report $(HANDOFF_ENGINE_REPORT) --tile-report $(HANDOFF_TILE_REPORT) --pending signoff/pending \
+	  --model-check $(MODEL_CHECK) --engine-run $(INTEGRATION_RUN) --engine-commit $(INTEGRATION_COMMIT)
