@@ -17,8 +17,8 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
 .PHONY: check-tm2 check-tm2-cases
 .PHONY: check-fanout check-fanout-cases
 
-check-own: check-xprop check-scan check-tm2 check-fanout check-idle-power
-check-own-cases: check-xprop-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases
+check-own: check-xprop check-scan check-tm2 check-fanout check-idle-power check-insertion
+check-own-cases: check-xprop-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases check-insertion-cases
 
 # four-state reset simulation, RTL and netlists
 check-xprop:
@@ -31,11 +31,11 @@ check-xprop-cases:
 	! scripts/xcheck/run_xcheck.sh rtl tests/cases/xcheck_ring_station_no_reset.patch
 	grep -q "^XCHECK ERROR .*: ring_out_valid is X or Z" $(CHECKS)/xcheck/rtl_xcheck_ring_station_no_reset.log
 
-# scan shift through every chain of the placed tile and engine
+# scan shift through every chain of the final tile and engine
 $(CELL_MODELS): scripts/xcheck/cell_models.py
 	python3 scripts/xcheck/cell_models.py $@
 
-trace_chains = mkdir -p $(CHECKS)/scan && TGC_DB=$(BUILD)/$(1)/placed.odb TGC_OUT=$(CHECKS)/scan/$(1) \
+trace_chains = mkdir -p $(CHECKS)/scan && TGC_DB=$(BUILD)/$(1)/$(or $(2),final).odb TGC_OUT=$(CHECKS)/scan/$(1) \
 	$(CHECK_OPENROAD) -log $(CHECKS)/scan/$(1)_trace.log scripts/scan_shift.tcl
 
 check-scan: check-scan-tile check-scan-engine
@@ -51,7 +51,7 @@ check-scan-engine: $(CELL_MODELS)
 	  --block 'tgc_tile:.*u_tile' $(addprefix --sram ,$(SRAM_MODELS))
 
 check-scan-cases: $(CELL_MODELS)
-	$(call trace_chains,tgc_tile)
+	$(call trace_chains,tgc_tile,placed)
 	! python3 scripts/scan_shift.py --level tgc_tile --work $(CHECKS)/scan --chains 4 --models $(CELL_MODELS) \
 	  --cut tests/cases/scan_shift_cut_tile.txt > $(CHECKS)/scan/tgc_tile_cut.log
 	grep -q "^scan_shift: chain 2: .* bits wrong after [0-9]* shifts, marker never seen" $(CHECKS)/scan/tgc_tile_cut.log
@@ -81,3 +81,23 @@ check-fanout-cases:
 	mkdir -p $(CHECKS)/fanout
 	! TGC_EDIT=tests/cases/fanout_bad_net.tcl $(call fanout,tgc_tile,$(BUILD)/tgc_tile/placed.odb,bad)
 	grep -q "over the limit: control_valid .* 36 sinks (data net)" $(CHECKS)/fanout/tgc_tile_bad.log
+
+# clock insertion through the hierarchy on the final layouts, with
+# sign-off's own parasitics, at the slow and fast corners
+.PHONY: check-insertion check-insertion-cases
+check-insertion:
+	mkdir -p $(CHECKS)/insertion
+	for corner in slow fast; do \
+	  name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
+	  TGC_DB=$(BUILD)/tgc_tile/final.odb TGC_CORNER=$$corner TGC_SPEF=$(BUILD)/signoff/tgc_tile/parasitics/$$name.spef \
+	    $(CHECK_OPENROAD) -log $(CHECKS)/insertion/tgc_tile_$$corner.log flow/lib/tile_insertion.tcl || exit 1; \
+	  TGC_DB=$(BUILD)/tgc_engine/final.odb TGC_CORNER=$$corner TGC_PARASITICS=$(BUILD)/signoff/tgc_engine/parasitics/$$name.spef \
+	    $(CHECK_OPENROAD) -log $(CHECKS)/insertion/tgc_engine_$$corner.log flow/lib/engine_insertion.tcl || exit 1; \
+	done
+
+check-insertion-cases:
+	mkdir -p $(CHECKS)/insertion
+	! TGC_DB=$(BUILD)/tgc_engine/final.odb TGC_CORNER=slow TGC_LIMIT_NS=2.0 \
+	  TGC_PARASITICS=$(BUILD)/signoff/tgc_engine/parasitics/slow_1p08V_125C.spef \
+	  $(CHECK_OPENROAD) -log $(CHECKS)/insertion/tgc_engine_bad.log flow/lib/engine_insertion.tcl
+	grep -q "^engine_insertion: FAIL, latest arrival .* is over the limit of 2.000 ns" $(CHECKS)/insertion/tgc_engine_bad.log

@@ -59,5 +59,11 @@ dict for {group iterms} $groups {
 }
 set top [mean [lmap iterm [dict get $groups top_registers] {get_property [sta_pin $iterm] arrival_max_rise}]]
 set tiles [mean [lmap iterm [dict get $groups tile_pins] {get_property [sta_pin $iterm] arrival_max_rise}]]
-puts [format "engine_insertion: core_clk insertion at most %.3f ns (limit 4.6), top registers minus tile registers %.3f ns" \
-  $worst [expr {$top - $tiles - $tile_insertion}]]
+set limit [expr {[info exists ::env(TGC_LIMIT_NS)] ? $::env(TGC_LIMIT_NS) : 4.6}]
+puts [format "engine_insertion: core_clk insertion at most %.3f ns (limit %.1f), top registers minus tile registers %.3f ns" \
+  $worst $limit [expr {$top - $tiles - $tile_insertion}]]
+if {$worst > $limit} {
+  puts [format "engine_insertion: FAIL, latest arrival %.3f ns is over the limit of %.3f ns" $worst $limit]
+  exit 1
+}
+puts "engine_insertion: PASS
