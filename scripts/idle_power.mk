@@ -1,9 +1,20 @@
 .PHONY: check-idle-power check-idle-power-cases
 
+# routed databases of both levels and their sign-off parasitics
+POWER_TILE_ODB ?= $(BUILD)/tgc_tile/final.odb
+POWER_ENGINE_ODB ?= $(BUILD)/tgc_engine/final.odb
+POWER_TILE_PARASITICS ?= $(BUILD)/signoff/tgc_tile/parasitics
+POWER_ENGINE_PARASITICS ?= $(BUILD)/signoff/tgc_engine/parasitics
+POWER_WORK ?= $(CHECKS)/power
+POWER_INPUTS = --tile-odb $(POWER_TILE_ODB) --engine-odb $(POWER_ENGINE_ODB) \
+	--tile-parasitics $(POWER_TILE_PARASITICS) --engine-parasitics $(POWER_ENGINE_PARASITICS)
+
 # idle against full-load standard-cell power, from the workload run's windows
 check-idle-power:
-	python3 scripts/idle_power.py
+	$(CHECK_PYTHON) scripts/idle_power.py $(POWER_INPUTS) --work $(POWER_WORK)/final
 
 check-idle-power-cases:
-	! python3 scripts/idle_power.py --edit tests/cases/idle_power_tile_clock_on.sed > $(CHECKS)/power/tile_clock_on.log
-	grep -q "^idle_power: FAIL, idle power is .* of full load" $(CHECKS)/power/tile_clock_on.log
+	mkdir -p $(POWER_WORK)
+	! $(CHECK_PYTHON) scripts/idle_power.py $(POWER_INPUTS) --work $(POWER_WORK)/root_gate_open \
+	  --edit tests/cases/idle_power_root_gate_open.sed > $(POWER_WORK)/root_gate_open.log
+	grep -q "^idle_power: FAIL, idle power is .* of full load" $(POWER_WORK)/root_gate_open.log

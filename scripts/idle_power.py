@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle against full-load standard-cell power of the engine, from the testbench's workload run."""
+"""Idle against full-load standard-cell power of the routed engine and tiles, from the testbench's workload run."""
 
 import argparse
 import json
@@ -8,13 +8,20 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
+
+import numpy
 
 LIMIT = 0.15
-WORK = "build/checks/power"
-SCOPE = "tgc_power_replay/dut"
+PERIOD_NS = 7.2727
+# sign-off's power corner is the typical one
+CHECK_CORNER = "typ"
+CORNERS = ("typ", "slow", "fast")
+CORNER_NAMES = {"typ": "typ_1p20V_25C", "slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SRAM_MODELS = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 STDCELL_TYP = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+THREADS = 3
 
 # The Liberty of the clock gates has no function, so they get this model.
 # Its latch is open while the clock is low.
@@ -36,9 +43,22 @@ module sg13g2_lgcp_1 (GCLK, GATE, CLK);
 endmodule
 """
 
+VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+             "--x-initial", "unique", "--x-assign", "unique", "-j", str(THREADS), "-o", "bench", "-CFLAGS", "-O1"]
+
+GROUPS = {
+    "engine": (("trunk", "clock trunk to the tile root gates"), ("clock_tree", "register clock tree"),
+               ("registers", "registers"), ("logic", "logic"), ("no_output", "antenna diodes")),
+    "tile": (("root_gate", "tile root clock gates"), ("clock_tree", "clock tree after the root gates"),
+             ("registers", "registers"), ("logic", "logic"), ("no_output", "antenna diodes")),
+}
+
+LEVELS = {"engine": "top", "tile": "tiles"}
+
 
 def fail(message):
-    print(f"idle_power: FAIL, {message}")
+    print(f"idle_power: FAIL, {message}", flush=True)
     sys.exit(1)
 
 
@@ -50,6 +70,8 @@ def run(command, log, timeout=3600, **options):
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, **options)
         except subprocess.TimeoutExpired:
             fail(f"{command[0]} ran past {timeout} s, see {log}")
+        except FileNotFoundError:
+            fail(f"{command[0]} is not on PATH")
     return result.returncode
 
 
@@ -62,13 +84,11 @@ def cell_models(path):
     with open(raw) as handle:
         text = handle.read()
     modules = []
-    names = set()
     for match in re.finditer(r"^module\s+(\w+)\(.*?^endmodule", text, re.S | re.M):
         # clock gates are modelled below, and the bus holder is not used
         if match.group(1) in ("sg13g2_slgcp_1", "sg13g2_lgcp_1") or "inout" in match.group(0):
             continue
         modules.append(match.group(0))
-        names.add(match.group(1))
     if len(modules) < 70:
         fail(f"only {len(modules)} cell models from {STDCELL_TYP}")
     with open(path, "w") as handle:
@@ -76,256 +96,340 @@ def cell_models(path):
         handle.write("/*verilator tracing_off*/\n")
         handle.write("\n\n".join(modules))
         handle.write(CLOCK_GATES)
-    return names | {"sg13g2_slgcp_1", "sg13g2_lgcp_1", SRAM}
 
 
-# Netlist and VCD names
-
-MODULE = re.compile(r"^module\s+(\S+?)\s*\(.*?\);(.*?)^endmodule", re.S | re.M)
-INSTANCE = re.compile(r"^\s*([A-Za-z_\\][^\s(]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-REFERENCE = re.compile(r"^(\\\S+|[A-Za-z_][\w$]*)\s*(?:\[(\d+)\])?$")
-
-
-def plain(name):
-    return name[1:] if name.startswith("\\") else name
+def code_number(code):
+    value = 0
+    for position, char in enumerate(code):
+        value += (ord(char) - 32) * 95 ** position
+    return value
 
 
-def netlist_modules(path, cells):
-    """Per module: its hierarchical instances and the net of every cell pin."""
-    with open(path) as handle:
-        text = handle.read()
-    modules = {}
-    for module in MODULE.finditer(text):
-        children = {}
-        pins = []
-        for instance in INSTANCE.finditer(module.group(2)):
-            kind, name, connections = instance.groups()
-            if kind in ("module", "input", "output", "wire", "reg", "assign", "inout"):
+def window_activity(path, prefixes, begin_ps, end_ps, target):
+    """Toggles and time high of every net of the netlists in one window's VCD,
+    written as 'net toggles high_ps' lines. Scalars are counted with numpy,
+    since the load window has some 28 million changes; the few vectors are
+    counted bit by bit."""
+    with open(path, "rb") as handle:
+        raw = handle.read()
+    marker = raw.find(b"$enddefinitions")
+    if marker < 0:
+        fail(f"{path} has no $enddefinitions")
+    body_start = raw.index(b"\n", marker) + 1
+
+    # net names of the engine's scope and of each tile's
+    wanted = {}
+    stack = []
+    for line in raw[:marker].decode().split("\n"):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "$scope":
+            stack.append(words[2])
+        elif words[0] == "$upscope":
+            stack.pop()
+        elif words[0] == "$var":
+            scope = ".".join(stack[1:])
+            if scope not in prefixes:
                 continue
-            if kind in cells:
-                for pin, reference in CONNECTION.findall(connections):
-                    match = REFERENCE.match(reference)
-                    if match:
-                        pins.append((plain(name), pin, plain(match.group(1)), match.group(2)))
+            width, code, name = int(words[2]), words[3], words[4]
+            if re.search(r"[\s{}\"\\]", name):
+                fail(f"{path}: net name {name!r} cannot be passed on")
+            prefix = prefixes[scope]
+            if width == 1:
+                wanted.setdefault(code, []).append((prefix + name, None))
             else:
-                children[plain(name)] = kind
-        modules[module.group(1)] = (children, pins)
-    return modules
+                high, low = (int(bound) for bound in words[5].strip("[]").split(":"))
+                step = -1 if high >= low else 1
+                for offset, bit in enumerate(range(high, low + step, step)):
+                    wanted.setdefault(code, []).append((f"{prefix}{name}[{bit}]", offset))
+    if not wanted:
+        fail(f"{path} holds none of the netlists' scopes")
 
+    # every line's time, kind and identifier
+    data = numpy.frombuffer(raw, dtype=numpy.uint8, offset=body_start)
+    ends = numpy.flatnonzero(data == 10)
+    starts = numpy.concatenate(([0], ends[:-1] + 1))
+    keep = ends > starts
+    starts, ends = starts[keep], ends[keep]
+    first = data[starts]
+    known = numpy.isin(first, numpy.frombuffer(b"#01bBrR", dtype=numpy.uint8))
+    if not known.all():
+        line = int(numpy.flatnonzero(~known)[0])
+        fail(f"{path}: unparsed line {raw[body_start + starts[line]:body_start + ends[line]][:60]!r}")
+    stamp_lines = numpy.flatnonzero(first == ord("#"))
+    if len(stamp_lines) == 0 or stamp_lines[0] != 0:
+        fail(f"{path} does not begin with a time")
+    stamps = numpy.array([int(raw[body_start + starts[line] + 1:body_start + ends[line]]) for line in stamp_lines],
+                         dtype=numpy.int64)
+    if stamps[0] != begin_ps:
+        fail(f"{path} begins at {stamps[0]} ps, not at the window's {begin_ps} ps")
+    owner = numpy.searchsorted(stamp_lines, numpy.arange(len(starts)), side="right") - 1
 
-def expand_vcd(source, target, scopes, cells):
-    """Copies a VCD and adds a scope for every cell with a variable for each
-    pin, on the identifier of the net that the pin connects to. A pin on one
-    bit of a vector gets an identifier of its own, written beside every
-    change of the vector."""
-    added = 0
-    bit_ids = {}
-    derived = {}
+    # scalars: a change at the window's first time is the start value
+    lines = numpy.flatnonzero((first == ord("0")) | (first == ord("1")))
+    times = stamps[owner[lines]]
+    values = (first[lines] == ord("1")).astype(numpy.int8)
+    lengths = ends[lines] - starts[lines] - 1
+    identifiers = numpy.zeros(len(lines), dtype=numpy.int64)
+    for position in range(int(lengths.max()) if len(lines) else 0):
+        chars = data[numpy.minimum(starts[lines] + 1 + position, len(data) - 1)].astype(numpy.int64) - 32
+        identifiers += numpy.where(lengths > position, chars, 0) * 95 ** position
+    order = numpy.argsort(identifiers, kind="stable")
+    identifiers, times, values = identifiers[order], times[order], values[order]
+    group_start = numpy.ones(len(identifiers), dtype=bool)
+    group_start[1:] = identifiers[1:] != identifiers[:-1]
+    group_end = numpy.roll(group_start, -1)
+    inside = times <= end_ps
+    change = ~group_start & (values != numpy.roll(values, 1)) & (times > begin_ps) & inside
+    next_time = numpy.where(group_end, end_ps, numpy.minimum(numpy.roll(times, -1), end_ps))
+    high_part = numpy.where((values == 1) & inside, next_time - numpy.maximum(times, begin_ps), 0)
+    index = numpy.cumsum(group_start) - 1
+    toggles = numpy.bincount(index, weights=change.astype(numpy.int64)).astype(numpy.int64)
+    high = numpy.bincount(index, weights=high_part).astype(numpy.int64)
+    scalars = dict(zip(identifiers[group_start].tolist(), zip(toggles.tolist(), high.tolist())))
 
-    def new_id():
-        value, code = len(bit_ids) + 1, ""
-        while value:
-            value, digit = divmod(value, 94)
-            code += chr(33 + digit)
-        return "~" + code
+    # vectors, bit by bit
+    vectors = {}
+    for line in numpy.flatnonzero((first == ord("b")) | (first == ord("B"))):
+        value, code = raw[body_start + starts[line] + 1:body_start + ends[line]].decode().split()
+        now = int(stamps[owner[line]])
+        if code not in wanted or now > end_ps:
+            continue
+        width = max(offset for _, offset in wanted[code]) + 1
+        value = value.rjust(width, "0")
+        state = vectors.get(code)
+        if state is None:
+            vectors[code] = [value, [now] * width, [0] * width, [0] * width]
+            continue
+        old, since, count, up = state
+        for offset in range(width):
+            if value[offset] != old[offset] and now > begin_ps:
+                count[offset] += 1
+                if old[offset] == "1":
+                    up[offset] += now - since[offset]
+                since[offset] = now
+        state[0] = value
+    for old, since, count, up in vectors.values():
+        for offset in range(len(old)):
+            if old[offset] == "1":
+                up[offset] += end_ps - since[offset]
 
-    def pin_code(variables, net, bit):
-        if bit is None:
-            found = variables.get(net)
-            return found[0] if found and found[1] == 1 else None
-        found = variables.get(f"{net}[{bit}]")
-        if found and found[1] == 1:
-            return found[0]
-        found = variables.get(net)
-        if not found or found[2] is None:
-            return None
-        code, width, high, low = found
-        offset = high - int(bit) if high >= low else int(bit) - high
-        if offset < 0 or offset >= width:
-            return None
-        if (code, offset) not in bit_ids:
-            bit_ids[(code, offset)] = new_id()
-            derived.setdefault(code, []).append((offset, bit_ids[(code, offset)], width))
-        return bit_ids[(code, offset)]
-
-    with open(source) as reader, open(target, "w") as writer:
-        stack = []
-        for line in reader:
-            words = line.split()
-            if words[:1] == ["$scope"]:
-                stack.append((words[2], {}))
-            elif words[:1] == ["$var"]:
-                width, code, name = int(words[2]), words[3], words[4]
-                high = low = None
-                if len(words) > 6 and words[5].startswith("["):
-                    bounds = words[5].strip("[]").split(":")
-                    high, low = int(bounds[0]), int(bounds[-1])
-                stack[-1][1][name] = (code, width, high, low)
-            elif words[:1] == ["$upscope"]:
-                path = "/".join(name for name, _ in stack)
-                variables = stack[-1][1]
-                for cell, pins in cells.get(scopes.get(path), {}).items():
-                    lines = []
-                    for pin, net, bit in pins:
-                        code = pin_code(variables, net, bit)
-                        if code:
-                            lines.append(f"$var wire 1 {code} {pin} $end\n")
-                    if lines:
-                        writer.write(f"$scope module {cell} $end\n")
-                        writer.writelines(lines)
-                        writer.write("$upscope $end\n")
-                        added += len(lines)
-                stack.pop()
-            elif line.startswith("$enddefinitions"):
-                writer.write(line)
-                break
-            writer.write(line)
-
-        # value changes, with the bits of vectors that cells read
-        for line in reader:
-            writer.write(line)
-            if line[0] == "b":
-                value, code = line[1:].split()
-                if code in derived:
-                    for offset, bit_code, width in derived[code]:
-                        if len(value) < width:
-                            value = (value[0] if value[0] in "xz" else "0") * (width - len(value)) + value
-                        writer.write(f"{value[offset]}{bit_code}\n")
-    return added
+    written = 0
+    with open(target, "w") as writer:
+        for code, names in wanted.items():
+            for name, offset in names:
+                if offset is None:
+                    found = scalars.get(code_number(code))
+                elif code in vectors:
+                    found = (vectors[code][2][offset], vectors[code][3][offset])
+                else:
+                    found = None
+                if found is None:
+                    fail(f"{path}: {name} has no value in the window")
+                writer.write(f"{name} {found[0]} {found[1]}\n")
+                written += 1
+    return written
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--edit", help="sed script applied to the merged netlist (a test case)")
+    parser.add_argument("--tile-odb", required=True)
+    parser.add_argument("--engine-odb", required=True)
+    parser.add_argument("--tile-parasitics", required=True, help="folder of the tile's CORNER.spef")
+    parser.add_argument("--engine-parasitics", required=True, help="folder of the engine's CORNER.spef")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--edit", help="sed script applied to the simulated netlist (a test case)")
     arguments = parser.parse_args()
     start = time.time()
-    os.makedirs(WORK, exist_ok=True)
-    tag = "netlist_edited" if arguments.edit else "netlist"
-
-    # synthesized netlists of the engine and the tile
-    for path in ("build/tgc_engine/synth.v", "build/tgc_tile/synth.v"):
+    work = arguments.work
+    os.makedirs(work, exist_ok=True)
+    for path in (arguments.tile_odb, arguments.engine_odb):
         if not os.path.isfile(path):
-            fail(f"no netlist {path}")
-    merged = os.path.join(WORK, "netlists.v")
-    if run(["python3", "scripts/xcheck/merge_netlists.py", "build/tgc_engine/synth.v", "build/tgc_tile/synth.v", merged],
-           os.path.join(WORK, "merge.log")) != 0:
+            fail(f"no database {path}")
+    for folder in (arguments.tile_parasitics, arguments.engine_parasitics):
+        for corner in CORNERS:
+            path = os.path.join(folder, f"{CORNER_NAMES[corner]}.spef")
+            if not os.path.isfile(path):
+                fail(f"no parasitics {path}")
+
+    # netlists of the routed databases
+    netlists = {}
+    for top, database in (("tgc_tile", arguments.tile_odb), ("tgc_engine", arguments.engine_odb)):
+        netlists[top] = os.path.join(work, f"{top}.v")
+        log = os.path.join(work, f"netlist_{top}.log")
+        environment = dict(os.environ, TGC_POWER_DB=database, TGC_POWER_TOP=top, TGC_POWER_NETLIST=netlists[top])
+        if run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/idle_power_netlist.tcl"], log,
+               env=environment) != 0 or not os.path.isfile(netlists[top]):
+            fail(f"no netlist from {database}, see {log}")
+    merged = os.path.join(work, "netlists.v")
+    if run([sys.executable, "scripts/xcheck/merge_netlists.py", netlists["tgc_engine"], netlists["tgc_tile"], merged],
+           os.path.join(work, "merge.log")) != 0:
         fail("the netlists could not be merged")
+
+    # A test case edits the simulated netlist alone: the layout and its
+    # parasitics stay the database's, as for a fault in the logic.
     if arguments.edit:
-        edited = os.path.join(WORK, "netlists_edited.v")
+        edited = os.path.join(work, "netlists_edited.v")
         with open(edited, "w") as handle:
             if subprocess.run(["sed", "-f", arguments.edit, merged], stdout=handle).returncode != 0:
                 fail(f"{arguments.edit} does not apply")
         if open(edited).read() == open(merged).read():
             fail(f"{arguments.edit} changed nothing")
-        print(f"idle_power: netlist edited by {arguments.edit}")
+        print(f"idle_power: simulated netlist edited by {arguments.edit}")
         merged = edited
-    models = os.path.join(WORK, "cells.v")
-    cells = cell_models(models)
+    with open(netlists["tgc_engine"]) as handle:
+        tiles = [name.lstrip("\\") for name in re.findall(r"^\s*tgc_tile\s+(\S+)\s*\(", handle.read(), re.M)]
+    if len(tiles) != 4:
+        fail(f"{len(tiles)} tile instances in the engine's netlist, expected 4")
+    models = os.path.join(work, "cells.v")
+    cell_models(models)
 
-    # Record: the bench on the netlist, with its port inputs written down.
-    # Replay: those inputs into the netlist alone, traced.
+    # The bench runs on the RTL and records its port inputs and outputs; the
+    # replay drives the same inputs into the routed netlists and is traced.
     design = json.load(open("designs/tgc_engine.json"))
-    sources = [*design["bench"]["files"], "scripts/idle_power.sv", merged, models,
-               os.path.join(SRAM_MODELS, f"{SRAM}.v"), os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+    srams = [os.path.join(SRAM_MODELS, f"{SRAM}.v"), os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+    builds = {
+        "record": (["--top-module", "tgc_power_record"],
+                   [*design["bench"]["files"], "scripts/idle_power.sv", *design["files"], models, *srams]),
+        "replay": (["--top-module", "tgc_power_replay", "--trace", "--trace-underscore", "--output-split", "20000",
+                    "--output-split-cfuncs", "1000", "--output-split-ctrace", "1000"],
+                   ["scripts/idle_power.sv", merged, models, *srams]),
+    }
     binaries = {}
-    for step, options in (("record", []), ("replay", ["--trace", "--trace-underscore"])):
-        objects = os.path.join(WORK, f"obj_{step}_{tag}")
-        command = ["verilator", "--binary", "--timing", *options, "--timescale", "1ns/1ps",
-                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-                   "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
-                   "--output-split", "20000", "--output-split-cfuncs", "1000", "--output-split-ctrace", "1000",
-                   "-j", "3", "--Mdir", objects, "--top-module", f"tgc_power_{step}", "-o", "bench", "-CFLAGS", "-O1",
-                   *sources]
-        if run(command, os.path.join(WORK, f"build_{step}_{tag}.log"), timeout=5400) != 0:
-            fail(f"the {step} testbench does not build, see {WORK}/build_{step}_{tag}.log")
+    for step, (options, sources) in builds.items():
+        objects = os.path.join(work, f"obj_{step}")
+        log = os.path.join(work, f"build_{step}.log")
+        if run([*VERILATOR, *options, "--Mdir", objects, *sources], log, timeout=3600) != 0:
+            fail(f"the {step} testbench does not build, see {log}")
         binaries[step] = os.path.join(objects, "bench")
-    print(f"idle_power: record and replay testbenches built, {time.time() - start:.0f} s")
+    print(f"idle_power: record (RTL) and replay (routed netlists) testbenches built, {time.time() - start:.0f} s",
+          flush=True)
 
-    # full run: the bench must pass and print its windows
-    log = os.path.join(WORK, f"workload_{tag}.log")
-    record = os.path.join(WORK, f"inputs_{tag}.txt")
-    run([binaries["record"], "+verilator+seed+1", "+test=workload", "+period_ns=7.2727", f"+record_file={record}"], log)
+    # the workload run, which must pass and print its windows
+    log = os.path.join(work, "workload.log")
+    record = os.path.join(work, "inputs.txt")
+    run([binaries["record"], "+verilator+seed+1", "+test=workload", f"+period_ns={PERIOD_NS}",
+         f"+record_file={record}"], log)
     text = open(log).read()
     if "BENCH PASS" not in text:
-        fail(f"the workload run does not pass on the netlist, see {log}")
+        fail(f"the workload run does not pass, see {log}")
     figures = dict(re.findall(r"^FIGURE (\w+_ns) ([\d.]+)", text, re.M))
     for name in ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"):
         if name not in figures:
             fail(f"the workload run printed no FIGURE {name}")
     windows = {
-        "load": (float(figures["load_start_ns"]), float(figures["load_end_ns"])),
-        "idle": (float(figures["idle_start_ns"]), float(figures["idle_end_ns"])),
+        "load": (figures["load_start_ns"], figures["load_end_ns"]),
+        "idle": (figures["idle_start_ns"], figures["idle_end_ns"]),
     }
+    with open(record + ".outputs") as handle:
+        recorded = dict(line.split(" ", 1) for line in handle)
 
-    # scope of every netlist module in the VCD, and the pins of its cells
-    modules = netlist_modules(merged, cells)
-    scopes = {}
-    pending = [(SCOPE, "tgc_engine")]
-    while pending:
-        path, module = pending.pop()
-        if module not in modules:
-            continue
-        scopes[path] = module
-        for child, kind in modules[module][0].items():
-            pending.append((f"{path}/{child}", kind))
-    grouped = {}
-    for module, (children, pins) in modules.items():
-        for cell, pin, net, bit in pins:
-            grouped.setdefault(module, {}).setdefault(cell, []).append((pin, net, bit))
-
-    # one dumped run and one power session a window
-    power = {}
-    for window, (begin, end) in windows.items():
-        dump = os.path.join(WORK, f"{window}_{tag}_nets.vcd")
-        log = os.path.join(WORK, f"dump_{window}_{tag}.log")
-        run([binaries["replay"], "+verilator+seed+1", f"+record_file={record}",
-             f"+dump_file={dump}", f"+dump_from_ns={begin}", f"+dump_to_ns={end}"], log)
+    # one traced replay a window, whose outputs must be the RTL's in every cycle
+    def replay(window):
+        begin, end = windows[window]
+        dump = os.path.join(work, f"{window}.vcd")
+        log = os.path.join(work, f"replay_{window}.log")
+        run([binaries["replay"], "+verilator+seed+1", f"+record_file={record}", f"+dump_file={dump}",
+             f"+dump_from_ns={begin}", f"+dump_to_ns={end}"], log)
         if "POWER window" not in open(log).read() or not os.path.isfile(dump):
             fail(f"no VCD for the {window} window, see {log}")
-        # the replay must give the bench's outputs in every cycle of the window
-        with open(record + ".outputs") as handle:
-            recorded = dict(line.split(" ", 1) for line in handle)
         with open(dump + ".outputs") as handle:
             replayed = [line.split(" ", 1) for line in handle]
-        differing = [time for time, values in replayed if recorded.get(time) != values]
-        if len(replayed) < 100 or differing:
-            fail(f"the replay of the {window} window differs from the bench's run in {len(differing)} of "
-                 f"{len(replayed)} cycles, first at {differing[0] if differing else '-'} ns")
-        vcd = os.path.join(WORK, f"{window}_{tag}.vcd")
-        pins = expand_vcd(dump, vcd, scopes, grouped)
+        differing = [stamp for stamp, values in replayed if recorded.get(stamp) != values]
+        cycles = 0.99 * float(end) / PERIOD_NS
+        if len(replayed) < cycles or differing:
+            fail(f"the routed netlists' outputs differ from the RTL's in {len(differing)} of {len(replayed)} cycles "
+                 f"up to the end of the {window} window, first at {differing[0] if differing else '-'} ns")
+        prefixes = {"dut": ""}
+        for tile in tiles:
+            prefixes[f"dut.{tile}"] = f"{tile}/"
+        activity = os.path.join(work, f"{window}.activity")
+        nets = window_activity(dump, prefixes, round(float(begin) * 1000), round(float(end) * 1000), activity)
         os.remove(dump)
-        report = os.path.join(WORK, f"power_{window}_{tag}.rpt")
-        environment = dict(os.environ, TGC_POWER_VCD=vcd, TGC_POWER_NETLIST=merged, TGC_POWER_SCOPE=SCOPE)
-        if run(["sta", "-no_init", "-no_splash", "-threads", "3", "-exit", "scripts/idle_power.tcl"], report, env=environment) != 0:
-            fail(f"power analysis of the {window} window failed, see {report}")
-        text = open(report).read()
-        groups = {}
-        for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
-            match = re.search(rf"^{group}\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)", text, re.M)
-            if not match:
-                fail(f"no {group} row in {report}")
-            groups[group] = float(match.group(4))
-        annotated = re.search(r"Annotated (\d+) pin activities", text)
-        missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
-        if not annotated or not missing:
-            fail(f"no annotation counts in {report}")
-        if int(missing.group(1)) > 0.01 * int(annotated.group(1)):
-            fail(f"{missing.group(1)} pins have no activity from the VCD, against {annotated.group(1)} that have")
-        power[window] = groups
-        print(f"idle_power: {window} window {begin:.1f} to {end:.1f} ns, {pins} cell pins in the VCD, "
-              f"{annotated.group(1)} annotated, {missing.group(1)} not, {len(replayed)} cycles as the bench gave them: standard cells {1e3 * (groups['Total'] - groups['Macro'] - groups['Pad']):.3f} mW "
-              f"(sequential {1e3 * groups['Sequential']:.3f}, combinational {1e3 * groups['Combinational']:.3f}, "
-              f"clock {1e3 * groups['Clock']:.3f}), SRAM macros {1e3 * groups['Macro']:.3f} mW")
+        return window, len(replayed), nets, activity
 
-    load = power["load"]["Total"] - power["load"]["Macro"] - power["load"]["Pad"]
-    idle = power["idle"]["Total"] - power["idle"]["Macro"] - power["idle"]["Pad"]
-    if load <= 0:
-        fail("load power is zero")
-    ratio = idle / load
-    print("idle_power: activity of the synthesized netlists, typical corner, no wire parasitics and no clock tree")
-    print(f"idle_power: idle {1e3 * idle:.3f} mW against load {1e3 * load:.3f} mW, {100 * ratio:.1f}% (limit {100 * LIMIT:.0f}%), "
-          f"{time.time() - start:.0f} s")
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        replays = list(pool.map(replay, windows))
+    activities = []
+    for window, cycles, nets, activity in replays:
+        begin, end = windows[window]
+        print(f"idle_power: {window} window {begin} to {end} ns, outputs as the RTL's in all {cycles} cycles "
+              f"from the start, activity of {nets} nets")
+        activities += [window, activity, f"{float(end) - float(begin):.3f}"]
+
+    # power at each corner, the corners side by side
+    def analyse(corner):
+        results = os.path.join(work, f"power_{corner}.txt")
+        log = os.path.join(work, f"power_{corner}.log")
+        environment = dict(os.environ, TGC_POWER_CORNER=corner, TGC_POWER_TILE_NETLIST=netlists["tgc_tile"],
+                           TGC_POWER_ENGINE_NETLIST=netlists["tgc_engine"],
+                           TGC_POWER_TILE_PARASITICS=arguments.tile_parasitics,
+                           TGC_POWER_ENGINE_PARASITICS=arguments.engine_parasitics,
+                           TGC_POWER_WINDOWS=" ".join(activities), TGC_POWER_RESULTS=results)
+        if os.path.exists(results):
+            os.remove(results)
+        code = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/idle_power.tcl"], log,
+                   env=environment)
+        lines = [line for line in open(log) if line.startswith("idle_power: FAIL")]
+        if code != 0 or lines or not os.path.isfile(results):
+            reason = lines[0].strip().replace("idle_power: FAIL, ", "") if lines else f"see {log}"
+            fail(f"power analysis at the {corner} corner failed: {reason}")
+        return corner, results
+
+    with ThreadPoolExecutor(max_workers=THREADS) as pool:
+        analyses = list(pool.map(analyse, CORNERS))
+
+    # power[corner][window][level][group] = (internal, switching, leakage, total)
+    power = {}
+    for corner, results in analyses:
+        for line in open(results):
+            words = line.split()
+            if len(words) != 8 or words[0] != corner or words[1] not in windows or words[2] not in GROUPS:
+                fail(f"unparsed line in {results}: {line.strip()}")
+            group = words[3]
+            if group not in ("trunk", "root_gate", "clock_tree", "registers", "logic", "no_output", "sram"):
+                fail(f"unparsed line in {results}: {line.strip()}")
+            try:
+                figures = tuple(float(word) for word in words[4:])
+            except ValueError:
+                fail(f"unparsed line in {results}: {line.strip()}")
+            power.setdefault(corner, {}).setdefault(words[1], {}).setdefault(words[2], {})[group] = figures
+        for window in windows:
+            for level, groups in GROUPS.items():
+                found = power.get(corner, {}).get(window, {}).get(level, {})
+                for group, _ in groups:
+                    if group not in found:
+                        fail(f"{results} has no {level} {group} power in the {window} window")
+                for group, figures in found.items():
+                    if group not in dict(groups) and group != "sram" and figures[3] != 0.0:
+                        fail(f"{results} has {level} {group} power in the {window} window")
+
+    def standard_cells(corner, window):
+        return sum(figures[3] for level in GROUPS for group, figures in power[corner][window][level].items()
+                   if group != "sram")
+
+    # table of the check's corner, then the figure at every corner
+    print(f"idle_power: standard-cell power in mW at the {CORNER_NAMES[CHECK_CORNER]} corner, routed netlists, "
+          f"sign-off parasitics, clocks through the built trees, SRAMs excluded")
+    print(f"idle_power:   {'level':7s} {'group':36s} {'idle':>8s} {'load':>8s}")
+    for level, groups in GROUPS.items():
+        for group, title in groups:
+            idle = power[CHECK_CORNER]["idle"][level][group][3]
+            load = power[CHECK_CORNER]["load"][level][group][3]
+            print(f"idle_power:   {LEVELS[level]:7s} {title:36s} {1e3 * idle:8.3f} {1e3 * load:8.3f}")
+    ratios = {}
+    for corner in CORNERS:
+        idle = standard_cells(corner, "idle")
+        load = standard_cells(corner, "load")
+        if idle <= 0 or load <= 0:
+            fail(f"zero standard-cell power at the {corner} corner")
+        ratios[corner] = idle / load
+        print(f"idle_power: {CORNER_NAMES[corner]}: idle {1e3 * idle:.3f} mW against load {1e3 * load:.3f} mW, "
+              f"{100 * ratios[corner]:.1f}%")
+    ratio = ratios[CHECK_CORNER]
+    print(f"idle_power: idle is {100 * ratio:.1f}% of full load at the {CORNER_NAMES[CHECK_CORNER]} corner "
+          f"(limit {100 * LIMIT:.0f}%), {time.time() - start:.0f} s")
     if ratio > LIMIT:
         fail(f"idle power is {100 * ratio:.1f}% of full load")
     print("idle_power: PASS")

@@ -1,7 +1,7 @@
 // Activity of the engine testbench's workload run for the idle power check,
-// in two steps: the bench runs on the netlist and its port inputs are
-// recorded, then the same inputs are replayed into the netlist alone and
-// one window is dumped. Verilator 5.046 cannot trace the netlist under the
+// in two steps: the bench runs on the RTL and its port inputs and outputs are
+// recorded, then the same inputs are replayed into the routed netlists and
+// one window is dumped. Verilator 5.046 cannot trace a netlist under the
 // bench itself (an internal error in V3Localize on the bench's clock tasks).
 `timescale 1ns / 1ps
 
@@ -89,7 +89,8 @@ module tgc_power_replay;
 
     // The dump starts at +dump_from_ns and the run stops at +dump_to_ns, so
     // the VCD spans exactly the window. The marker toggles at both ends to
-    // put the window's end time into the file.
+    // put the window's end time into the file. Outputs are written from the
+    // start, to be compared with the RTL's in every cycle.
     real    dump_from_ns;
     real    dump_to_ns;
     real    change_ns;
@@ -176,7 +177,7 @@ module tgc_power_replay;
     end
 
     always @(negedge core_clk) begin
-        if (window_marker)
+        if (outputs != 0)
             $fwrite(outputs, "%0.3f %h %b %h %b %b\n", $realtime, sum_out_data, sum_out_valid,
                     ring_out_data, ring_out_valid, ring_out_start);
     end

@@ -1,19 +1,269 @@
-# Power of one window of the workload run, at the typical corner, from the
-# VCD that scripts/idle_power.py dumped. The SRAM macros report as Macro.
+# Standard-cell power of the routed engine with its four routed tiles, at one
+# corner, for each window of the workload run that scripts/idle_power.py
+# simulated. Every pin takes the activity of its net from the simulation.
 
-foreach file [list \
-    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    build/sram/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib] {
-  if {![file exists $file]} {
-    puts "idle_power: FAIL, no Liberty $file"
-    exit 1
-  }
-  read_liberty $file
+proc fail {message} {
+  puts "idle_power: FAIL, $message"
+  exit 1
 }
-read_verilog $::env(TGC_POWER_NETLIST)
-link_design tgc_engine
-read_sdc constraints/tgc_engine/func.sdc
 
-read_vcd -scope $::env(TGC_POWER_SCOPE) $::env(TGC_POWER_VCD)
-report_activity_annotation
-report_power -digits 6
+proc add {name value} {
+  upvar $name sum
+  if {[info exists sum]} {
+    set sum [expr {$sum + $value}]
+  } else {
+    set sum $value
+  }
+}
+
+set corner $::env(TGC_POWER_CORNER)
+set corner_name [dict get {typ typ_1p20V_25C slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_name [dict get {typ typ_1p20V_25C slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner_name.lib
+set sram_lib build/sram/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_name.lib
+set tile_spef $::env(TGC_POWER_TILE_PARASITICS)/$corner_name.spef
+set engine_spef $::env(TGC_POWER_ENGINE_PARASITICS)/$corner_name.spef
+set inputs [list $stdcell_lib $sram_lib $::env(TGC_POWER_TILE_NETLIST) $::env(TGC_POWER_ENGINE_NETLIST) \
+  $tile_spef $engine_spef]
+foreach {window file duration_ns} $::env(TGC_POWER_WINDOWS) {
+  lappend inputs $file
+}
+foreach file $inputs {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+}
+
+# libraries and netlists
+read_liberty $stdcell_lib
+read_liberty $sram_lib
+read_verilog $::env(TGC_POWER_TILE_NETLIST)
+read_verilog $::env(TGC_POWER_ENGINE_NETLIST)
+link_design tgc_engine
+
+# parasitics, the engine's own and one copy of the tile's for each instance
+read_spef $engine_spef
+set tiles [get_cells -hierarchical -filter "ref_name == tgc_tile"]
+if {[llength $tiles] != 4} {
+  fail "[llength $tiles] tile instances, expected 4"
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $tile_spef
+}
+
+# Only driver pins with no net may lack parasitics (the tree builders'
+# dummy loads).
+with_output_to_variable parasitic_report {
+  report_parasitic_annotation -report_unannotated
+}
+set bare {}
+foreach line [split $parasitic_report \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {[llength $pin] != 1 || [$pin net] ne "NULL"} {
+    lappend bare $line
+  }
+}
+if {[llength $bare] > 0} {
+  fail "[llength $bare] drivers without parasitics, first [lrange $bare 0 4]"
+}
+
+# constraints as sign-off reads them, clocks through the built trees
+set ::clock_tree_built 1
+read_sdc constraints/tgc_engine/func.sdc
+set_propagated_clock [all_clocks]
+
+# The SRAMs' read data pins are cut from their nets. The tool propagates
+# annotated activity only forward from a cell with a function, so the
+# capture registers and buffers behind an SRAM would otherwise keep no
+# activity at all. Cut loose, those nets become roots and take the
+# simulated activity. Only the SRAMs' own power, which is excluded, and the
+# input slew at those loads change.
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"]
+if {[llength $srams] != 8} {
+  fail "[llength $srams] SRAM instances, expected 8"
+}
+foreach sram $srams {
+  foreach pin [get_pins -of_objects $sram -filter "direction == output"] {
+    if {[$pin net] ne "NULL"} {
+      disconnect_pin [get_full_name [$pin net]] $pin
+    }
+  }
+}
+
+# level of every leaf cell and its group, as the tool groups power
+set tile_names [lmap tile $tiles { get_full_name $tile }]
+set root_gates {}
+foreach tile_name $tile_names {
+  set gate [get_cells -quiet $tile_name/u_root_gate/u_cell]
+  if {[llength $gate] != 1} {
+    fail "no root clock gate in $tile_name"
+  }
+  lappend root_gates [get_full_name $gate]
+}
+set trunk {}
+foreach cell [get_fanin -flat -only_cells -to [get_pins [lmap gate $root_gates { string cat $gate /CLK }]]] {
+  dict set trunk [get_full_name $cell] 1
+}
+set leaves {}
+set pins {}
+foreach instance [sta::network_leaf_instances] {
+  set name [get_full_name $instance]
+  set level engine
+  foreach tile_name $tile_names {
+    if {[string first $tile_name/ $name] == 0} {
+      set level tile
+    }
+  }
+  set clock 1
+  set sequential 0
+  set outputs 0
+  foreach pin [get_pins -of_objects $instance] {
+    set direction [get_property $pin direction]
+    if {$direction eq "internal"} {
+      set sequential 1
+    } elseif {$direction ne "input"} {
+      incr outputs
+      if {![sta::is_clock $pin]} {
+        set clock 0
+      }
+    }
+    if {$direction ne "internal" && ![$pin is_pwr_gnd]} {
+      lappend pins $pin
+    }
+  }
+  # The tool puts a cell without outputs (an antenna diode) in its clock
+  # group, so it gets a group of its own here.
+  if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
+    set group sram
+  } elseif {$outputs == 0} {
+    set group no_output
+  } elseif {$clock && $level eq "tile" && $name in $root_gates} {
+    set group root_gate
+  } elseif {$clock && $level eq "engine" && [dict exists $trunk $name]} {
+    set group trunk
+  } elseif {$clock} {
+    set group clock_tree
+  } elseif {$sequential} {
+    set group registers
+  } else {
+    set group logic
+  }
+  lappend leaves $instance "$level $group"
+}
+set keys {}
+foreach level {engine tile} {
+  foreach group {trunk root_gate clock_tree registers logic no_output sram} {
+    lappend keys "$level $group"
+  }
+}
+foreach key [lsort -unique [lmap {instance key} $leaves { set key }]] {
+  if {$key ni $keys} {
+    fail "cells of an unexpected group, $key"
+  }
+}
+set trunk_cells [llength [lsearch -all -exact [lmap {instance key} $leaves { set key }] "engine trunk"]]
+puts "idle_power: [expr {[llength $leaves] / 2}] cells, [llength $pins] pins, $trunk_cells clock cells before the tile root gates"
+
+set results [open $::env(TGC_POWER_RESULTS) w]
+foreach {window file duration_ns} $::env(TGC_POWER_WINDOWS) {
+
+  # simulated activity of every net: toggles and time high over the window
+  unset -nocomplain activity
+  set handle [open $file]
+  set duration [expr {$duration_ns * 1e-9}]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 3 || ![string is integer [lindex $line 1]] || ![string is integer [lindex $line 2]]} {
+      fail "unparsed line in $file: $line"
+    }
+    lassign $line net toggles high_ps
+    set activity($net) [list [expr {$toggles / $duration}] [expr {min(1.0, $high_ps * 1e-12 / $duration)}]]
+  }
+  close $handle
+
+  # every connected pin gets its net's activity
+  set annotated {}
+  set missing {}
+  set unconnected 0
+  foreach pin $pins {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      incr unconnected
+      continue
+    }
+    set net_name [get_full_name $net]
+    if {![info exists activity($net_name)]} {
+      lappend missing $net_name
+      continue
+    }
+    lassign $activity($net_name) density duty
+    sta::set_power_pin_activity $pin $density $duty
+    lappend annotated $pin $density
+  }
+  if {[llength $missing] > 0} {
+    fail "$window window: [llength $missing] pins on nets that the simulation did not record, first [lrange $missing 0 4]"
+  }
+
+  # The tool may replace an annotated activity: with the clock's own rate on
+  # a clock net that no annotated pin reaches, or with none at a constant.
+  # Each such pin must agree with the simulation.
+  set origins {}
+  set wrong {}
+  foreach {pin density} $annotated {
+    lassign [get_property $pin activity] used_density used_duty origin
+    dict incr origins $origin
+    if {$origin eq "user"} {
+      continue
+    }
+    if {$origin eq "clock" && abs($used_density - $density) <= 0.01 * $density} {
+      continue
+    }
+    if {$origin in {constant unknown} && $density == 0.0} {
+      continue
+    }
+    lappend wrong "[get_full_name $pin] ($origin $used_density, simulated $density)"
+  }
+  if {[llength $wrong] > 0} {
+    fail "$window window: [llength $wrong] pins with an activity other than the simulated one, first [lrange $wrong 0 2]"
+  }
+  puts "idle_power: $window window, [expr {[llength $annotated] / 2}] pins annotated, $unconnected unconnected, used as $origins"
+  report_power -digits 6
+
+  # sums by level and group, which must add up to the tool's own groups
+  unset -nocomplain sums own
+  foreach {instance key} $leaves {
+    lassign [sta::instance_power $instance [sta::cmd_scene]] internal switching leakage total
+    foreach part {internal switching leakage total} {
+      add sums($key,$part) [set $part]
+    }
+    set group [lindex $key 1]
+    if {$group in {root_gate trunk clock_tree no_output}} {
+      set group clock
+    }
+    add own($group) $total
+    add own(total) $total
+  }
+  set design [sta::design_power [sta::cmd_scene]]
+  foreach {group index} {total 3 registers 7 logic 11 clock 15 sram 19} {
+    add own($group) 0.0
+    set tool [lindex $design $index]
+    if {abs($own($group) - $tool) > 1e-4 * abs($tool) + 1e-9} {
+      fail "$window window: $group power $own($group) W by cell, $tool W by the tool"
+    }
+  }
+  if {$own(total) <= 0.0} {
+    fail "$window window: zero power"
+  }
+  foreach key $keys {
+    foreach part {internal switching leakage total} {
+      add sums($key,$part) 0.0
+    }
+    puts $results [join [list $corner $window {*}$key $sums($key,internal) $sums($key,switching) \
+      $sums($key,leakage) $sums($key,total)] " "]
+  }
+}
+close $results
+puts "idle_power: $corner corner done"

@@ -41,8 +41,15 @@ proc remove_rebuffer_chains {} {
   for {set round 1} {$round <= 2} {incr round} {
     set chained [rebuffer_chains 3]
     if {![llength $chained]} break
+    # remove_buffers with an empty list strips every buffer, the clock tree
+    # too, so each instance must be found first.
+    set cells [lmap inst $chained {sta::find_instance [$inst getName]}]
+    if {[llength $cells] != [llength $chained] || "" in $cells || "NULL" in $cells} {
+      utl::warn FLW 997 "Chains of repair buffers left in place: not every buffer was found by the timer."
+      break
+    }
     utl::info FLW 995 "Round $round: removing [llength $chained] buffers in chains of repair buffers."
-    remove_buffers {*}[lmap inst $chained {get_cells [$inst getName]}]
+    remove_buffers {*}$cells
     estimate_parasitics -placement
     repair_timing_helper
   }
