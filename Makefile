@@ -60,9 +60,15 @@ $(BUILD)/tgc_tile/floorplan.odb: $(BUILD)/tgc_tile/synth.v flow/tgc_tile/floorpl
 	$(TILE_FLOW) floorplan
 	ln -sf $(TILE_RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/tgc_tile/placed.odb: $(BUILD)/tgc_tile/floorplan.odb flow/lib/scan_stitch.tcl
+# Placement ends with the clone stage, which writes the database that the
+# clock tree reads and the list of its decisions.
+clone_stage = TGC_LEVEL=$(1) TGC_DB=$(2)/3_5_place_dp.odb TGC_OUT=$(2)/3_place.odb TGC_REPORT=$(BUILD)/$(1)/clones.rst \
+	$(OPENROAD) -log $(BUILD)/$(1)/clone.log flow/lib/clone.tcl
+
+$(BUILD)/tgc_tile/placed.odb: $(BUILD)/tgc_tile/floorplan.odb flow/lib/scan_stitch.tcl flow/lib/clone.tcl
 	$(TILE_FLOW) clean_place
 	$(TILE_FLOW) place
+	$(call clone_stage,tgc_tile,$(TILE_RESULTS))
 	ln -sf $(TILE_RESULTS)/3_place.odb $@
 
 $(BUILD)/tgc_tile/placed.checked: $(BUILD)/tgc_tile/placed.odb $(CHECK_LIB) $(wildcard constraints/tgc_tile/*.sdc)
@@ -99,9 +105,11 @@ $(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(ENGINE_TILE_SOU
 	$(ENGINE_FLOW) floorplan
 	ln -sf $(ENGINE_RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb flow/lib/scan_stitch.tcl flow/tgc_engine/global_place.tcl
+$(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb flow/lib/scan_stitch.tcl flow/tgc_engine/global_place.tcl \
+		flow/lib/clone.tcl
 	$(ENGINE_FLOW) clean_place
 	$(ENGINE_FLOW) place
+	$(call clone_stage,tgc_engine,$(ENGINE_RESULTS))
 	ln -sf $(ENGINE_RESULTS)/3_place.odb $@
 
 $(BUILD)/tgc_engine/placed.checked: $(BUILD)/tgc_engine/placed.odb $(CHECK_LIB) $(wildcard constraints/tgc_engine/*.sdc)

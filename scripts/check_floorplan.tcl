@@ -85,7 +85,9 @@ proc utilization {block settings} {
 
 # Scan chains: each one from its scan_in port through the blocks below, as
 # the RTL links them, then this level's scan flops to its scan_out port, its
-# flops all on its own clock, and every scan flop on exactly one chain. Buffers along the way are passed through.
+# flops all on its own clock, and every scan flop on exactly one chain.
+# Buffers along the way are passed through. A clone from the clone stage
+# shares its original's scan input and is on no chain of its own.
 proc next_scan_element {net} {
   set found {}
   set nets [list $net]
@@ -101,7 +103,9 @@ proc next_scan_element {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
-      if {$pin eq "SCD"} {
+      if {$pin eq "SCD" && [regexp {_clone\d+$} [$inst getName]]} {
+        continue
+      } elseif {$pin eq "SCD"} {
         lappend found [list flop $inst]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         lappend found [list block $inst $bit]
@@ -179,7 +183,7 @@ proc check_chains {level settings} {
   }
   set missed 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock] || [regexp {_clone\d+$} [$inst getName]]} continue
     if {![dict exists $seen [$inst getName]] || [dict get $seen [$inst getName]] != 1} { incr missed }
   }
   if {$missed} {

@@ -18,7 +18,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
 .PHONY: check-fanout check-fanout-cases
 
 check-own: check-xprop check-scan check-tm2 check-fanout check-idle-power check-insertion
-check-own-cases: check-xprop-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases check-insertion-cases
+check-own-cases: check-xprop-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases check-insertion-cases check-clone-cases
 
 # four-state reset simulation, RTL and netlists
 check-xprop:
@@ -101,3 +101,20 @@ check-insertion-cases:
 	  TGC_PARASITICS=$(BUILD)/signoff/tgc_engine/parasitics/slow_1p08V_125C.spef \
 	  $(CHECK_OPENROAD) -log $(CHECKS)/insertion/tgc_engine_bad.log flow/lib/engine_insertion.tcl
 	grep -q "^engine_insertion: FAIL, latest arrival .* is over the limit of 2.000 ns" $(CHECKS)/insertion/tgc_engine_bad.log
+
+# the clone stage seen failing on constraints with no clock and on a forced
+# clone over the fanout limit, writing no database either time
+.PHONY: check-clone-cases
+check-clone-cases:
+	mkdir -p $(CHECKS)/clone
+	rm -f $(CHECKS)/clone/*.odb
+	! TGC_LEVEL=tgc_tile TGC_DB=$(BUILD)/tgc_tile/placed.odb TGC_OUT=$(CHECKS)/clone/no_clock.odb \
+	  TGC_REPORT=$(CHECKS)/clone/no_clock.rst TGC_SDC=tests/cases/clone_no_clock_tile.sdc \
+	  $(CHECK_OPENROAD) -log $(CHECKS)/clone/no_clock.log flow/lib/clone.tcl > /dev/null
+	grep -q "^clone: FAIL, no constrained setup path in tests/cases/clone_no_clock_tile.sdc" $(CHECKS)/clone/no_clock.log
+	test ! -e $(CHECKS)/clone/no_clock.odb
+	! TGC_LEVEL=tgc_engine TGC_DB=$(BUILD)/tgc_engine/placed.odb TGC_OUT=$(CHECKS)/clone/forced.odb \
+	  TGC_REPORT=$(CHECKS)/clone/forced.rst TGC_EDIT=tests/cases/clone_forced_engine.tcl \
+	  $(CHECK_OPENROAD) -log $(CHECKS)/clone/forced.log flow/lib/clone.tcl > /dev/null
+	grep -q "^clone: FAIL, 1 data nets over 24 sinks" $(CHECKS)/clone/forced.log
+	test ! -e $(CHECKS)/clone/forced.odb

@@ -43,7 +43,9 @@ proc reached {net inverted} {
         lappend found [list block [$inst getName] $bit $inverted]
       }
     } elseif {[scan_flop $master]} {
-      if {$pin eq "SCD"} {
+      # A clone from the clone stage shares its original's scan input and
+      # is on no chain of its own.
+      if {$pin eq "SCD" && ![regexp {_clone\d+$} [$inst getName]]} {
         lappend found [list flop [$inst getName] $inverted]
       }
     } elseif {[passes $master]} {

@@ -99,8 +99,8 @@ foreach sram $srams {
 }
 
 # SRAM registers
-# Each SRAM's input and capture registers stand in the rows in front of its
-# pins, each near its own pin's column.
+# Each SRAM's input registers stand in the rows in front of its pins, each
+# near its own pin's column.
 source $::env(TGC_LEVEL_DIR)/sram_registers.tcl
 place_sram_registers $sram_halo $::env(TGC_SRAM_ROWS)
 

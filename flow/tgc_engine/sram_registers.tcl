@@ -1,31 +1,23 @@
 # Registers at the SRAM pins
 
-# The registers on an SRAM's address, data, mask and enable inputs and the
-# capture registers on its data outputs belong in the band that its pins
-# face. Left to global placement, they were pulled up to 370 um toward their
-# fan-in, and the repair buffers on those long nets missed the SRAM's slew
-# limits after routing.
+# The registers on an SRAM's address, data, mask and enable inputs belong in
+# the band that its pins face. Left to global placement, they were pulled up
+# to 370 um toward their fan-in, and the repair buffers on those long nets
+# missed the SRAM's slew limits after routing. The capture registers on the
+# data outputs stay free: held in front of the upper SRAMs, they sent 32
+# more nets a column down the crowded gap into band M, and global routing
+# overflowed (run E5).
 
-# SRAM pin of each register: the register on an input pin's net, through any
-# buffers in between, and each register on an output pin's net.
+# SRAM input pin of each register, through any buffers in between.
 proc sram_pin_registers {} {
   set pairs {}
   foreach sram [[ord::get_db_block] getInsts] {
     if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
     foreach iterm [$sram getITerms] {
-      set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      if {[regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)\[?} $pin]} {
-        set register [sram_pin_driver $net]
-        if {$register ne ""} { lappend pairs [list $register $iterm] }
-      } elseif {[string match A_DOUT* $pin]} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
-            lappend pairs [list [$load getInst] $iterm]
-          }
-        }
-      }
+      if {$net eq "NULL" || ![regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)\[?} [[$iterm getMTerm] getName]]} continue
+      set register [sram_pin_driver $net]
+      if {$register ne ""} { lappend pairs [list $register $iterm] }
     }
   }
   return $pairs
@@ -70,9 +62,10 @@ proc sram_name {sram} {
 }
 
 # Each register goes to the nearest free place to its pin's column, in the
-# nearest row where that place is within a few um of the column, input
-# registers ahead of capture registers. Global placement takes them as
-# fixed, and they are released after it.
+# nearest row where that place is within a few um of the column. The address
+# and enable pins crowd the middle of the macro's edge, so registers are
+# placed from the middle outward. Global
+# placement takes them as fixed, and they are released after it.
 proc place_sram_registers {halo_um rows} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -81,8 +74,10 @@ proc place_sram_registers {halo_um rows} {
   set by_sram [dict create]
   foreach pair [sram_pin_registers] {
     lassign $pair register iterm
-    set kind [expr {[[$iterm getMTerm] getIoType] eq "OUTPUT"}]
-    dict lappend by_sram [[$iterm getInst] getName] [list $kind $register $iterm]
+    set pin [$iterm getBBox]
+    set sram_box [[$iterm getInst] getBBox]
+    set offset [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$sram_box xMin] + [$sram_box xMax]) / 2)}]
+    dict lappend by_sram [[$iterm getInst] getName] [list $offset $register $iterm]
   }
   if {[dict size $by_sram] != 8} {
     utl::error FLW 991 "Registers found at [dict size $by_sram] SRAMs, expected 8."
@@ -94,7 +89,7 @@ proc place_sram_registers {halo_um rows} {
     set used [lrepeat $rows {}]
     set worst 0
     foreach entry [lsort -integer -index 0 $pairs] {
-      lassign $entry kind register iterm
+      lassign $entry offset register iterm
       set width [[$register getMaster] getWidth]
       set pin [$iterm getBBox]
       set target [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
