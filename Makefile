@@ -184,9 +184,10 @@ clean-flow:
 -include scripts/handoff.mk
 
 # sign-off of both levels from a clean checkout: the tile to GDS and views,
-# the engine on them, the command at each level, then the project's own
-# checks and the hand-off views. Every step runs, and any failure fails the
-# target at the end.
+# the engine on them, the command at each level with its figures recorded in
+# runs/signoff.csv, then the project's own checks, the hand-off views and
+# their check, the integration tables and the layout pictures. Every step
+# runs, and any failure fails the target at the end.
 .PHONY: signoff
 SIGNOFF_RUN_CORES := 8
 
@@ -194,9 +195,10 @@ signoff:
 	$(MAKE) tile-views
 	$(MAKE) ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done engine-final engine-insertion
 	status=0; \
-	signoff run signoff/tgc_tile.toml --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
-	signoff run signoff/tgc_engine.toml --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
-	$(MAKE) -k tile-stage-balance check-flat check-floorplan check-own handoff || status=1; \
+	signoff run signoff/tgc_tile.toml --record --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
+	signoff run signoff/tgc_engine.toml --record --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
+	$(MAKE) -k tile-stage-balance check-flat check-floorplan check-own handoff check-model integration-tables \
+	  tile-picture engine-picture || status=1; \
 	exit $$status
 
 # flat timing of the engine with the tiles' routed netlists in place, from

@@ -78,6 +78,7 @@ $(ENGINE_BUILD)/final.gds: $(ENGINE_ECO2)/6_final.odb
 
 # routed picture for the run records
 engine-picture: $(ENGINE_BUILD)/final.odb
+	mkdir -p $(BUILD)/pictures
 	echo 'read_db $(ENGINE_BUILD)/final.odb; write_def $(BUILD)/pictures/tgc_engine_routed.def' > $(BUILD)/pictures/engine_def.tcl
 	$(ENGINE_OPENROAD) $(BUILD)/pictures/engine_def.tcl
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/pictures/tgc_engine_routed.def \
