@@ -470,15 +470,16 @@ pins north into the north band (DR-11). The ring station sits at the west
 edge. The tiles keep a 5 um halo and the SRAMs a 10 um halo, and the 25 um
 channels between tiles carry wires only.
 
-Each SRAM's address, data, mask and enable registers are placed by the
-floorplan in the three rows (11.34 um) just outside its halo, in front of
-its pins, each as near its own pin's column as the rows allow, and global
-placement takes them as fixed. The SRAM pins' slew limit (0.595 ns at the
-slow corner) is then met by the register itself rather than by repair
-buffers on a long net, and the hold delay cells that the clock-tree step
-puts in front of the pins stand beside them. The capture registers on the
-data outputs are left to placement, since holding those of an upper SRAM in
-the north band sends 32 more nets down the gap into band M.
+Each SRAM's address and enable registers are placed by the floorplan in
+the three rows (11.34 um) just outside its halo, in front of its pins, each
+as near its own pin's column as the rows allow, and global placement takes
+them as fixed. The SRAM pins' slew limit (0.595 ns at the slow corner) is
+then met by the register itself rather than by repair buffers on a long
+net. The mask pins are tied, and the data registers and the capture
+registers are left to placement. With the 32 write-data registers of every
+SRAM held in band M, the write-data bus had to cross each column inside the
+band, and global routing did not converge. Held in front of an upper SRAM,
+the capture registers send 32 more nets down the gap into band M.
 
 Tile pins follow the same flow. ``sample_*``, ``zone_*``, ``clock_enable``,
 ``core_clk`` and ``core_rst_n`` come from the south band and stand on the

@@ -1,7 +1,8 @@
 # Registers at the SRAM pins
 
-# The registers on an SRAM's address, data, mask and enable inputs belong in
-# the band that its pins face. Left to global placement, they were pulled up
+# The registers on an SRAM's address and enable inputs (and on any other
+# input pins that TGC_SRAM_REGISTER_PINS names) belong in the band that its
+# pins face. Left to global placement, they were pulled up
 # to 370 um toward their fan-in, and the repair buffers on those long nets
 # missed the SRAM's slew limits after routing. The capture registers on the
 # data outputs stay free: held in front of the upper SRAMs, they sent 32
@@ -15,7 +16,7 @@ proc sram_pin_registers {} {
     if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
     foreach iterm [$sram getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)\[?} [[$iterm getMTerm] getName]]} continue
+      if {$net eq "NULL" || ![regexp "^A_($::env(TGC_SRAM_REGISTER_PINS))\\\[?" [[$iterm getMTerm] getName]]} continue
       set register [sram_pin_driver $net]
       if {$register ne ""} { lappend pairs [list $register $iterm] }
     }
