@@ -23,6 +23,9 @@ E5     tgc_engine  sign-off     -0.135                  -0.132     0         0  
 E6     tgc_engine  ECO 1        +0.518                  +0.041     0         0                `E6, E7 <E6_engine_eco.rst>`_
 E7     tgc_engine  ECO 2        +0.392                  +0.012     0         0    85.0% all   `E6, E7 <E6_engine_eco.rst>`_
 E8     tgc_engine  ECO 3        -0.980                  -0.234     0         0                `E6 to E8 <E6_engine_eco.rst>`_
+T5     tgc_tile    sign-off     +0.901       0.000      +0.045     0         0    64.7%       `T5, T6 <T5_tile_pins.rst>`_
+T6     tgc_tile    routed                                          0                             `T5, T6 <T5_tile_pins.rst>`_
+E9     tgc_engine  global rt.                                      >0                            `E9 <E9_engine_sram_registers.rst>`_
 =====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
