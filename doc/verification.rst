@@ -5,8 +5,8 @@ The engine is verified at its ports by one self-checking testbench,
 ``tgc_engine_tb``, which `signoff` runs at both levels. The tile has no bench
 of its own: the tile level takes the same bench and judges the tile in place
 as ``dut.tile_column[0].u_tile``. This document describes the bench, its
-twelve runs, the figures they print, the mutants that survive and why, and
-what the bench leaves unchecked.
+twelve runs, the figures they print, the mutants that survive and the
+formal runs that answer them, and what the bench leaves unchecked.
 
 Testbench
 ---------
@@ -179,68 +179,182 @@ are now caught:
   with no write in flight. The ``core_reset`` run now makes four such
   resets and reads ``RING_STATUS`` after each.
 
-The survivors below stay. For each, we worked through the RTL for an input
-sequence that changes a port, with the ports in every cycle and within the
-inputs that the specification allows. None exists for the first group, and
-for the second the only change lies where the specification leaves the
-outcome open.
+The other survivors change no port in any run that the specification allows,
+as far as we could find by working through the RTL. Some of them break a
+rule that the specification states for a pin inside the engine, and the
+bench cannot check such a rule: it sees the ports only, and sign-off's design
+check fails a bench that reaches inside the engine, whether by a
+hierarchical name or by a ``bind`` statement (we tried both and got
+``fail bench/inside``). So the better tests are formal runs in ``formal/``:
 
-.. list-table:: Survivors with no effect at the ports
+* rule checks, which prove that the line control keeps a rule that the
+  specification states for the tile pins and which must find a
+  counterexample on each mutant that breaks the rule,
+* equivalence proofs of a mutant against the design.
+
+``make mutant-proofs`` runs all of them from the committed files, outside
+CI. Each run copies ``rtl/`` into its own folder under
+``build/mutants_work/proofs/``, applies the mutant as a patch from
+``formal/patches/`` to a copy (never to ``rtl/``), runs SBY and compares the
+verdict with the expected one. An undecided proof, an error or an
+unexpected verdict fails the target. Each SBY run starts two solver
+processes, one for the base case and one for the induction step.
+
+Sign-off's figures do not change: its mutant check counts a mutant as
+caught only when a bench run fails, so the mutants that the rule checks
+kill are still listed there as survivors. The bench is unchanged, and the
+default draw, run again at both levels with one thread
+(``signoff run ... --only bench,mutants -j 1``), gave the same survivors:
+29 of 30 and 17 of 20 caught at the engine (bench 88 s, mutants 651 s) and
+29 of 30 and 18 of 20 at the tile (bench 62 s, mutants 181 s).
+
+How the proofs are built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An equivalence proof puts the design and the mutant (its modules renamed
+``mutant_*``) side by side in a miter with shared inputs, and proves by
+k-induction (SBY, ``smtbmc``) that the outputs of the units around the
+mutant are equal in every cycle. The boundary is the smallest set of units
+that absorbs the mutant's effect, and its inputs are free unless a rule of
+the specification is assumed, so equal outputs there mean equal engine
+ports. The induction is strengthened with what we expect to hold inside:
+every other register equal, and the mutated register different only in the
+situation that the reasoning names (for example only while the core reset
+is held). A wrong expectation fails the proof rather than passing it.
+
+The modelling choices are these:
+
+* The core clock toggles once per solver step. Clock gates are modelled by
+  the latch of ``sg13g2_slgcp_1`` (open while the clock is low), and the
+  registers behind them by the clock edges that the gates pass
+  (``clk2fflogic``).
+* The core reset pin is free and passes the design's reset synchronizer.
+  Its output reaches the flip-flops one step after the edge that changes it,
+  as in silicon, where it arrives after that edge's clock-to-output delay.
+* Every flip-flop of both copies starts at zero, as in sign-off's own
+  equivalence proofs of mutants. The induction step starts from any state
+  that satisfies the assertions.
+* The SRAM macro's read data is free in every step, but equal in both
+  copies. That is sound because the miter also asserts that both copies'
+  SRAM inputs are equal in every cycle.
+* ``scan_enable`` and ``scan_mode`` are 0.
+* Every run uses ``smtbmc`` with z3.
+
+Each miter also runs once on a mutant with an effect, where it must fail,
+so that a miter that cannot fail would be seen: the slope fetch miters on
+``slope_valid`` stuck at 1 (``address_valid_bad``, ``capture_valid_bad``)
+and the tile control miter on ``control_strobe`` without its reset
+(``control_clear_bad``).
+
+Outcomes
+~~~~~~~~
+
+Times are wall clock of each run in one ``make -j1 mutant-proofs``, which
+took 4 minutes 19 s in all.
+
+.. list-table:: Survivors killed by a rule check
    :header-rows: 1
    :widths: 45 55
 
    * - Survivor as sign-off prints it (seed, level, number)
-     - Why no port changes
+     - Rule and check
    * - ``rtl/tgc_line_control.v:85: u_line_control.start_weighted stuck at
        1 in '~start_weighted', in the logic of u_line_control.word_zero``
        (default draw engine 29, seed 2 engine 16)
-     - The first word of a zero-weighted line steps the phase-0 elements
-       instead of clearing them. Its own weight is read before the step,
-       and the next word of the line, or the line end, clears every
-       accumulator at the following edge, before any weight reads the step.
+     - *Geyserite-TGC engine specification*, Tile interface: the top holds
+       ``zone_clear`` high with every word of a line weighted by zero. The
+       mutant drops it on the first word of such a line. Check
+       ``line_rules_word_zero`` finds that in 5 steps (1 s).
+   * - ``rtl/tgc_line_control.v:97: u_line_control.tile_clock_enable stuck at
+       1`` (default draw engine 101)
+     - Tile interface: ``clock_enable`` is high from the cycle in which
+       ``u_sample_in`` holds a valid word until 16 cycles after the last
+       one, during arming and during slope bursts, and low otherwise, so the
+       tile's clock stops between lines (the idle power requirement). Check
+       ``line_rules_clock_enable_on`` breaks "low otherwise" in 4 steps
+       (1 s).
+   * - ``rtl/tgc_line_control.v:186: 'tail_count != 5'd0' stuck at 1, in the
+       logic of u_line_control.tail_count`` (seed 3 engine 96)
+     - The same rule. The enable stays high after the 16 cycles, and check
+       ``line_rules_tail_endless`` finds it in 5 steps (1 s).
+   * - ``rtl/tgc_line_control.v:187: bit 0 of 'tail_count - 5'd1' inverted in
+       'tail_count <= tail_count - 5'd1;', in the logic of
+       u_line_control.tail_count (Yosys's $mux, pin B, bit 0 of 5)``
+       (seed 3 engine 107)
+     - The same rule. The enable falls 8 cycles after the last word instead
+       of 16, and check ``line_rules_tail_by_two`` finds it in 23 steps
+       (13 s).
+
+The rule check ``line_rules`` proves both rules on the design (2 s, with
+three helper invariants that tie the check's own line and cycle counters to
+the line control's registers). Each mutant run uses the rules alone, as an
+80-step bounded check, so that only a rule can fail. The check requires
+the enable with every line word, for 16 cycles after the last one and while
+``arming`` is set. It allows the enable beyond that only within 22 cycles of
+a burst request, which is shorter than a burst's real span, because the
+specification counts its 22 cycles from the burst's first SRAM address. The
+check does not require the enable during bursts, since in the design every
+burst lies inside a line, its tail or an arming, and the line control alone
+cannot see a burst's end.
+
+.. list-table:: Survivors proved equivalent
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor as sign-off prints it (seed, level, number)
+     - Proof
+   * - ``rtl/tgc_slope_fetch.v:68: tile_column[0].u_slope_fetch.address_valid
+       is never reset`` (default draw engine 91)
+     - ``address_valid``: the slope fetch of tile 0 with the reset
+       synchronizer, every input free. Proved that its outputs and SRAM
+       inputs are equal and that the register differs only while the core
+       reset is held (depth 6, under 1 s).
+   * - ``rtl/tgc_slope_fetch.v:68: tile_column[1].u_slope_fetch.capture_valid
+       is never reset`` (seed 3 engine 14)
+     - ``capture_valid``: the slope fetch of tile 1 and a tile's element
+       bank behind its root clock gate, every input free, including the
+       clock enable and the element bank's control. The slope feeder and the
+       tile's slope input register may differ only while their valid is low,
+       and the gain and apodization outputs, the SRAM inputs and every pair
+       and accumulator are equal (depth 6, 92 s).
+   * - ``rtl/tgc_tile_control.v:62: u_control.control_clear is never reset``
+       (default draw tile 3, seed 1 tile 92, and as
+       ``tile_column[1].u_tile.u_control.control_clear`` seed 2 engine 91)
+     - ``control_clear_lane0`` to ``control_clear_lane3``: the tile control
+       and the element bank behind the root clock gate, every tile pin free.
+       The drawn mutant takes the reset off one lane's copy of the clear, and
+       sign-off's text does not say which, so all four are proved. A copy
+       differs only while its lane's accumulators are zero and its selects
+       are low, and everything the lanes read is equal (depth 6, 33 to 40 s
+       each).
+
+.. list-table:: Survivors still resting on reasoning
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor as sign-off prints it (seed, level, number)
+     - Why no port changes, and what is missing
    * - ``rtl/tgc_line_control.v:95: u_line_control.line_word stuck at 1 in
        'line_word & word_zero', in the logic of u_line_control.tile_zone_clear``
        (seed 1 engine 18)
      - The clear then also stands between lines while the engine arms or
        holds no patch. Every accumulator is zero then, from the line end's
        clear or the reset, and a weighted line starts only after arming has
-       ended, when the extra clear has gone.
+       ended, when the extra clear has gone. The specification says when
+       ``zone_clear`` must be high but not that it is low otherwise, so no
+       rule catches it: the rule check passes on this mutant (80 steps,
+       14 minutes, run by hand as ``formal/run_proof.sh
+       build/mutants_work/proofs/clear_between_lines line_control_rules.sby
+       bmc clear_between_lines.patch rtl PASS``). A proof needs the line
+       control, a slope fetch and a tile together, which we have not built.
    * - ``rtl/tgc_sync.v:13: u_ring_bridge.u_acknowledge_sync.first_stage is
        never reset`` (seed 1 engine 10)
      - Either reset clears the core half's acknowledge within three core
        cycles and keeps it at zero, since the ring half's request is cleared
        too. The stage has sampled that zero long before the ring half is
-       released, and the stage after it is held in reset until then.
-   * - ``rtl/tgc_slope_fetch.v:68: tile_column[0].u_slope_fetch.address_valid
-       is never reset`` (default draw engine 91)
-     - The synchronized core reset is low for at least one core edge, at
-       which the register reloads ``read_busy``, which the reset has
-       cleared, while the next stage is held in reset. Only a reset pulse
-       between two edges in scan mode, which the functional bench holds at
-       0, could leave it set.
-   * - ``rtl/tgc_slope_fetch.v:68: tile_column[1].u_slope_fetch.capture_valid
-       is never reset`` (seed 3 engine 14)
-     - The same as above one stage later: at the edge inside the reset it
-       can load the slope feeder, but ``slope_valid`` is held in reset, and
-       the feeder is always reloaded in the edge that sets ``slope_valid``.
-   * - ``rtl/tgc_line_control.v:97: u_line_control.tile_clock_enable stuck at
-       1`` (default draw engine 101)
-     - The root clock gate only saves power. When the enable is low, every
-       valid, clear, strobe and slope write in the tile is low and every data
-       register behind them is gated by a valid, so extra tile clock edges
-       change nothing that is used.
-   * - ``rtl/tgc_line_control.v:186: 'tail_count != 5'd0' stuck at 1, in the
-       logic of u_line_control.tail_count`` (seed 3 engine 96)
-     - The tail counter wraps instead of stopping, which only adds tile clock
-       edges, as above.
-   * - ``rtl/tgc_line_control.v:187: bit 0 of 'tail_count - 5'd1' inverted in
-       'tail_count <= tail_count - 5'd1;', in the logic of
-       u_line_control.tail_count (Yosys's $mux, pin B, bit 0 of 5)``
-       (seed 3 engine 107)
-     - The counter steps by two, so the tile clock runs 9 edges after the
-       last word of a line instead of 17. The last phase-3 word loads S5 at
-       its eighth edge and drops ``sum_valid`` at its ninth, and the line
-       end's clear acts at the third, so nothing is left undone.
+       released, and the stage after it is held in reset until then. A proof
+       needs both clocks at free phase and the reset lengths of the
+       specification as assumptions. Not built.
    * - ``rtl/tgc_slope_fetch.v:172: tile_column[0].u_slope_fetch.slope_valid
        stuck at 1`` (seed 2 engine 102) and
        ``rtl/tgc_element_bank.v:37: u_element_bank.slope_input_valid stuck at
@@ -249,7 +363,10 @@ outcome open.
        hold the last pair written, so each extra shadow write repeats a value
        that its shadow pair already holds. A pair left by a reset is
        overwritten by the zone-0 burst of the arming that must come before
-       any weighted line.
+       any weighted line. The argument rests on the line control's order of
+       bursts, strobes and arming, so a proof needs the line control with a
+       slope fetch and an element bank. The specification states no rule
+       that ``slope_valid`` is low between bursts. Not built.
    * - ``rtl/tgc_element_bank.v:57: u_element_bank.element[15].shadow_write
        stuck at 1`` (seed 1 tile 107) and ``rtl/tgc_element_bank.v:57:
        'slope_input_element == INDEX' stuck at 1, in the logic of
@@ -257,13 +374,17 @@ outcome open.
      - Element 15's shadow pair then also takes the other elements' words.
        Element 15 is the last word of every burst, the slope input register
        holds it between bursts, and every strobe comes after a burst has
-       ended, so at each strobe the pair holds its own word.
+       ended, so at each strobe the pair holds its own word. Same proof
+       boundary as above. Not built.
    * - ``rtl/tgc_slope_fetch.v:61: 'read_element == 4'd15' stuck at 0, in the
        logic of tile_column[2].u_slope_fetch.read_busy`` (seed 3 engine 92)
      - The sequencer keeps re-reading the zone it was last asked for, so
        every extra shadow write repeats that zone's pair, which the shadow
-       already holds, until the next request restarts it. A core reset
-       stops it. The ring never writes the bank being read.
+       already holds, until the next request restarts it. A core reset stops
+       it, and the ring never writes the bank being read. It costs SRAM
+       power between lines, but the specification's statement that
+       ``A_MEN`` is low between lines and bursts is about the SRAM pins,
+       which the bench cannot see. Not built.
    * - ``rtl/tgc_clock_gate.v:10:
        tile_column[0].u_tile.lane_slice[0].u_lane.u_s1_gate.clock inverted at
        pin CLK of tile_column[0].u_tile.u_element_bank.element[7].u_shadow_gate.u_cell``
@@ -272,19 +393,8 @@ outcome open.
        shows only if a zone strobe met a shadow write of element 7 in the
        same edge. The arming strobe follows the last zone-0 write, and a
        burst ends 22 cycles after a boundary strobe while a valid zone lasts
-       at least 32, so they never meet.
-   * - ``rtl/tgc_tile_control.v:62: u_control.control_clear is never reset``
-       (default draw tile 3, seed 1 tile 92, and as
-       ``tile_column[1].u_tile.u_control.control_clear`` seed 2 engine 91)
-     - A clear left from before a reset acts at the first tile edge after
-       it, on accumulators that the reset has already cleared.
-   * - ``rtl/tgc_tile_control.v:72: u_control.control_strobe is never reset``
-       (default draw tile 97)
-     - A strobe left from before a reset copies the shadow pairs into the
-       active pairs at the first tile edge after it. After a reset the
-       engine holds no patch, so every weighted line comes after an arming,
-       whose strobe loads the active pairs again, and zero-weighted lines
-       clear the accumulators at every word.
+       at least 32, so they never meet. A proof needs the line control's
+       timing and a half-cycle clock model. Not built.
    * - ``rtl/tgc_tile_control.v:85: u_control.stage_s1_valid is never reset``
        (default draw tile 103), ``rtl/tgc_tile_control.v:72:
        u_control.control_valid is never reset`` (seed 1 tile 104, seed 2
@@ -294,21 +404,29 @@ outcome open.
        with phase 0, since the phase registers are reset. It loads S4 as
        the first phase of a sample but never reaches S5, and the first word
        of the next line, which always has phase 0 and runs one stage behind
-       it, reloads every register it touched.
-
-Six of these were also built by hand as mutants of every instance, not
-only the drawn one: the first word's clear, the clear between lines, the
-clock enable stuck at one, the tail counter stepping by two, the endless
-read and ``slope_valid`` stuck at one. All twelve runs pass on each from
-all-ones and random starts. That agrees with the reasoning above but does
-not prove it.
+       it, reloads every register it touched. The proof of this at the tile
+       pins, with the specification's phase order assumed
+       (``make mutant-proofs-open``, ``formal/tile_miter.sv``), does not
+       finish: for ``stage_s1_valid`` its induction step was still
+       undecided after 39 minutes on z3, ``control_valid`` after 10 minutes
+       on z3 and on Yices, and the same miter with two equal copies after 6
+       minutes on Yices, so the two sets of lane multipliers are what the
+       solvers cannot get through. It stays open.
+   * - ``rtl/tgc_tile_control.v:72: u_control.control_strobe is never reset``
+       (default draw tile 97)
+     - A strobe left from before a reset copies the shadow pairs into the
+       active pairs at the first tile edge after it. After a reset the
+       engine holds no patch, so every weighted line comes after an arming,
+       whose strobe loads the active pairs again, and zero-weighted lines
+       clear the accumulators at every word. At the tile pins alone this is
+       not equivalent, so a proof needs the line control. Not built.
 
 .. list-table:: Survivors whose only effect is left open by the specification
    :header-rows: 1
    :widths: 45 55
 
    * - Survivor as sign-off prints it (seed, level, number)
-     - Why the bench cannot tell
+     - Why the bench cannot tell, and what the specification lacks
    * - ``rtl/tgc_reset_sync.v:20: u_core_reset_ring_sync.scan_mode stuck at 1
        as the condition of 'scan_mode ? reset_in_n : second_stage', in the
        logic of u_ring_reset_core_sync.reset_out_n`` (default draw engine 99)
@@ -319,8 +437,10 @@ not prove it.
        core cycles early while the ring half is still cleared, which shows
        nowhere. The interface (*Where requests meet*) lets a transfer cut by
        a ring reset take effect or not, and the ``reset_sweep_ring`` run,
-       which crosses this window, accepts both.
-   * - ``rtl/tgc_reset_sync.v:20: u_core_reset_ring_sync.scan_mode stuck at 1
+       which crosses this window, accepts both. To kill it, the
+       specification would have to state the edge at which a ring reset
+       clears the core half (it gives only "at most three core cycles").
+   * - ``rtl/tgc_reset_sync.v:20: u_core_reset_sync.scan_mode stuck at 1
        as the condition of 'scan_mode ? reset_in_n : second_stage', in the
        logic of u_core_reset_ring_sync.reset_out_n`` (seed 3 engine 10)
      - The core reset reaches the ring half without its synchronizer, so
@@ -329,11 +449,13 @@ not prove it.
        busy bit read differently, and a write that lands within two ring
        cycles after the pin rises is performed instead of dropped with
        ``transfer_lost``. The specification bounds these latencies only from
-       above, and the ``core_reset`` run accepts either outcome of a write at
-       the end of a core reset.
+       above, and "writes that arrive while the core is in reset" does not
+       say whether the pin or the ring side's view of it counts. To kill it,
+       it would have to give the ring edge at which ``core_in_reset`` rises
+       and falls, or which writes near the rise are dropped.
 
-Both bypasses are needed in scan mode, and the bench holds ``scan_mode`` at
-0, so it checks neither the bypass nor that the synchronizers are there. A
+Both bypasses are needed in scan mode, where the mutant and the design
+behave alike, so no scan-mode stimulus would tell them apart either. A
 missing synchronizer is left to the crossings check of sign-off.
 
 Gate-level simulation
@@ -368,5 +490,9 @@ What is not checked
   netlist, with the kit's SRAM model. Unknown values are checked only where
   the bench tests for them, since Verilator has two states. The four-state
   reset simulation covers unknown control outputs after reset.
+* Rules that the specification states for pins inside the engine, which
+  the bench cannot reach. Two of them, the tile clock enable and the zone
+  clear of zero-weighted lines, are proved on the line control in
+  ``formal/`` (see *Mutants*).
 * Latencies inside the bridge and the reset synchronizers, wherever the
   specification leaves the outcome open, as described above.

@@ -1,0 +1,176 @@
+// Tile control and element bank, design against a mutant, every tile pin free
+module tile_front_miter (
+    input logic        core_rst_n,
+    input logic        clock_enable,
+    input logic        sample_valid,
+    input logic [1:0]  sample_phase,
+    input logic        zone_clear,
+    input logic        zone_strobe,
+    input logic [31:0] slope_data,
+    input logic [3:0]  slope_element,
+    input logic        slope_valid
+);
+
+    logic core_clk;
+    logic core_reset_n;
+    logic synchronized_reset_n;
+
+    formal_clock u_clock (
+        .clock (core_clk)
+    );
+
+    tgc_reset_sync u_core_reset_sync (
+        .clock       (core_clk),
+        .scan_mode   (1'b0),
+        .reset_in_n  (core_rst_n),
+        .reset_out_n (synchronized_reset_n)
+    );
+
+    formal_step_delay u_reset_delay (
+        .data_in  (synchronized_reset_n),
+        .data_out (core_reset_n)
+    );
+
+    logic tile_clock;
+
+    tgc_clock_gate u_root_gate (
+        .clock       (core_clk),
+        .enable      (clock_enable),
+        .test_enable (1'b0),
+        .gated_clock (tile_clock)
+    );
+
+    // design
+    logic [15:0]  original_select;
+    logic [3:0]   original_clear;
+    logic         original_strobe;
+    logic [7:0]   original_valids;
+    logic [191:0] original_gain;
+    logic [159:0] original_apodization;
+
+    tgc_tile_control original_control (
+        .clk               (tile_clock),
+        .rst_n             (core_reset_n),
+        .sample_valid      (sample_valid),
+        .sample_phase      (sample_phase),
+        .zone_clear        (zone_clear),
+        .zone_strobe       (zone_strobe),
+        .control_select    (original_select),
+        .control_clear     (original_clear),
+        .control_strobe    (original_strobe),
+        .control_valid     (original_valids[0]),
+        .stage_w0_valid    (original_valids[1]),
+        .stage_w1_valid    (original_valids[2]),
+        .stage_s1_valid    (original_valids[3]),
+        .stage_s2_valid    (original_valids[4]),
+        .stage_s3_valid    (original_valids[5]),
+        .stage_s3_first    (original_valids[6]),
+        .stage_s4_complete (original_valids[7]),
+        .stage_s5_valid    ()
+    );
+
+    tgc_element_bank original_bank (
+        .clk            (tile_clock),
+        .rst_n          (core_reset_n),
+        .scan_enable    (1'b0),
+        .control_select (original_select),
+        .control_clear  (original_clear),
+        .control_strobe (original_strobe),
+        .slope_data     (slope_data),
+        .slope_element  (slope_element),
+        .slope_valid    (slope_valid),
+        .gain           (original_gain),
+        .apodization    (original_apodization)
+    );
+
+    // mutant
+    logic [15:0]  mutant_select;
+    logic [3:0]   mutant_clear;
+    logic         mutant_strobe;
+    logic [7:0]   mutant_valids;
+    logic [191:0] mutant_gain;
+    logic [159:0] mutant_apodization;
+
+    mutant_tgc_tile_control mutant_control (
+        .clk               (tile_clock),
+        .rst_n             (core_reset_n),
+        .sample_valid      (sample_valid),
+        .sample_phase      (sample_phase),
+        .zone_clear        (zone_clear),
+        .zone_strobe       (zone_strobe),
+        .control_select    (mutant_select),
+        .control_clear     (mutant_clear),
+        .control_strobe    (mutant_strobe),
+        .control_valid     (mutant_valids[0]),
+        .stage_w0_valid    (mutant_valids[1]),
+        .stage_w1_valid    (mutant_valids[2]),
+        .stage_s1_valid    (mutant_valids[3]),
+        .stage_s2_valid    (mutant_valids[4]),
+        .stage_s3_valid    (mutant_valids[5]),
+        .stage_s3_first    (mutant_valids[6]),
+        .stage_s4_complete (mutant_valids[7]),
+        .stage_s5_valid    ()
+    );
+
+    mutant_tgc_element_bank mutant_bank (
+        .clk            (tile_clock),
+        .rst_n          (core_reset_n),
+        .scan_enable    (1'b0),
+        .control_select (mutant_select),
+        .control_clear  (mutant_clear),
+        .control_strobe (mutant_strobe),
+        .slope_data     (slope_data),
+        .slope_element  (slope_element),
+        .slope_valid    (slope_valid),
+        .gain           (mutant_gain),
+        .apodization    (mutant_apodization)
+    );
+
+    // what the lanes and the subaperture sum see
+    always_comb begin
+        assert (original_select == mutant_select);
+        assert (original_strobe == mutant_strobe);
+        assert (original_valids == mutant_valids);
+        assert (original_control.stage_s5_valid == mutant_control.stage_s5_valid);
+        assert (original_gain == mutant_gain);
+        assert (original_apodization == mutant_apodization);
+    end
+
+    // A lane's clear copy may differ only while that lane's accumulators
+    // are zero and its selects are low.
+    genvar element;
+    generate
+        for (element = 0; element < 16; element = element + 1) begin : element_check
+            wire clear_equal = original_clear[element / 4] == mutant_clear[element / 4];
+            wire accumulators_zero =
+                original_bank.element[element].stage_a_gain == 24'd0 &&
+                original_bank.element[element].stage_a_apodization == 18'd0 &&
+                mutant_bank.element[element].stage_a_gain == 24'd0 &&
+                mutant_bank.element[element].stage_a_apodization == 18'd0;
+
+            always_comb begin
+                assert (clear_equal || (accumulators_zero && original_select[element] == 1'b0));
+                assert (original_bank.element[element].stage_a_gain == mutant_bank.element[element].stage_a_gain);
+                assert (original_bank.element[element].stage_a_apodization == mutant_bank.element[element].stage_a_apodization);
+                assert (original_bank.element[element].active_pair == mutant_bank.element[element].active_pair);
+                assert (original_bank.element[element].shadow_pair == mutant_bank.element[element].shadow_pair);
+                assert (original_bank.element[element].active_clock == mutant_bank.element[element].active_clock);
+                assert (original_bank.element[element].shadow_clock == mutant_bank.element[element].shadow_clock);
+                assert (original_bank.element[element].accumulator_clock == mutant_bank.element[element].accumulator_clock || accumulators_zero);
+            end
+        end
+    endgenerate
+
+    always_comb begin
+        assert (original_bank.slope_input_valid == mutant_bank.slope_input_valid);
+        assert (original_bank.slope_input_data == mutant_bank.slope_input_data);
+        assert (original_bank.slope_input_element == mutant_bank.slope_input_element);
+        assert (original_control.control_phase == mutant_control.control_phase);
+        assert (original_control.stage_w0_phase == mutant_control.stage_w0_phase);
+        assert (original_control.stage_w1_phase == mutant_control.stage_w1_phase);
+        assert (original_control.stage_s1_phase == mutant_control.stage_s1_phase);
+        assert (original_control.stage_s2_phase == mutant_control.stage_s2_phase);
+        assert (original_control.stage_s3_phase == mutant_control.stage_s3_phase);
+    end
+
+endmodule
