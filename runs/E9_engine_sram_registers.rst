@@ -54,3 +54,48 @@ extra iterations                         4             over 200      1
 
 E9 was not routed, and nothing of it was signed off. The clean
 ``make signoff`` run builds the engine with the kept rule.
+
+E10: the kept rule routed, and two ECO rounds on it
+---------------------------------------------------
+
+The variant was taken on through detailed routing (no violation, no
+antenna violation) and two ECO rounds run by hand with
+``flow/tgc_engine/eco.tcl``, each judged by ``signoff run
+signoff/tgc_engine.toml --only parasitics,slack,electrical,clocks``. It is
+a trial on the T5 tile's views, outside ``make``, and is not signed off.
+
+After the first round (20% margins), setup missed by 0.149 ns on the
+zone-table path into ``bank_valid``, and four nets stood over their limits
+that the round's ``repair_design`` had not touched, since it judges nets by
+placement estimates::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst tile_column[1].u_slope_fetch/bank_column[1].address[0]$_DFF_P_/D 2.78 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst tile_column[0].u_slope_fetch/bank_column[1].u_sram/u_macro/A_DOUT[14] 73.85 fF (at most 64)
+
+The first is a 450 um net from an ``sg13g2_o21ai_1`` round the SRAM stack to
+an address register that the floorplan holds at its pin, and the second a
+capture register far from its SRAM output. The ECO now reads sign-off's own
+slew and load report first and puts an ``sg13g2_buf_4`` at the driver of
+each net over a limit. The second round (40% margins) buffered those four
+nets and met setup (+0.063 ns) and hold (+0.047 ns), but left others::
+
+    fail slew/func/slow_1p08V_125C: 8 pins over; worst tile_column[1].u_slope_fetch/bank_column[1].u_sram/u_macro/A_DIN[0] 0.8475 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire7699/X 326.1 fF (at most 300)
+    fail port_skew/func/slow_1p08V_125C/core_clk: 0.52419 ns (at most 0.5), u_sample_input/column[2].u_sample_in_data[32]$_DFF_P_/CLK at 2.882, mean 3.406
+    fail slew/func/typ_1p20V_25C: 160.19 ps (at most 150), u_line_control/table_bank[1].table_entry[6].zone_end_value[15]$_DFF_PN0_/CLK
+
+The data-input slews are the E7 address miss moved to the data pins, whose
+registers the kept rule leaves free: each round repairs on the routes before
+it and then routes hundreds of nets anew that it does not judge.
+
+==============================  ============  ============  ============
+Sign-off figure (trial)         routed        ECO 1         ECO 2
+==============================  ============  ============  ============
+setup, worst mode and corner    -0.832 ns     -0.149 ns     +0.063 ns
+hold, worst mode and corner     -0.030 ns     +0.046 ns     +0.047 ns
+slew, slow (pins over)          7             4             8
+capacitance, slow (pins over)   3             2             1
+port register skew, slow        0.521 ns      0.527 ns      0.524 ns
+clock pin slew, typical         175 ps        passes        160 ps
+nets routed again                             335           525
+==============================  ============  ============  ============

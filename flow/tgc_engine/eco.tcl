@@ -42,6 +42,39 @@ source flow/lib/global_route.tcl
 global_route -start_incremental
 set far_leaves [buffer_far_leaves core_clk 150.0 sg13g2_buf_8]
 utl::info FLW 993 "Far leaves given a buffer of their own: $far_leaves."
+
+# Nets that sign-off's parasitics put over a slew or load limit get a
+# buffer at their driver first. repair_design judges nets by placement
+# estimates, which missed a 450 um net round an SRAM (2.78 ns of slew from
+# an o21ai_1 against the flop's 2.507 ns) and the load of a far capture
+# register on an SRAM output (74 fF against 64).
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set violations [sta::redirect_string_end]
+set over_limit [dict create]
+foreach line [split $violations "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [sta::find_pin [lindex $line 0]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::warn FLW 999 "ECO: [lindex $line 0] of the limit report is a port or not a pin, left to repair_design."
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set over_limit [$net getName] $net }
+}
+set driver_buffers 0
+dict for {name net} $over_limit {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  lassign [pin_centre $driver] x y
+  insert_in_front sg13g2_buf_4 $loads eco_driver_buffer_$driver_buffers $x $y
+  incr driver_buffers
+}
+utl::info FLW 998 "Nets over a slew or load limit given a buffer at their driver: $driver_buffers."
 repair_design -slew_margin $::env(TGC_REPAIR_MARGIN) -cap_margin $::env(TGC_REPAIR_MARGIN)
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
