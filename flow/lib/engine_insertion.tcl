@@ -66,4 +66,4 @@ if {$worst > $limit} {
   puts [format "engine_insertion: FAIL, latest arrival %.3f ns is over the limit of %.3f ns" $worst $limit]
   exit 1
 }
-puts "engine_insertion: PASS
+puts "engine_insertion: PASS"
