@@ -187,18 +187,19 @@ check fails a bench that reaches inside the engine, whether by a
 hierarchical name or by a ``bind`` statement (we tried both and got
 ``fail bench/inside``). So the better tests are formal runs in ``formal/``:
 
-* rule checks, which prove that the line control keeps a rule that the
-  specification states for the tile pins and which must find a
-  counterexample on each mutant that breaks the rule,
+* rule checks, which prove that a unit keeps a rule that the specification
+  states for its outputs and which must find a counterexample on each
+  mutant that breaks the rule,
 * equivalence proofs of a mutant against the design.
 
 ``make mutant-proofs`` runs all of them from the committed files, outside
 CI. Each run copies ``rtl/`` into its own folder under
-``build/mutants_work/proofs/``, applies the mutant as a patch from
-``formal/patches/`` to a copy (never to ``rtl/``), runs SBY and compares the
-verdict with the expected one. An undecided proof, an error or an
-unexpected verdict fails the target. Each SBY run starts two solver
-processes, one for the base case and one for the induction step.
+``build/mutants_work/proofs/`` (``PROOF_WORK=`` on the make command line
+names another), applies the mutant as a patch from ``formal/patches/`` to a
+copy (never to ``rtl/``), runs SBY and compares the verdict with the
+expected one. An undecided proof, an error or an unexpected verdict fails
+the target. An SBY proof starts two solver processes, one for the base case
+and one for the induction step, and a bounded run starts one.
 
 Sign-off's figures do not change: its mutant check counts a mutant as
 caught only when a bench run fails, so the mutants that the rule checks
@@ -222,6 +223,17 @@ every other register equal, and the mutated register different only in the
 situation that the reasoning names (for example only while the core reset
 is held). A wrong expectation fails the proof rather than passing it.
 
+Where the line control decides whether a mutant's effect can show, it
+stands in the miter once, behind the sample input register and with every
+engine input free, and drives both copies. It reads nothing from the units
+that hold the mutant, so one copy serves both sides.
+
+A rule check instantiates the unit with every input free (the strobe rule
+check assumes two properties of the bridge, described below) and asserts
+the rule at its outputs. The proof on the design adds helper invariants, and
+the run on a mutant is a bounded run of the rule alone, so that only the
+rule can fail.
+
 The modelling choices are these:
 
 * The core clock toggles once per solver step. Clock gates are modelled by
@@ -238,19 +250,108 @@ The modelling choices are these:
   copies. That is sound because the miter also asserts that both copies'
   SRAM inputs are equal in every cycle.
 * ``scan_enable`` and ``scan_mode`` are 0.
-* Every run uses ``smtbmc`` with z3.
+* Proofs use ``smtbmc`` with z3, except the two-clock bridge proof, which
+  uses ``abc pdr``. The two bounded runs that must first load a valid zone
+  table and commit it (40 to 55 cycles) use ``smtbmc`` with Yices, because
+  z3 and ``abc bmc3`` had not reached that depth after 10 minutes.
+  ``control_strobe_bad`` skips the assertion checks of its first 80 steps,
+  and ``strobe_rules_slope_valid_on`` narrows the inputs to one script (no
+  line, 15 valid zone ends into bank 0 and a commit). Narrowed inputs and
+  skipped steps can only hide a counterexample, never invent one, and both
+  runs must find one, so a property that Yices passed in error would fail
+  the target rather than pass it.
 
 Each miter also runs once on a mutant with an effect, where it must fail,
 so that a miter that cannot fail would be seen: the slope fetch miters on
-``slope_valid`` stuck at 1 (``address_valid_bad``, ``capture_valid_bad``)
-and the tile control miter on ``control_strobe`` without its reset
-(``control_clear_bad``).
+``slope_valid`` stuck at 1 (``address_valid_bad``, ``capture_valid_bad``),
+the tile control miter on ``control_strobe`` without its reset
+(``control_clear_bad``), the strobe miter on ``control_strobe`` stuck at 1
+(``control_strobe_bad``), the bridge miter on the acknowledge
+synchronizer's second stage without its reset (``acknowledge_bad``) and the
+whole-tile miter on ``stage_s1_valid`` stuck at 1 (``tile_s1_valid_bad``).
+Most of them fail at an assertion inside the boundary. ``tile_s1_valid_bad``
+and ``acknowledge_bad`` run with the output assertions alone and fail at
+the outputs. ``control_strobe_bad`` fails at step 80, at the assertion that
+the two copies' strobes agree from the second cycle of an arming, because a
+difference at the gain and apodization outputs would need a weighted line
+after the arming, beyond the depth that the solver reaches.
+
+The whole-tile proofs
+~~~~~~~~~~~~~~~~~~~~~
+
+The three valid pipeline survivors are proved on the whole tile at its
+pins, with the tile pin rules of the specification assumed (a line starts
+at phase 0, its phases follow 0, 1, 2, 3, 0 while valid stays high, and the
+clock runs with every valid word). The lane multipliers made these proofs
+undecided for up to 39 minutes, even with two equal copies, so the miter
+cuts each lane's two arithmetic trees out of both copies and keeps
+everything else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Tree
+     - Cut signals (free in every step)
+     - Inputs they depend on
+   * - Weight partial products and carry-save levels 1 to 4 (W0)
+     - ``weight_row``, ``weight_sum_4``, ``weight_carry_4``, ``weight_low``
+     - ``selected_gain``, ``selected_apodization``
+   * - Booth rows and product carry-save levels 1 to 4 (S1)
+     - ``product_sum_4``, ``product_carry_4``
+     - ``stage_w1_weight``, ``stage_s0_sample``
+
+The cut (``cutpoint`` in the SBY script) makes each signal a free value in
+each copy, 48 in all. The miter then assumes, per lane and per cycle, that
+where the two copies' tree inputs are equal their cut values are equal.
+The trees of the design are pure functions of those inputs (the product tree
+adds only constants), so every pair of runs of the design and the mutant is
+also a pair of runs of the cut miter. Equal tile outputs proved for the cut
+miter therefore hold for the real tile. The cut only loses facts (which
+product a tree gives, and that it gives the same one in every cycle), so it
+can make a proof fail but never pass wrongly. The boundary stays the tile
+pins, ``sum_data`` and ``sum_valid``, and the tile has no other output, so
+it covers every effect that the mutants can have at the engine ports. The
+adders of W1, S2, S3 and S4, the accumulators and the control stay as
+written. The run with the port assertions alone on ``stage_s1_valid``
+stuck at 1 (``tile_s1_valid_bad``) fails at ``sum_valid``, so the cut tile
+still shows a pipeline fault at its pins.
+
+The bridge proof
+~~~~~~~~~~~~~~~~
+
+The acknowledge synchronizer proof is the one run with two clocks. The core
+clock toggles in every solver step. The ring clock toggles at free steps,
+but each of its phases lasts at least five steps, so a ring cycle spans at
+least five core cycles (the specification has 5.5) and may be stretched
+without limit, as the bench does. Each reset pin, once low, stays low until
+the ring clock has risen four times (*Reset lengths*: four ring periods),
+and may rise at any step after that. The mutant is the one drawn: the
+patch takes the reset off the acknowledge synchronizer's first stage alone,
+in a copy of the bridge, because ``tgc_sync`` also serves the request and
+status synchronizers. The proof uses ``abc pdr``, which finds its own
+invariants, so the miter asserts only the bridge outputs. The bad run
+(``acknowledge_bad``) takes the reset off the second stage instead, the
+survivor that the ``core_reset`` run now catches, and fails at
+``bridge_busy`` after both resets in 89 steps.
+
+The strobe rule check
+~~~~~~~~~~~~~~~~~~~~~
+
+The check ``strobe_rules`` takes ring transfers as the bridge's core half
+delivers them, and assumes two things of it: a transfer's payload stays in
+place while ``transfer_valid`` is low, and two transfers never come in
+consecutive cycles. Both follow from the bridge, which loads the payload
+only at the edge that raises ``transfer_valid`` for one cycle and needs a
+whole handshake across the ring clock for the next transfer, but they are
+not proved here. Without them a commit could be judged against a zone-table
+bit one cycle stale, which the bridge never allows.
 
 Outcomes
 ~~~~~~~~
 
 Times are wall clock of each run in one ``make -j1 mutant-proofs``, which
-took 4 minutes 19 s in all.
+took 15 minutes 2 s in all.
 
 .. list-table:: Survivors killed by a rule check
    :header-rows: 1
@@ -284,18 +385,73 @@ took 4 minutes 19 s in all.
      - The same rule. The enable falls 8 cycles after the last word instead
        of 16, and check ``line_rules_tail_by_two`` finds it in 23 steps
        (13 s).
+   * - ``rtl/tgc_slope_fetch.v:61: 'read_element == 4'd15' stuck at 0, in the
+       logic of tile_column[2].u_slope_fetch.read_busy`` (seed 3 engine 92)
+     - *Geyserite-TGC engine specification*, Slope loading: "A burst reads
+       the 16 words of one zone from the active bank of every tile, one word
+       a cycle", and Memories: "Between lines and bursts ``A_MEN`` is low".
+       Check ``fetch_rules`` proves on the slope fetch, with every input
+       free, that each macro's ``A_MEN`` is high only with ``A_WEN`` (a ring
+       write) or for one of the 16 reads that follow a burst request
+       (1 s). Ring writes are allowed at any time, since Memories
+       lets the ring write a bank that is neither active nor pending, between
+       lines too. The mutant keeps reading after the 16th word, and
+       ``fetch_rules_read_endless`` finds the 17th read in 39 steps
+       (1 s).
+   * - ``rtl/tgc_slope_fetch.v:172: tile_column[0].u_slope_fetch.slope_valid
+       stuck at 1`` (seed 2 engine 102)
+     - Tile interface: the top "raises ``zone_strobe`` no earlier than the
+       cycle after the last ``slope_valid`` of a burst at the tile's pins",
+       and Slope loading: "The strobe of arming step 4 follows the last
+       shadow write of zone 0 by at least one cycle". With the mutant the
+       feeder keeps zone 0's last word on the pins with ``slope_valid``
+       high, so element 15's zone-0 pair is written again in the strobe's
+       cycle and in every cycle after it. Check ``strobe_rules`` proves on
+       the sample input register, the line control and a slope fetch that
+       ``zone_strobe`` and ``slope_valid`` are never high in the same cycle
+       (51 s, with the bridge assumptions above).
+       ``strobe_rules_slope_valid_on`` finds the mutant's strobe in the
+       first arming after a commit, at step 109 (23 s).
+   * - ``rtl/tgc_reset_sync.v:20: u_core_reset_ring_sync.scan_mode stuck at 1
+       as the condition of 'scan_mode ? reset_in_n : second_stage', in the
+       logic of u_ring_reset_core_sync.reset_out_n`` (default draw engine 99)
+       and ``rtl/tgc_reset_sync.v:20: u_core_reset_sync.scan_mode stuck at 1
+       as the condition of 'scan_mode ? reset_in_n : second_stage', in the
+       logic of u_core_reset_ring_sync.reset_out_n`` (seed 3 engine 10)
+     - *Geyserite-TGC engine specification*, Clocks, resets and modes: "Each
+       pin is synchronized into its own domain by a two-stage synchronizer,
+       ``tgc_reset_sync``, which asserts and releases the domain's reset on
+       clock edges, and which ``scan_mode`` bypasses. The same pin is also
+       synchronized into the other domain, where it clears that domain's
+       half of the ring bridge", and "Resets are taken synchronously because
+       the SRAMs and the bridge must not see a reset change their inputs
+       between clock edges". Check ``reset_rules`` proves that with
+       ``scan_mode`` at 0 the synchronizer's output equals the pin as the
+       last two rising clock edges sampled it (1 s). Both mutants
+       pass the pin straight to a bridge half, and ``reset_rules_bypass``
+       finds the output following the pin at once, in step 0
+       (under 1 s).
 
-The rule check ``line_rules`` proves both rules on the design (2 s, with
-three helper invariants that tie the check's own line and cycle counters to
-the line control's registers). Each mutant run uses the rules alone, as an
-80-step bounded check, so that only a rule can fail. The check requires
-the enable with every line word, for 16 cycles after the last one and while
-``arming`` is set. It allows the enable beyond that only within 22 cycles of
-a burst request, which is shorter than a burst's real span, because the
-specification counts its 22 cycles from the burst's first SRAM address. The
-check does not require the enable during bursts, since in the design every
-burst lies inside a line, its tail or an arming, and the line control alone
-cannot see a burst's end.
+The rule check ``line_rules`` proves both line control rules on the design
+(1 s, with three helper invariants that tie the check's own line
+and cycle counters to the line control's registers). Each mutant run uses
+the rules alone, as an 80-step bounded check, so that only a rule can fail.
+The check requires the enable with every line word, for 16 cycles after the
+last one and while ``arming`` is set. It allows the enable beyond that only
+within 22 cycles of a burst request, which is shorter than a burst's real
+span, because the specification counts its 22 cycles from the burst's first
+SRAM address. The check does not require the enable during bursts, since in
+the design every burst lies inside a line, its tail or an arming, and the
+line control alone cannot see a burst's end.
+
+The strobe rule is checked as "never in the same cycle", which is what the
+two quoted sentences give once every ``slope_valid`` at the pins is a word
+of a burst, as Slope loading describes, and the next burst starts with the
+strobe or after it. Its proof needs the helper invariants that place the
+read sequencer and its pipeline behind the last request, tie arming's count
+to its two requests, keep the active and pending zone tables valid, and
+bound the cycles from the last request to the next boundary strobe of a
+weighted line by the zone lengths (at least 8 samples).
 
 .. list-table:: Survivors proved equivalent
    :header-rows: 1
@@ -308,7 +464,7 @@ cannot see a burst's end.
      - ``address_valid``: the slope fetch of tile 0 with the reset
        synchronizer, every input free. Proved that its outputs and SRAM
        inputs are equal and that the register differs only while the core
-       reset is held (depth 6, under 1 s).
+       reset is held (depth 6, 1 s).
    * - ``rtl/tgc_slope_fetch.v:68: tile_column[1].u_slope_fetch.capture_valid
        is never reset`` (seed 3 engine 14)
      - ``capture_valid``: the slope fetch of tile 1 and a tile's element
@@ -316,7 +472,7 @@ cannot see a burst's end.
        clock enable and the element bank's control. The slope feeder and the
        tile's slope input register may differ only while their valid is low,
        and the gain and apodization outputs, the SRAM inputs and every pair
-       and accumulator are equal (depth 6, 92 s).
+       and accumulator are equal (depth 6, 63 s).
    * - ``rtl/tgc_tile_control.v:62: u_control.control_clear is never reset``
        (default draw tile 3, seed 1 tile 92, and as
        ``tile_column[1].u_tile.u_control.control_clear`` seed 2 engine 91)
@@ -325,8 +481,46 @@ cannot see a burst's end.
        The drawn mutant takes the reset off one lane's copy of the clear, and
        sign-off's text does not say which, so all four are proved. A copy
        differs only while its lane's accumulators are zero and its selects
-       are low, and everything the lanes read is equal (depth 6, 33 to 40 s
-       each).
+       are low, and everything the lanes read is equal (depth 6,
+       33 s to 29 s).
+   * - ``rtl/tgc_tile_control.v:72: u_control.control_strobe is never reset``
+       (default draw tile 97)
+     - ``control_strobe``: the line control behind the sample input
+       register, with the tile control and element bank of one tile behind
+       the root clock gate and the slope pins free. A strobe left from before
+       a reset copies the shadow pairs into the active pairs at the first
+       tile edge. Proved that the strobe and the active pairs differ only
+       while the engine holds no patch or in the first 22 cycles of an
+       arming, that no word steps an accumulator without a clear then, and
+       that every accumulator, the gain and apodization outputs, the control
+       word and the valid pipeline are equal (depth 6, 49 s).
+       The arming strobe reaches the active pairs at count 22 and loads them
+       again.
+   * - ``rtl/tgc_tile_control.v:85: u_control.stage_s1_valid is never reset``
+       (default draw tile 103), ``rtl/tgc_tile_control.v:72:
+       u_control.control_valid is never reset`` (seed 1 tile 104, seed 2
+       tile 98) and ``rtl/tgc_tile_control.v:85: u_control.stage_w1_valid is
+       never reset`` (seed 1 tile 2, seed 2 tile 108)
+     - ``tile_s1_valid``, ``tile_control_valid`` and ``tile_w1_valid``: the
+       whole tile at its pins with the lane trees cut (see *The whole-tile
+       proofs*). A valid left from before a reset sends one bubble down the
+       pipeline with phase 0, since the phase registers are reset. It loads
+       S4 as the first phase of a sample but never reaches S5, and the first
+       word of the next line, which always has phase 0 and runs one stage
+       behind it, reloads every register it touched. Proved with depth 3
+       (79 s, 112 s and 107 s).
+   * - ``rtl/tgc_sync.v:13: u_ring_bridge.u_acknowledge_sync.first_stage is
+       never reset`` (seed 1 engine 10)
+     - ``acknowledge_first``: the ring bridge with both clocks and all four
+       reset synchronizers, both reset pins and every bridge input free (see
+       *The bridge proof*). Either reset clears the core half's acknowledge
+       within three core cycles and keeps it at zero, since the ring half's
+       request is cleared too, so the stage has sampled that zero before the
+       ring half is released. Proved that every bridge output is equal in
+       both clock domains (4 s). With the reset pulse cut to one
+       ring edge, against *Reset lengths*, the same miter finds a difference
+       at ``bridge_busy`` in 56 steps (run by hand), so the proof rests on
+       the specification's minimum length.
 
 .. list-table:: Survivors still resting on reasoning
    :header-rows: 1
@@ -334,39 +528,16 @@ cannot see a burst's end.
 
    * - Survivor as sign-off prints it (seed, level, number)
      - Why no port changes, and what is missing
-   * - ``rtl/tgc_line_control.v:95: u_line_control.line_word stuck at 1 in
-       'line_word & word_zero', in the logic of u_line_control.tile_zone_clear``
-       (seed 1 engine 18)
-     - The clear then also stands between lines while the engine arms or
-       holds no patch. Every accumulator is zero then, from the line end's
-       clear or the reset, and a weighted line starts only after arming has
-       ended, when the extra clear has gone. The specification says when
-       ``zone_clear`` must be high but not that it is low otherwise, so no
-       rule catches it: the rule check passes on this mutant (80 steps,
-       14 minutes, run by hand as ``formal/run_proof.sh
-       build/mutants_work/proofs/clear_between_lines line_control_rules.sby
-       bmc clear_between_lines.patch rtl PASS``). A proof needs the line
-       control, a slope fetch and a tile together, which we have not built.
-   * - ``rtl/tgc_sync.v:13: u_ring_bridge.u_acknowledge_sync.first_stage is
-       never reset`` (seed 1 engine 10)
-     - Either reset clears the core half's acknowledge within three core
-       cycles and keeps it at zero, since the ring half's request is cleared
-       too. The stage has sampled that zero long before the ring half is
-       released, and the stage after it is held in reset until then. A proof
-       needs both clocks at free phase and the reset lengths of the
-       specification as assumptions. Not built.
-   * - ``rtl/tgc_slope_fetch.v:172: tile_column[0].u_slope_fetch.slope_valid
-       stuck at 1`` (seed 2 engine 102) and
-       ``rtl/tgc_element_bank.v:37: u_element_bank.slope_input_valid stuck at
+   * - ``rtl/tgc_element_bank.v:37: u_element_bank.slope_input_valid stuck at
        1`` (seed 1 tile 105, seed 2 tile 92)
-     - Between bursts the slope feeder and the tile's slope input register
-       hold the last pair written, so each extra shadow write repeats a value
-       that its shadow pair already holds. A pair left by a reset is
-       overwritten by the zone-0 burst of the arming that must come before
-       any weighted line. The argument rests on the line control's order of
-       bursts, strobes and arming, so a proof needs the line control with a
-       slope fetch and an element bank. The specification states no rule
-       that ``slope_valid`` is low between bursts. Not built.
+     - Between bursts the tile's slope input register holds the last pair
+       written, so each extra shadow write repeats a value that its shadow
+       pair already holds. A pair left by a reset is overwritten by the
+       zone-0 burst of the arming that must come before any weighted line.
+       The mutant lives inside the tile, so the strobe rule at the tile pins
+       does not see it. A proof needs the line control with a slope fetch and
+       both copies of an element bank, with invariants that tie every strobe
+       to a completed burst. Not built.
    * - ``rtl/tgc_element_bank.v:57: u_element_bank.element[15].shadow_write
        stuck at 1`` (seed 1 tile 107) and ``rtl/tgc_element_bank.v:57:
        'slope_input_element == INDEX' stuck at 1, in the logic of
@@ -376,15 +547,6 @@ cannot see a burst's end.
        holds it between bursts, and every strobe comes after a burst has
        ended, so at each strobe the pair holds its own word. Same proof
        boundary as above. Not built.
-   * - ``rtl/tgc_slope_fetch.v:61: 'read_element == 4'd15' stuck at 0, in the
-       logic of tile_column[2].u_slope_fetch.read_busy`` (seed 3 engine 92)
-     - The sequencer keeps re-reading the zone it was last asked for, so
-       every extra shadow write repeats that zone's pair, which the shadow
-       already holds, until the next request restarts it. A core reset stops
-       it, and the ring never writes the bank being read. It costs SRAM
-       power between lines, but the specification's statement that
-       ``A_MEN`` is low between lines and bursts is about the SRAM pins,
-       which the bench cannot see. Not built.
    * - ``rtl/tgc_clock_gate.v:10:
        tile_column[0].u_tile.lane_slice[0].u_lane.u_s1_gate.clock inverted at
        pin CLK of tile_column[0].u_tile.u_element_bank.element[7].u_shadow_gate.u_cell``
@@ -393,33 +555,8 @@ cannot see a burst's end.
        shows only if a zone strobe met a shadow write of element 7 in the
        same edge. The arming strobe follows the last zone-0 write, and a
        burst ends 22 cycles after a boundary strobe while a valid zone lasts
-       at least 32, so they never meet. A proof needs the line control's
-       timing and a half-cycle clock model. Not built.
-   * - ``rtl/tgc_tile_control.v:85: u_control.stage_s1_valid is never reset``
-       (default draw tile 103), ``rtl/tgc_tile_control.v:72:
-       u_control.control_valid is never reset`` (seed 1 tile 104, seed 2
-       tile 98) and ``rtl/tgc_tile_control.v:85: u_control.stage_w1_valid is
-       never reset`` (seed 1 tile 2, seed 2 tile 108)
-     - A valid left from before a reset sends one bubble down the pipeline
-       with phase 0, since the phase registers are reset. It loads S4 as
-       the first phase of a sample but never reaches S5, and the first word
-       of the next line, which always has phase 0 and runs one stage behind
-       it, reloads every register it touched. The proof of this at the tile
-       pins, with the specification's phase order assumed
-       (``make mutant-proofs-open``, ``formal/tile_miter.sv``), does not
-       finish: for ``stage_s1_valid`` its induction step was still
-       undecided after 39 minutes on z3, ``control_valid`` after 10 minutes
-       on z3 and on Yices, and the same miter with two equal copies after 6
-       minutes on Yices, so the two sets of lane multipliers are what the
-       solvers cannot get through. It stays open.
-   * - ``rtl/tgc_tile_control.v:72: u_control.control_strobe is never reset``
-       (default draw tile 97)
-     - A strobe left from before a reset copies the shadow pairs into the
-       active pairs at the first tile edge after it. After a reset the
-       engine holds no patch, so every weighted line comes after an arming,
-       whose strobe loads the active pairs again, and zero-weighted lines
-       clear the accumulators at every word. At the tile pins alone this is
-       not equivalent, so a proof needs the line control. Not built.
+       at least 32, so they never meet. A proof needs the same boundary as
+       above with a half-cycle model of the inverted gate clock. Not built.
 
 .. list-table:: Survivors whose only effect is left open by the specification
    :header-rows: 1
@@ -427,36 +564,29 @@ cannot see a burst's end.
 
    * - Survivor as sign-off prints it (seed, level, number)
      - Why the bench cannot tell, and what the specification lacks
-   * - ``rtl/tgc_reset_sync.v:20: u_core_reset_ring_sync.scan_mode stuck at 1
-       as the condition of 'scan_mode ? reset_in_n : second_stage', in the
-       logic of u_ring_reset_core_sync.reset_out_n`` (default draw engine 99)
-     - The ring reset reaches the core half of the bridge without its
-       synchronizer. The core half is cleared as ``ring_rst_n`` falls, up to
-       three core cycles early, so a transfer whose request reaches the core
-       in those cycles is lost instead of performed. Its release comes two
-       core cycles early while the ring half is still cleared, which shows
-       nowhere. The interface (*Where requests meet*) lets a transfer cut by
-       a ring reset take effect or not, and the ``reset_sweep_ring`` run,
-       which crosses this window, accepts both. To kill it, the
-       specification would have to state the edge at which a ring reset
-       clears the core half (it gives only "at most three core cycles").
-   * - ``rtl/tgc_reset_sync.v:20: u_core_reset_sync.scan_mode stuck at 1
-       as the condition of 'scan_mode ? reset_in_n : second_stage', in the
-       logic of u_core_reset_ring_sync.reset_out_n`` (seed 3 engine 10)
-     - The core reset reaches the ring half without its synchronizer, so
-       ``core_in_reset`` rises and falls with ``core_rst_n`` rather than up to
-       three ring cycles later. In those cycles ``STATUS`` and the bridge's
-       busy bit read differently, and a write that lands within two ring
-       cycles after the pin rises is performed instead of dropped with
-       ``transfer_lost``. The specification bounds these latencies only from
-       above, and "writes that arrive while the core is in reset" does not
-       say whether the pin or the ring side's view of it counts. To kill it,
-       it would have to give the ring edge at which ``core_in_reset`` rises
-       and falls, or which writes near the rise are dropped.
+   * - ``rtl/tgc_line_control.v:95: u_line_control.line_word stuck at 1 in
+       'line_word & word_zero', in the logic of u_line_control.tile_zone_clear``
+       (seed 1 engine 18)
+     - The clear then also stands between lines while the engine arms or
+       holds no patch. Every accumulator is zero then, from the line end's
+       clear or the reset, and a weighted line starts only after arming has
+       ended, when the extra clear has gone. Arming step 2 clears every
+       accumulator anyway. The specification says when ``zone_clear`` must be
+       high (with every word of a line weighted by zero) but nowhere that it
+       is low otherwise, so no rule catches it: the rule check passes on this
+       mutant (80 steps, 14 minutes, run by hand as ``formal/run_proof.sh
+       build/mutants_work/proofs/clear_between_lines line_control_rules.sby
+       bmc clear_between_lines.patch rtl PASS``). To kill it, the Tile
+       interface would have to state that ``zone_clear`` is low in every cycle
+       that is neither a line end nor a word of a line weighted by zero.
 
-Both bypasses are needed in scan mode, where the mutant and the design
-behave alike, so no scan-mode stimulus would tell them apart either. A
-missing synchronizer is left to the crossings check of sign-off.
+The two reset synchronizer survivors were listed here before, because the
+specification bounds the latencies through the bridge only from above. The
+statement that the synchronizers assert and release on clock edges, and
+that the bridge must not see a reset change between edges, does rule them
+out, and ``reset_rules`` now checks it. The check covers the unit alone: it
+says nothing about the engine ports, where the bench accepts both outcomes
+of a transfer cut by a reset.
 
 Gate-level simulation
 ---------------------
@@ -491,8 +621,10 @@ What is not checked
   the bench tests for them, since Verilator has two states. The four-state
   reset simulation covers unknown control outputs after reset.
 * Rules that the specification states for pins inside the engine, which
-  the bench cannot reach. Two of them, the tile clock enable and the zone
-  clear of zero-weighted lines, are proved on the line control in
-  ``formal/`` (see *Mutants*).
+  the bench cannot reach. Five of them are proved in ``formal/`` (see
+  *Mutants*): the tile clock enable and the zone clear of zero-weighted
+  lines on the line control, the SRAM enable on the slope fetch, the strobe
+  after a burst's last word on the line control and slope fetch, and the
+  reset synchronizer's edges.
 * Latencies inside the bridge and the reset synchronizers, wherever the
   specification leaves the outcome open, as described above.

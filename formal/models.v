@@ -1,4 +1,4 @@
-// Formal models of the kit's clock gate, the proofs' clock and a one-step delay
+// Formal models of the kit's clock gate, the proofs' clocks, a one-step delay and the reset length
 
 // sg13g2_slgcp_1: the enable latch is open while CLK is low
 module sg13g2_slgcp_1 (
@@ -45,6 +45,56 @@ module formal_step_delay (
 
     always @(posedge global_clock) begin
         data_out <= data_in;
+    end
+
+endmodule
+
+// Ring clock at free phase: each phase lasts at least five solver steps, so a
+// ring cycle spans at least five core cycles (the specification has 5.5).
+module formal_ring_clock (
+    input  wire toggle,
+    output reg  clock
+);
+
+    (* gclk *) wire global_clock;
+    reg [2:0] phase_steps;
+
+    always @(posedge global_clock) begin
+        if (toggle && phase_steps >= 3'd4) begin
+            clock <= !clock;
+            phase_steps <= 3'd0;
+        end else if (phase_steps != 3'd7) begin
+            phase_steps <= phase_steps + 3'd1;
+        end
+    end
+
+endmodule
+
+// A reset pin stays low for at least four ring clock periods
+module formal_reset_length (
+    input wire pin,
+    input wire ring_clock
+);
+
+    (* gclk *) wire global_clock;
+    reg       last_pin;
+    reg       last_ring_clock;
+    reg [2:0] ring_edges;
+
+    always @(posedge global_clock) begin
+        last_pin <= pin;
+        last_ring_clock <= ring_clock;
+        if (pin) begin
+            ring_edges <= 3'd0;
+        end else if (ring_clock && !last_ring_clock && ring_edges != 3'd4) begin
+            ring_edges <= ring_edges + 3'd1;
+        end
+    end
+
+    always @(*) begin
+        if (pin && !last_pin) begin
+            assume (ring_edges == 3'd4);
+        end
     end
 
 endmodule

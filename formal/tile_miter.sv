@@ -103,6 +103,7 @@ module tile_miter (
         assert (original_sum == mutant_sum);
     end
 
+`ifndef PORTS_ONLY
     // The element bank and the control word are the same in both copies.
     always_comb begin
         assert (original.u_control.control_select == mutant.u_control.control_select);
@@ -186,10 +187,30 @@ module tile_miter (
         assert (original_w1_valid == mutant_w1_valid);
     end
 `endif
+`endif
 
+    // The lanes' weight and product trees are cut to free values in both
+    // copies (cutpoint in the SBY script). Equal tree inputs give equal tree
+    // outputs, which is all the proof may use of a tree.
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lane_check
+            always_comb begin
+                if (original.lane_slice[lane].u_lane.selected_gain == mutant.lane_slice[lane].u_lane.selected_gain &&
+                    original.lane_slice[lane].u_lane.selected_apodization == mutant.lane_slice[lane].u_lane.selected_apodization) begin
+                    assume (original.lane_slice[lane].u_lane.weight_row[9] == mutant.lane_slice[lane].u_lane.weight_row[9]);
+                    assume (original.lane_slice[lane].u_lane.weight_sum_4 == mutant.lane_slice[lane].u_lane.weight_sum_4);
+                    assume (original.lane_slice[lane].u_lane.weight_carry_4 == mutant.lane_slice[lane].u_lane.weight_carry_4);
+                    assume (original.lane_slice[lane].u_lane.weight_low == mutant.lane_slice[lane].u_lane.weight_low);
+                end
+                if (original.lane_slice[lane].u_lane.stage_w1_weight == mutant.lane_slice[lane].u_lane.stage_w1_weight &&
+                    original.lane_slice[lane].u_lane.stage_s0_sample == mutant.lane_slice[lane].u_lane.stage_s0_sample) begin
+                    assume (original.lane_slice[lane].u_lane.product_sum_4 == mutant.lane_slice[lane].u_lane.product_sum_4);
+                    assume (original.lane_slice[lane].u_lane.product_carry_4 == mutant.lane_slice[lane].u_lane.product_carry_4);
+                end
+            end
+
+`ifndef PORTS_ONLY
 `ifdef EQUAL_TO_W1
             always_comb begin
                 assert (original.lane_slice[lane].u_lane.stage_w0_sum == mutant.lane_slice[lane].u_lane.stage_w0_sum);
@@ -221,9 +242,11 @@ module tile_miter (
                 assert (!original_s2_valid ||
                         original.lane_slice[lane].u_lane.stage_s2_product == mutant.lane_slice[lane].u_lane.stage_s2_product);
             end
+`endif
         end
     endgenerate
 
+`ifndef PORTS_ONLY
     // In the design, a word of phase 1 to 3 follows its line's previous
     // word one stage ahead.
     always_comb begin
@@ -251,5 +274,6 @@ module tile_miter (
         assert (original.u_subaperture_sum.stage_s4_sum == mutant.u_subaperture_sum.stage_s4_sum || next_first);
         assert (original.u_subaperture_sum.stage_s4_sum == mutant.u_subaperture_sum.stage_s4_sum || !original.u_control.stage_s4_complete);
     end
+`endif
 
 endmodule
