@@ -10,13 +10,14 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 	$(BUILD)/sram/$(SRAM).lef $(BUILD)/tgc_tile/tgc_tile.lef
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: engine-cts engine-grt engine-route engine-routed engine-eco engine-final engine-insertion engine-picture engine-signoff
+.PHONY: engine-cts engine-grt engine-route engine-routed engine-eco engine-eco2 engine-final engine-insertion engine-picture engine-signoff
 
 engine-cts: $(ENGINE_BUILD)/cts.odb engine-insertion
 engine-grt: $(ENGINE_BUILD)/grt.odb
 engine-route: $(ENGINE_BUILD)/route.odb
 engine-routed: $(ENGINE_BUILD)/routed.odb
-engine-eco: $(ENGINE_ECO2)/6_final.odb
+engine-eco: $(ENGINE_ECO1)/6_final.odb
+engine-eco2: $(ENGINE_ECO2)/6_final.odb
 engine-final: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.gds
 engine-insertion: $(ENGINE_BUILD)/insertion_slow.rpt $(ENGINE_BUILD)/insertion_fast.rpt
 
@@ -51,10 +52,12 @@ $(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/route.odb
 	ln -sf $(ENGINE_RESULTS)/6_final.odb $@
 
 # ECO rounds on the routed engine, each against sign-off's own parasitics
-# of the database before it: the first from the routed database with 20%
-# slew and load margins, the second from the first round's with 40%. The
-# final database and the GDS, with the tile and SRAM merged, come from the
-# second round's flow variant.
+# of the database before it. The final database and the GDS, with the tile
+# and SRAM merged, come from the first round (20% slew and load margins)
+# and its flow variant. A second round from the first one's database, at
+# 20% or 40%, rerouted 560 to 905 nets and left slews of 5 to 9 ns on nets
+# round the SRAM stacks (runs E10 and C1), so it stays a target of its own
+# and is not part of the sign-off path.
 ENGINE_ECO_SCRIPTS = flow/tgc_engine/eco.tcl flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl
 eco_round = mkdir -p $(2) && ln -sf $(1)/6_final.odb $(ENGINE_BUILD)/final.odb && \
 	signoff run signoff/tgc_engine.toml --only parasitics --out $(BUILD)/signoff/tgc_engine_$(3) -j 5 && \
@@ -69,12 +72,12 @@ $(ENGINE_ECO1)/6_final.odb: $(ENGINE_BUILD)/routed.odb $(ENGINE_ECO_SCRIPTS)
 $(ENGINE_ECO2)/6_final.odb: $(ENGINE_ECO1)/6_final.odb
 	$(call eco_round,$(ENGINE_ECO1),$(ENGINE_ECO2),eco,40)
 
-$(ENGINE_BUILD)/final.odb: $(ENGINE_ECO2)/6_final.odb
-	ln -sf $(ENGINE_ECO2)/6_final.odb $@
+$(ENGINE_BUILD)/final.odb: $(ENGINE_ECO1)/6_final.odb
+	ln -sf $(ENGINE_ECO1)/6_final.odb $@
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_ECO2)/6_final.odb
-	$(ENGINE_FLOW) FLOW_VARIANT=eco2 do-gds
-	ln -sf $(ENGINE_ECO2)/6_final.gds $@
+$(ENGINE_BUILD)/final.gds: $(ENGINE_ECO1)/6_final.odb
+	$(ENGINE_FLOW) FLOW_VARIANT=eco do-gds
+	ln -sf $(ENGINE_ECO1)/6_final.gds $@
 
 # routed picture for the run records
 engine-picture: $(ENGINE_BUILD)/final.odb
