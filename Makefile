@@ -197,8 +197,8 @@ signoff:
 	status=0; \
 	signoff run signoff/tgc_tile.toml --record --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
 	signoff run signoff/tgc_engine.toml --record --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
-	$(MAKE) -k tile-stage-balance check-flat check-floorplan check-own handoff check-model integration-tables \
-	  tile-picture engine-picture || status=1; \
+	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done tile-stage-balance check-flat check-floorplan check-own \
+	  handoff check-model integration-tables tile-picture engine-picture || status=1; \
 	exit $$status
 
 # flat timing of the engine with the tiles' routed netlists in place, from
