@@ -26,16 +26,19 @@ E8     tgc_engine  ECO 3        -0.980                  -0.234     0         0  
 T5     tgc_tile    sign-off     +0.901       0.000      +0.045     0         0    64.7%       `T5, T6 <T5_tile_pins.rst>`_
 T6     tgc_tile    routed                                          0                             `T5, T6 <T5_tile_pins.rst>`_
 E9     tgc_engine  global rt.                                      >0                            `E9 <E9_engine_sram_registers.rst>`_
+E10    tgc_engine  ECO 2 trial  +0.063                  +0.047     0         0                `E9, E10 <E9_engine_sram_registers.rst>`_
+T7     tgc_tile    sign-off     +0.900       0.000      +0.045     0         0    64.6%       `S1 <S1_clean_signoff.rst>`_
+E11    tgc_engine  sign-off     -0.196                  -0.090     0         0    85.1% all   `S1 <S1_clean_signoff.rst>`_
 =====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
 the clock is met. At placement the worst slack is positive in T1 (+1.323 ns)
 and E2 (+0.111 ns), so WNS reads zero. Sign-off figures are at the worst
 corner of every mode, with extracted parasitics and propagated clocks; hold
-is the worst over corners. T4 is the tile that the engine uses, and its
-whole sign-off run gave SIGNOFF PASS. E7 is the engine's final database, and
-its whole sign-off run gave SIGNOFF OPEN, with DRC and LVS clean and four
-items pending. E3's setup is the flow's own figure after
+is the worst over corners. T7 and E11 are the levels of the clean run S1. T7's whole sign-off run
+gave SIGNOFF PASS, and E11's gave SIGNOFF FAIL on timing, two loads and two
+clock pin slews, with DRC and LVS clean. E7 was the earlier engine, whose
+run gave SIGNOFF OPEN. E3's setup is the flow's own figure after
 repair at the clock tree, on the placed tile's views. E4 was timed by
 sign-off's timing, layout and logic groups only (no DRC, LVS or function
 checks), and the engine's area counts the tiles and SRAMs as well. TNS was
