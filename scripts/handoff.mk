@@ -73,12 +73,13 @@ check-model-case: tests/cases/model_check_bad_model.tcl
 	grep -q "^model_check: FAIL, func slow sum_out core_clk output_max: 65 ports have paths on the layout, 64 in the model" $(MODEL_CHECK)/bad/model_check.log
 
 # tables of the integration notes, from the engine's database, the sign-off
-# reports of both levels, the hand-off LEF and the model check
+# reports of both levels, the hand-off LEF and the model check, naming the
+# run and the commit of the layouts they come from
 .PHONY: integration-tables
 HANDOFF_ENGINE_REPORT ?= $(BUILD)/signoff/tgc_engine/report.json
 HANDOFF_TILE_REPORT ?= $(BUILD)/signoff/tgc_tile/report.json
-INTEGRATION_RUN ?= E7
-INTEGRATION_COMMIT ?= 07ecfb3
+INTEGRATION_RUN ?= S1
+INTEGRATION_COMMIT ?= b693c30
 
 integration-tables: scripts/integration_pins.tcl scripts/integration_tables.py
 	TGC_DB=$(HANDOFF_ENGINE_DB) TGC_LEF=$(HANDOFF)/tgc_engine/tgc_engine.lef TGC_OUT=$(HANDOFF)/tgc_engine_pins.tsv \
