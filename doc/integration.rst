@@ -5,7 +5,7 @@ The engine is delivered as one hard block, ``tgc_engine``, which the chip
 places eight times. It contains four copies of the hardened ``tgc_tile`` and
 eight SRAMs, all inside its own outline, and the chip sees only the engine's
 ports, supplies and views. The engine is not signed off yet (see *Open
-checks*), and every figure below is from run E7, its final database so far.
+checks*), and every figure below is from run S1, its final database so far.
 The tables marked as generated are rewritten by ``make integration-tables``
 from the database, the sign-off reports and the model check, so the final
 run replaces them.
@@ -18,18 +18,18 @@ Views
 ``build/handoff/tgc_tile/``. The tile's views are needed only to rebuild the
 engine.
 
-.. generated views (scripts/integration_tables.py, run E7)
+.. generated views (scripts/integration_tables.py)
 
 ===================  ====================================================  =====================  ===============================================================================================
 View                 File in ``build/handoff/tgc_engine/``                 Corners                Made by
 ===================  ====================================================  =====================  ===============================================================================================
-layout               ``tgc_engine.gds``                                                           run E7 (flow at ``07ecfb3``)
-abstract             ``tgc_engine.lef``                                                           ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
-timing model, func   ``tgc_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``  one a session          ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
-timing model, shift  ``tgc_engine_shift_slow.lib`` and so on               one a session          ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
-netlist              ``tgc_engine.v``                                                             ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
-parasitics           ``tgc_engine_slow.spef`` and so on                    sign-off's extraction  run E7 (flow at ``07ecfb3``)
-constraints          ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``                            ``make handoff`` at ``487714c, with changes not yet committed`` on run E7 (flow at ``07ecfb3``)
+layout               ``tgc_engine.gds``                                                           run S1 (flow at ``b693c30``)
+abstract             ``tgc_engine.lef``                                                           ``make handoff`` at ``3f5bab2, with changes not yet committed`` on run S1 (flow at ``b693c30``)
+timing model, func   ``tgc_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``  one a session          ``make handoff`` at ``3f5bab2, with changes not yet committed`` on run S1 (flow at ``b693c30``)
+timing model, shift  ``tgc_engine_shift_slow.lib`` and so on               one a session          ``make handoff`` at ``3f5bab2, with changes not yet committed`` on run S1 (flow at ``b693c30``)
+netlist              ``tgc_engine.v``                                                             ``make handoff`` at ``3f5bab2, with changes not yet committed`` on run S1 (flow at ``b693c30``)
+parasitics           ``tgc_engine_slow.spef`` and so on                    sign-off's extraction  run S1 (flow at ``b693c30``)
+constraints          ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``                            ``make handoff`` at ``3f5bab2, with changes not yet committed`` on run S1 (flow at ``b693c30``)
 ===================  ====================================================  =====================  ===============================================================================================
 
 .. end of generated views
@@ -57,7 +57,7 @@ read from the database, are below. ``make integration-tables`` also checks
 that the LEF abstract carries every pin on the same layer and at the same
 place.
 
-.. generated pins (scripts/integration_tables.py, run E7)
+.. generated pins (scripts/integration_tables.py)
 
 ===========================  ======  =====  ======  ==========================
 Port                         Dir     Edge   Layer   Centre along the edge (um)
@@ -114,7 +114,7 @@ chip grid lands. The engine uses no TopMetal2 for signals and keeps its
 TopMetal2 lines at 4 um, under the 5 um width at which the kit's TM2.bR
 spacing rule applies.
 
-.. generated supplies (scripts/integration_tables.py, run E7)
+.. generated supplies (scripts/integration_tables.py)
 
 =======  =========  =======  ==========  ==========  ================  ===============
 Pin      Layer      Stripes  Width (um)  Pitch (um)  Centres, y (um)   Extent, x (um)
@@ -132,15 +132,15 @@ the engine's TopMetal2 pins within the other 1.5% (18 mV of the 1.2 V
 nominal supply). The engine's drop measured by sign-off, with the TopMetal2
 pins as ideal supplies, is far below its share:
 
-.. generated drop (scripts/integration_tables.py, run E7)
+.. generated drop (scripts/integration_tables.py)
 
 ==============  =======  ===========  ========  ======  ========
 Level           Rail     Static drop            Budget  Sign-off
 ==============  =======  ===========  ========  ======  ========
-``tgc_engine``  ``VSS``  0.092%       1.11 mV   1.5%    OPEN
-``tgc_engine``  ``VDD``  0.128%       1.54 mV   1.5%    OPEN
-``tgc_tile``    ``VSS``  0.015%       0.177 mV  1.5%    PASS
-``tgc_tile``    ``VDD``  0.016%       0.19 mV   1.5%    PASS
+``tgc_engine``  ``VSS``  0.132%       1.59 mV   1.5%    FAIL
+``tgc_engine``  ``VDD``  0.123%       1.48 mV   1.5%    FAIL
+``tgc_tile``    ``VSS``  0.016%       0.193 mV  1.5%    PASS
+``tgc_tile``    ``VDD``  0.018%       0.216 mV  1.5%    PASS
 ==============  =======  ===========  ========  ======  ========
 
 .. end of generated drop
@@ -162,19 +162,19 @@ the engine's ``core_clk`` pin, and the ring's neighbours with that of
 ``ring_clk``. The mean arrivals at sign-off, with the spread of the
 registers on port paths around the mean in picoseconds, are:
 
-.. generated insertion (scripts/integration_tables.py, run E7)
+.. generated insertion (scripts/integration_tables.py)
 
 ============  ===========  ============  ===========
 Clock         Slow (ns)    Typical (ns)  Fast (ns)
 ============  ===========  ============  ===========
-``core_clk``  3.401 (321)  2.181 (179)   1.499 (123)
-``ring_clk``  0.876 (30)   0.559 (18)    0.375 (14)
+``core_clk``  3.413 (342)  2.185 (208)   1.497 (178)
+``ring_clk``  0.853 (16)   0.547 (16)    0.374 (13)
 ============  ===========  ============  ===========
 
 .. end of generated insertion
 
 The cap of 4.6 ns on clock insertion binds the latest register, which run
-E7 clocks 4.10 ns after the pin at the slow corner. Every engine on the chip
+S1 clocks 4.33 ns after the pin at the slow corner. Every engine on the chip
 has the same tree and the same 13-cycle latency, so the downstream delay
 stage can align them.
 
@@ -206,20 +206,20 @@ on a difference over 20 ps that is not explained in
 ``scripts/model_check.toml``. The largest differences, model minus layout,
 are:
 
-.. generated accuracy (scripts/integration_tables.py, run E7)
+.. generated accuracy (scripts/integration_tables.py)
 
 =================  =========  =========
 Port group         Slow (ps)  Fast (ps)
 =================  =========  =========
 ``line_controls``  0          0
-``resets``         +24        +16
-``ring_in``        -7         +7
-``ring_out``       +7         +6
+``resets``         +8         +8
+``ring_in``        +11        +9
+``ring_out``       +9         +8
 ``sample_data``    0          0
-``scan_in``        +7         +6
-``scan_out``       -12        -17
-``strap``          +7         +7
-``sum_out``        -2         -1
+``scan_in``        +9         +8
+``scan_out``       +8         -9
+``strap``          +9         +8
+``sum_out``        -1         0
 =================  =========  =========
 
 .. end of generated accuracy
@@ -262,31 +262,26 @@ test access.
 Open checks
 -----------
 
-Sign-off of run E7 ended in SIGNOFF OPEN. Every check that is open, with
+Sign-off of run S1 ended in SIGNOFF FAIL, on the three items below. Every check that is open, with
 the reason recorded in ``signoff/pending``, and every check that sign-off
 noted as not made:
 
-.. generated open (scripts/integration_tables.py, run E7)
+.. generated open (scripts/integration_tables.py)
 
-``equiv`` (open)
-   macros: 4 of 1632 macro inputs differ from the synthesised netlist: tile_column[0].u_tile/scan_in[0], tile_column[0].u_tile/scan_in[1], tile_column[0].u_tile/scan_in[2], tile_column[0].u_tile/scan_in[3]
+``slack`` (fail)
+   setup/func/slow_1p08V_125C: -0.19647 ns (at least 0), u_line_control/active_bank$_DFFE_PN0P_/Q to u_line_control/table_bank[1].table_entry[5].u_entry_gate/u_cell/GATE; 3 of 5445 endpoints miss, by 0.3449 ns in all; hold/func/slow_1p08V_125C: -0.026294 ns (at least 0), u_sum_output/column[0].collector[11]$_DFF_P_/Q to u_sum_output/sum_out_data[11]$_DFF_PN0_/D; 1 of 5385 endpoints miss, by 0.02629 ns in all; and 6 more items
 
-   Reason: run E7: each core chain runs through the top's registers before the tiles (the specification's order in Scan and clock gating), so tile 0's four scan_in pins are driven by the top's last scan flop where the RTL wires them to the scan_in ports, and 4 of 1632 macro inputs differ; putting the tiles first in each chain would keep them on the ports, and is not done yet. The engine's scan shift check passes on every chain meanwhile
+   Reason: run S1 after one ECO round: setup -0.196 ns on 3 of 5445 endpoints (active_bank into a zone-table entry gate, and core_rst_n into the ring station in shift mode, -0.097 ns), hold -0.090 ns on 4 of 5385 scan paths between zone-table entries at the fast corner; a second ECO round rerouted 560 to 905 nets and made it worse (runs E10, S1)
 
-``rtl`` (open)
-   registers: 2 of 2327 registers' next states are undecided, with differences elsewhere: u_line_control.table_bank[0].bank_valid, u_line_control.table_bank[1].bank_valid; macros: 4 of 1632 macro inputs differ from the RTL: tile_column[0].u_tile/scan_in[0], tile_column[0].u_tile/scan_in[1], tile_column[0].u_tile/scan_in[2], tile_column[0].u_tile/scan_in[3]
+``clocks`` (fail)
+   slew/func/typ_1p20V_25C: 164.06 ps (at most 150), u_line_control/table_bank[1].table_entry[6].zone_end_value[15]$_DFF_PN0_/CLK; 2 of 2324 pins over; slew/shift/typ_1p20V_25C: 164.06 ps (at most 150), u_line_control/table_bank[1].table_entry[6].zone_end_value[15]$_DFF_PN0_/CLK; 2 of 2324 pins over
 
-   Reason: run E7: the same four tile 0 scan_in pins differ from the RTL, and with that difference the random runs cannot settle the two zone-table validity registers (table_bank[*].bank_valid) that the proof leaves undecided
+   Reason: run S1 after one ECO round: clock pin slew 164 ps against 150 ps at the typical corner on 2 of 2324 pins, zone-table entry registers behind one entry gate
 
-``electrical`` (open)
-   slew/func/slow_1p08V_125C: 3 pins over; worst tile_column[1].u_slope_fetch/bank_column[1].u_sram/u_macro/A_ADDR[0] 0.8519 ns (at most 0.5952), tile_column[1].u_slope_fetch/bank_column[1].u_sram/u_macro/A_ADDR[3] 0.7554 ns (at most 0.5952); capacitance/func/slow_1p08V_125C: 1 pins over; worst wire7175/X 320 fF (at most 300); and 4 more items
+``electrical`` (fail)
+   capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout7396/X 388.2 fF (at most 300), fanout7385/X 307.1 fF (at most 300); capacitance/func/typ_1p20V_25C: 1 pins over; worst fanout7396/X 349.3 fF (at most 300); and 4 more items
 
-   Reason: after the second ECO round (run E7): 3 SRAM address pins over their slew limit (tile 1 upper SRAM A_ADDR[0] 0.852 ns against 0.595 ns at the slow corner, driven by a repair buffer 240 um from the pin) and 1 driver over its capacitance limit (wire7175 320 fF against 300 fF)
-
-``record`` (open)
-   run: runs/signoff.csv has no row for tgc_engine: run once with --record, and commit it
-
-   Reason: runs/signoff.csv has no engine row until an engine run passes
+   Reason: run S1 after one ECO round: two repair buffers over their load limit (fanout7396 388 fF and fanout7385 307 fF against 300 fF at the slow corner); every SRAM pin meets its slew and load limits
 
 ``antenna`` (not checked)
    not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of tgc_tile

@@ -10,72 +10,81 @@ the output registers and a 25 MHz register ring.
 
 ![Routed engine](runs/pictures/tgc_engine_routed.png)
 
-The engine after routing and its ECO rounds (run E7): four tiles in one row at the bottom,
-drawn as their abstracts, each with its two SRAMs above it, and the top's
-cells and wires in the bands around them. The routed tile is in
-`runs/pictures/tgc_tile_routed.png`.
+The engine of run S1 after routing and its ECO round: four tiles in one row
+at the bottom, drawn as their abstracts, each with its two SRAMs above it,
+and the top's cells and wires in the bands around them. The routed tile is
+in `runs/pictures/tgc_tile_routed.png`.
 
-**Status: not signed off.** The tile (`tgc_tile`) is routed and its whole
-sign-off run gave SIGNOFF PASS (run T4). The engine (`tgc_engine`) is routed
-to a GDS on the tile's routed views and repaired by two scripted ECO rounds
-on the routed database (run E7). Its whole sign-off run gave SIGNOFF OPEN:
-every check passes, DRC, LVS, timing at every corner and mode, IR drop and
-the function checks included, except four items listed in
-`signoff/pending`: three SRAM address pins over their slew limit and one
-driver over its load (electrical), the tiles' scan inputs rewired by the
-chain order (equiv and rtl), and the figure record that only a passing run
-writes. Flat timing with the tiles' routed netlists in place passes at both
-corners in both modes.
+**Status: not signed off.** In run S1, `make signoff` from a clean checkout
+(`runs/S1_clean_signoff.rst`), the tile (`tgc_tile`) gave SIGNOFF PASS. The
+engine (`tgc_engine`) gave SIGNOFF FAIL on three items, now listed in
+`signoff/pending`: setup misses by up to 0.196 ns on 3 endpoints and hold by
+up to 0.090 ns on 4 scan paths, two repair buffers over their load limit,
+and 2 clock pins 14 ps over the clock slew limit at the typical corner.
+Equivalence, the RTL comparison, DRC, LVS, IR drop, crossings, gate-level
+simulation and every SRAM pin limit pass. Flat timing fails on the same
+paths.
 
-RTL freeze is declared at commit `9a41eca`. The runs since then called for
-no RTL change: the engine's worst routed path, which ends on the registered
-zone-table check, met timing after the ECO rounds.
+RTL freeze is declared at commit `9a41eca`, and no RTL change was made
+since.
 
 ## Targets
 
-Figures come from the runs named in `runs/index.rst`. The tile's sign-off
-figures are from commit `7bcd5fb`, the engine's from the E7 layout (flow
-at commit `07ecfb3`), and the bench's from every commit since `9a41eca`.
+Figures are from run S1: the build from an empty `build/` at commit
+`f58d338`, resumed at `7445289` (insertion script fix and the ECO's driver
+buffers), with the engine's final database taken from its first ECO round
+at `b693c30` and its sign-off and checks run there; the tile's sign-off ran
+in the first part. The bench figures hold at every commit since `9a41eca`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 element-samples a cycle | 16.0 | bench `workload` |
-| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | bench, every run; gatesim |
-| Core clock, slow corner with OCV, tile | 7.2727 ns | +1.305 ns setup, +0.047 ns hold (fast) | T4 sign-off |
-| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.392 ns setup, +0.012 ns hold | E7, whole sign-off run |
-| Flat timing across the hierarchy | no negative slack, both corners and modes | setup +0.392 ns, hold +0.006 ns (slow); hold +0.023 ns (fast) | E7, `make check-flat` |
-| Stage balance | spread at most 1.5 ns | 1.286 ns on the routed tile, extracted, propagated clocks | `scripts/stage_balance.tcl` on T4 |
-| Fanout after placement | at most 24 | 24 (tile), 16 (engine); clones are the RTL's copies, not chosen from placed timing | `make check-fanout` |
-| Idle power against full load | at most 15% | 3.5% (2.17 of 61.74 mW, synthesized netlists, typical corner, no wires or tree: an estimate) | `make check-idle-power` |
-| Clock insertion through the hierarchy | at most 4.6 ns | 4.10 ns latest at the slow corner (tile pins 2.37 to 2.46 ns, tile registers 3.82 ns mean) | E7, `flow/lib/engine_insertion.tcl` |
-| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um, 2.22, one row | E4 floorplan |
-| Utilization | tile 59%, top 53% | 58.8% and 52.9% at the floorplan | T4, E4 |
-| Channels between tiles | at most 25 um | 24.96 um | `make check-floorplan` |
-| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check; tile routing check passes | T4 |
-| Static IR drop | 1.5% a level | tile 0.016%, engine 0.128% | T4, E7 sign-off |
-| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um, so no line is under the rule | `make check-tm2` |
-| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells; top 6,959 after synthesis, buffers included | T4 sign-off, synthesis |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (T4); engine OPEN with 4 pending items (E7) | `signoff run` |
+| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | bench; gatesim |
+| Core clock, slow corner with OCV, tile | 7.2727 ns | +0.900 ns setup, +0.045 ns hold (fast) | S1, SIGNOFF PASS |
+| Core clock, slow corner with OCV, engine | 7.2727 ns | -0.196 ns setup (3 endpoints), -0.090 ns hold (4 endpoints, fast) | S1, pending |
+| Flat timing across the hierarchy | no negative slack | setup -0.196 ns (func) and -0.362 ns (shift), hold -0.090 ns | S1, `make check-flat` |
+| Stage balance | spread at most 1.5 ns | 1.261 ns on the routed tile | S1, `make tile-stage-balance` |
+| Fanout after placement | at most 24 | 24 (tile), 16 (engine); the clone stage kept no clone, every candidate listed | S1, `make check-fanout`, `doc/clones.rst` |
+| Idle power against full load | at most 15% | 9.9% (8.60 of 87.15 mW, typical corner; 9.8% slow, 9.9% fast), routed netlists of both levels with sign-off's parasitics and the built trees, SRAMs excluded | S1, `make check-idle-power` |
+| Clock insertion through the hierarchy | at most 4.6 ns | 4.334 ns latest at the slow corner, 1.968 ns at the fast | S1, `make check-insertion` |
+| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um (3,192,740 um2), 2.22, one row | S1, goals pass |
+| Tile outline | at most 493,300 um2 | 629.76 x 782.46 um (492,762 um2) | S1, goals pass |
+| Utilization | tile 59%, top 53% | 58.8% and 52.7% at the floorplan | `make check-floorplan` |
+| Channels between tiles | at most 25 um | 24.96 um, no rows | `make check-floorplan` |
+| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check | S1 |
+| Static IR drop | 1.5% a level | tile 0.018%, engine 0.132% | S1 sign-off |
+| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um | S1, `make check-tm2` |
+| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells, top 6,486 | S1 sign-off |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; engine FAIL on slack, clocks, electrical | S1 |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the reference model, the full RTL,
-the engine testbench with 12 runs (`doc/verification.rst`), constraints by
-level and mode, the flow to GDS at both levels, the tile's sign-off, the
-floorplan and scan check, the project's own checks (stage balance, four-state
-reset, scan shift through every chain of both levels, TM2.bR, fanout, idle
-power, flat timing), coverage in CI (100% of lines and branches) and RTL
-freeze.
+Closed: the specification, interface and design review, the reference
+model, the full RTL and its testbench, constraints, the flow to GDS at both
+levels from a clean checkout, the tile's sign-off, equivalence and the RTL
+comparison at the engine (the tiles now come first in each scan chain),
+every SRAM pin's slew and load (address and enable registers are placed at
+their pins), the clone stage after placement, idle power on the routed
+netlists with parasitics and trees, hand-off views of both levels with a
+check of the engine's timing models against its layout, and the integration
+notes.
 
-Open at the engine: the SRAM address slews and one driver load
-(electrical), the chain order that rewires tile 0's scan inputs (equiv and
-rtl: putting the tiles first in each chain keeps them on the ports), the
-figure record, and the engine's hand-off views from a signed-off layout
-(`make handoff` has run on the tile only). Clones are the RTL's own
-copies of the wide selects; none was chosen from placed timing, so that
-requirement is open. The surviving mutants at both levels are listed in
-`doc/verification.rst` with the reason no port shows each.
+Release 1.0 (`doc/release.rst`) is this state: the hand-off views of both
+levels come from the S1 layouts and are named in `doc/integration.rst`,
+and `make check-model` passes on them (104 comparisons within 20 ps or
+explained). `signoff run --release` gave SIGNOFF PASS at the tile and
+SIGNOFF FAIL at the engine (28 passed; slack, clocks and electrical failed).
+
+Open: the engine's three sign-off items above and flat timing. Three
+approaches were tried on them: ECO rounds on the routed database with
+sign-off's parasitics (E6 to E8), all SRAM input registers at their pins
+(E9, global routing did not converge) and address and enable registers at
+the pins with driver buffers in the ECO (E10, S1). A second ECO round made
+every attempt worse, because the nets it routes again take long detours
+round the SRAM stacks. The slope pins moved to the tile's north edge, but
+the engine's slope wire grew (17,049 to 37,356 um) rather than shrank,
+since the feeder stays near the capture registers. Four surviving mutants
+remain with reasons in `doc/verification.rst`.
 
 ## Building and testing
 
@@ -98,10 +107,12 @@ both levels, runs the floorplan and scan check with its bad cases, and runs
 synthesized netlist.
 
 Other targets: `make signoff` (both levels from a clean checkout to GDS,
-the `signoff` command at each level, the project's own checks and the
-hand-off views; it takes hours), `make tile-views`, `make engine-final`,
-`make handoff`, `make
-check-floorplan`, and the project's own checks in `scripts/checks.mk`.
+the `signoff` command at each level with `--record`, the project's own
+checks, the hand-off views and their model check; about two hours),
+`make tile-views`, `make engine-final`, `make handoff`, `make check-model`,
+`make mutant-proofs` (formal runs for the surviving mutants, outside CI),
+`make check-floorplan`, and the project's own checks in `scripts/checks.mk`
+with their failing cases in `make check-own-cases`.
 `build/` holds every result and is never committed; `make` rebuilds it from
 the committed files.
 
@@ -109,11 +120,12 @@ the committed files.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, verification, clones, integration notes |
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | engine testbench, reference model and its generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl by level, shared Tcl in `flow/lib/` |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off views |
+| `formal/` | formal runs for the surviving mutants |
 | `runs/` | run table, run records and pictures |
