@@ -224,7 +224,7 @@ Edge   Sample path                                Control and weight path
        carry-save levels)
 5      multiply stage S2 (carry-propagate add
        and rounding, product register)
-6      adder tree S3 (4:2 compressor and one add)
+6      adder tree S3 (4:2 compressor, one add)
 7-10   phase accumulator S4 (phase 3 at edge 10)
 11     round and saturate S5, tile sum register
 12     output collector (top, north band)

@@ -48,7 +48,7 @@ Figure                                   E7            E9            variant
 =======================================  ============  ============  ============
 SRAM input registers fixed at the pins   none          43 an SRAM    11 an SRAM
 farthest driver from an SRAM input pin   371 um        52 um
-global routing, overflow                 0             not converged 0
+global routing, overflow                 0             remained      0
 extra iterations                         4             over 200      1
 =======================================  ============  ============  ============
 

@@ -1,5 +1,5 @@
 T5 and T6: tile pins by data flow, and repair-buffer chains
-==========================================================
+===========================================================
 
 The slope feeder stands in band M north of each tile, but T4 had the 37
 ``slope_*`` pins on the tile's south edge, so their nets went round the
