@@ -41,7 +41,7 @@ folder from the T5 placement, passed the stage balance.
 ===================================  ===========  ===========  ===========
 Figure                               T4           T5           T6
 ===================================  ===========  ===========  ===========
-slope wire inside the tile (37 nets) 2,208 um     2,584 um
+slope wire in the tile, 37 nets      2,208 um     2,584 um
 slope setup inside the tile          3.210 ns     3.243 ns
 sign-off setup, slow                 +1.305 ns    +0.901 ns
 sign-off hold, worst corner          +0.047 ns    +0.045 ns
