@@ -80,6 +80,34 @@ whose gated clocks arrive apart, and the setup misses run from
 same paths, and in shift mode 0.27 ns worse at the slow corner than the
 engine's own sign-off, which takes the tiles from their views.
 
+Project checks
+--------------
+
+On the S1 layouts, with the routed tile's views:
+
+==================================  ============================================
+Check                               Result
+==================================  ============================================
+stage balance (routed tile)         pass, spread 1.261 ns
+clock insertion                     pass, 4.334 ns slow, 1.968 ns fast
+fanout after placement              pass, 24 (tile) and 16 (engine)
+floorplan and scan targets          pass at both levels
+scan shift, every chain             pass at both levels
+four-state reset                    pass, RTL and netlists
+TM2.bR                              pass, widest line 4.0 um
+idle power                          pass, 9.9% at the typical corner
+flat timing                         fail at both corners, both modes
+model check of the hand-off views   pass, 104 comparisons
+``signoff run --release``           tile PASS, engine FAIL
+==================================  ============================================
+
+While these ran, the checks' ``make`` traced the pictures' database back to
+the placed tile's views, since the engine's view source was not passed on,
+and overwrote the tile's views and the engine's floorplan databases before
+it was stopped. The routed tile's views were written again with the same
+script, and the remaining checks ran with the layout targets held
+(``make -o``). The ``signoff`` recipe now passes the source on.
+
 Slope nets
 ----------
 
