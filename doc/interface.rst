@@ -169,6 +169,8 @@ Bit    Name                 Meaning
 10     ``commit_ignored``   sticky: a commit of the active bank, or while one was pending
 11     ``commit_rejected``  sticky: a commit of a bank whose zone table is invalid
 12     ``frame_error``      sticky: a line was cut inside a sample, or started twice
+13     ``sum_clipped``      sticky: an output word had a sum at -32768 or 32767
+                            (from release 1.1)
 =====  ===================  ============================================================
 
 Other bits read zero. Each bit passes its own two-stage synchronizer, so a
@@ -230,6 +232,16 @@ core reset or ring reset during a transfer      the transfer may or may not take
 read and write of the same register in one      a read returns the value before the write; the
 frame stream                                    frames are served in order
 flag set and flag clear in the same cycle       the flag stays set
+clipped output word and ``STATUS`` write with   ``sum_clipped`` stays set (release 1.1)
+bit 13 in the same core cycle
+clipped output word and core reset              a core reset clears ``sum_clipped``, and words cut
+                                                by it never reach the output register, so they
+                                                do not set it (release 1.1)
+ring reset while ``sum_clipped`` is set         the flag stays set in the core; ``STATUS`` shows it
+                                                again from the first read after the reset
+                                                (release 1.1)
+read of ``STATUS`` while ``sum_clipped``        the read shows the old or the new value
+changes                                         (release 1.1)
 ==============================================  ==================================================
 
 Host sequence
@@ -241,6 +253,11 @@ Host sequence
 3. Write ``COMMIT`` with that bank.
 4. Read ``STATUS`` until ``active_bank`` shows it, or check
    ``commit_rejected``.
+
+During lines the host reads ``STATUS``. From release 1.1, when
+``sum_clipped`` is set, it lowers the gain of the next patch and clears the
+flag by writing ``0x0000_2000`` to ``STATUS``. A flag that is set again after
+that clear comes from a word after the write reached the core.
 
 After any reset, or when ``transfer_lost`` or ``ring_reset_seen`` is set,
 the host reads ``STATUS`` and repeats what may have been lost. After a core

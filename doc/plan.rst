@@ -117,6 +117,28 @@ Every complete sample period of a line gives exactly one output word with
 ``sum_out_valid`` high, 13 cycles after its phase-0 word was sampled (see
 *Pipeline*). Between output words, ``sum_out_data`` holds its last value.
 
+Clipped output words
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the engine flags clipped output words, so that the host can
+lower the gain without capturing the cable stream. The sticky core flag
+``sum_clipped`` is set when a word with ``sum_out_valid`` high is in the sum
+output register and any of its four sums is -32768 (``0x8000``) or 32767
+(``0x7fff``), the values at which the output saturates. A sum that is exactly
+full scale without saturating sets the flag too, since the two cannot be told
+apart at the output. The flag is set at the edge after the one that loads the
+word, and it is taken from the output register's outputs, so the sums keep
+their latency of 13 cycles and their path to the pins.
+
+``sum_clipped`` behaves like the other sticky core flags. A core reset clears
+it, and so does a ``STATUS`` write with bit 13 set, one core edge after the
+write reaches the core. A set and a clear in the same cycle leave it set. It
+reaches ``STATUS`` bit 13 through its own two-stage synchronizer in the ring
+domain, two ``ring_clk`` edges after it changes. A ring reset clears that
+synchronizer but not the flag, and the synchronizer holds the flag again two
+edges after the ring domain leaves reset, before a read can sample it (beat 2
+of the first frame after a ring reset is sampled at the third edge).
+
 Patches
 -------
 
