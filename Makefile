@@ -180,6 +180,9 @@ clean-flow:
 -include flow/tgc_tile/backend.mk
 -include flow/tgc_engine/backend.mk
 
+# release 1.1: the ECO on the 1.0 engine
+-include eco/eco1.mk
+
 # hand-off views of both levels for chip integration
 -include scripts/handoff.mk
 
