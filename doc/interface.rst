@@ -234,14 +234,19 @@ frame stream                                    frames are served in order
 flag set and flag clear in the same cycle       the flag stays set
 clipped output word and ``STATUS`` write with   ``sum_clipped`` stays set (release 1.1)
 bit 13 in the same core cycle
-clipped output word and core reset              a core reset clears ``sum_clipped``, and words cut
-                                                by it never reach the output register, so they
-                                                do not set it (release 1.1)
+clipped output word and core reset              a core reset clears ``sum_clipped`` and wins over
+                                                a set; a word loaded in the two edges before the
+                                                reset takes hold still leaves on the port and may
+                                                show in ``STATUS`` for a moment (release 1.1)
 ring reset while ``sum_clipped`` is set         the flag stays set in the core; ``STATUS`` shows it
                                                 again from the first read after the reset
                                                 (release 1.1)
 read of ``STATUS`` while ``sum_clipped``        the read shows the old or the new value
 changes                                         (release 1.1)
+``STATUS`` write and a later ``STATUS`` read    the read shows the write's clears only if its
+                                                beat 2 is sampled at least 7 ``ring_clk`` cycles
+                                                after the write's beat 3: the transfer takes up
+                                                to 3 cycles and the synchronizer up to 3 more
 ==============================================  ==================================================
 
 Host sequence
@@ -255,10 +260,15 @@ Host sequence
    ``commit_rejected``.
 
 During lines the host reads ``STATUS``. From release 1.1, when
-``sum_clipped`` is set, it lowers the gain of the next patch and clears the
-flag by writing ``0x0000_2000`` to ``STATUS``. A flag that is set again after
-that clear comes from a word after the write reached the core.
+``sum_clipped`` is set, it writes a patch with a lower gain (steps 1 to 4)
+and, once ``STATUS`` shows the new bank active, clears the flag by writing
+``0x0000_2000`` to ``STATUS``. Until then the old patch's lines may set the
+flag again. Seen at the ports, words that leave more than 3 ``ring_clk``
+cycles after the write's beat 3 are judged by the flag after the clear,
+earlier ones may be counted either way, and the read that checks the clear
+leaves one frame slot after the write (see *Where requests meet*).
 
 After any reset, or when ``transfer_lost`` or ``ring_reset_seen`` is set,
-the host reads ``STATUS`` and repeats what may have been lost. After a core
+the host reads ``STATUS`` and repeats what may have been lost, but repeats a
+flag clear only for the flags that the read still shows set. After a core
 reset it writes the whole patch and zone table again before it commits.

@@ -130,14 +130,23 @@ apart at the output. The flag is set at the edge after the one that loads the
 word, and it is taken from the output register's outputs, so the sums keep
 their latency of 13 cycles and their path to the pins.
 
-``sum_clipped`` behaves like the other sticky core flags. A core reset clears
-it, and so does a ``STATUS`` write with bit 13 set, one core edge after the
-write reaches the core. A set and a clear in the same cycle leave it set. It
-reaches ``STATUS`` bit 13 through its own two-stage synchronizer in the ring
-domain, two ``ring_clk`` edges after it changes. A ring reset clears that
-synchronizer but not the flag, and the synchronizer holds the flag again two
-edges after the ring domain leaves reset, before a read can sample it (beat 2
-of the first frame after a ring reset is sampled at the third edge).
+``sum_clipped`` behaves like the other sticky core flags. It is held with
+the clip check in ``tgc_sum_output`` at the output register, and the line
+control decodes its clear from a ``STATUS`` write with bit 13 set, which
+clears it one core edge after the write reaches the core. A set and a clear
+in the same cycle leave it set, so a clipped word loaded at the edge where
+the write reaches the core keeps the flag set. A core reset clears it and
+wins over a set. A word that reaches the output register in the two edges
+before the reset takes hold still leaves on the port, and its flag may show
+in ``STATUS`` for a moment before the reset clears it.
+
+The flag reaches ``STATUS`` bit 13 through its own two-stage synchronizer in
+the ring domain, fed straight from the flag register, at the second or third
+``ring_clk`` edge after it changes. A ring reset clears that synchronizer but
+not the flag. Counted from the rise of ``ring_rst_n``, the synchronizer
+samples the flag at the third edge and holds it from the fourth, while beat 2
+of the first frame after the reset is sampled at the fifth edge at the
+earliest, so the first read already shows the flag.
 
 Patches
 -------
@@ -386,8 +395,10 @@ that it samples after the reset.
 
 A transfer across the bridge when either reset falls may or may not take
 effect. The host repeats it after reading the status. Every transfer can be
-repeated without harm: a slope or zone-table write writes the same value, a
-commit names its bank, and a flag clear clears again.
+repeated without harm: a slope or zone-table write writes the same value and
+a commit names its bank. A flag clear is repeated only for the flags that the
+status read still shows set, since a repeated clear would also erase an event
+that came after the read.
 
 After a reset pin rises, the domain leaves reset at the second rising edge of
 its clock and acts on inputs from the third. A line start sampled at the
@@ -425,7 +436,8 @@ Module                       Level  Function
                                     slope feeder, ring writes into the free bank
 ``tgc_sram_256x32`` (x8)     top    wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``: BIST inputs
                                     tied off, ``A_DLY`` tied to 1, byte mask tied high
-``tgc_sum_output``           top    output collector and sum output register
+``tgc_sum_output``           top    output collector and sum output register, clip check and
+                                    ``sum_clipped`` (release 1.1)
 ``tgc_ring_station``         top    ring domain: frame decode and forward, read data,
                                     ``RING_STATUS`` and ``ID``
 ``tgc_ring_bridge``          top    toggle handshake with held payload, status synchronizers
