@@ -129,9 +129,10 @@ ci: ci-function ci-flow engine-place check-floorplan check-floorplan-cases check
 
 SIGNOFF_CORES := 6
 
-ci-function:
+ci-function: eco1-sources
 	signoff run signoff/tgc_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tile_function -j $(SIGNOFF_CORES)
 	signoff run signoff/tgc_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_engine_function -j $(SIGNOFF_CORES)
+	signoff run signoff/tgc_engine_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_engine_eco1_function -j $(SIGNOFF_CORES)
 
 ci-flow: $(BUILD)/tgc_tile/floorplan.odb
 	$(TILE_FLOW) 3_3_place_gp
@@ -187,21 +188,25 @@ clean-flow:
 -include scripts/handoff.mk
 
 # sign-off of both levels from a clean checkout: the tile to GDS and views,
-# the engine on them, the command at each level with its figures recorded in
-# runs/signoff.csv, then the project's own checks, the hand-off views and
-# their check, the integration tables and the layout pictures. Every step
-# runs, and any failure fails the target at the end.
+# the engine on them and the release 1.1 ECO on the engine, the command at
+# each level and on the ECO with its figures recorded in runs/signoff.csv,
+# then the project's own checks, the hand-off views and their check, the
+# integration tables and the layout pictures of 1.0 and of the ECO. Every
+# step runs, and any failure fails the target at the end.
 .PHONY: signoff
 SIGNOFF_RUN_CORES := 8
 
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done engine-final engine-insertion
+	$(MAKE) ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done eco1-final
 	status=0; \
 	signoff run signoff/tgc_tile.toml --record --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
 	signoff run signoff/tgc_engine.toml --record --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
+	signoff run signoff/tgc_engine_eco1.toml --record --out $(BUILD)/signoff/tgc_engine_eco1 -j $(SIGNOFF_RUN_CORES) || status=1; \
 	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done tile-stage-balance check-flat check-floorplan check-own \
 	  handoff check-model integration-tables tile-picture engine-picture || status=1; \
+	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done check-eco1 handoff-eco1 check-model-eco1 eco1-picture || status=1; \
 	exit $$status
 
 # flat timing of the engine with the tiles' routed netlists in place, from
