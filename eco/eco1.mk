@@ -34,7 +34,7 @@ ECO1_RESULTS = $(WORK)/results/ihp-sg13g2/tgc_engine/eco1
 ECO1_SCRIPTS = flow/tgc_engine/eco1.tcl flow/lib/session.tcl flow/lib/engine_clock.tcl flow/lib/flow_sdc.tcl \
 	flow/tgc_engine/flow_exceptions.tcl flow/lib/fastroute.tcl flow/lib/global_route.tcl constraints/tgc_engine/func.sdc
 
-$(ECO1)/eco1_cells.tcl: flow/tgc_engine/eco1_logic.v flow/tgc_engine/eco1_synth.tcl flow/tgc_engine/eco1_cells.py
+$(ECO1)/eco1_cells.tcl: flow/tgc_engine/eco1_logic.v flow/tgc_engine/eco1_limit.v flow/tgc_engine/eco1_synth.tcl flow/tgc_engine/eco1_cells.py
 	mkdir -p $(ECO1)
 	TGC_OUT=$(ECO1) yosys -q -c flow/tgc_engine/eco1_synth.tcl -l $(ECO1)/eco1_synth.log
 	python3 flow/tgc_engine/eco1_cells.py $(ECO1)/eco1_logic.json $@

@@ -7,9 +7,9 @@
 # 1.0 net that carries the signal, found by the register that drives it. The
 # new cells go to the middle of what they connect to and are legalised into
 # the rows with every 1.0 cell locked, the fillers having been taken out.
-# The new registers take the clock leaf, reset and scan enable of the
-# register that comes before them in a scan chain of their domain, so they
-# add no skew to their own scan path. Long new nets are buffered with every
+# The new registers take the scan enable of the register that comes before
+# them in a scan chain of their domain, and the nearest ungated clock leaf
+# with room under the clock fanout limit. Long new nets are buffered with every
 # 1.0 cell and untouched net held, and only the new nets and the 1.0 nets
 # that gained or lost a pin are routed again.
 #
@@ -36,6 +36,15 @@ read_sdc constraints/tgc_engine/func.sdc
 source flow/lib/flow_sdc.tcl
 source flow/tgc_engine/flow_exceptions.tcl
 source $::env(TGC_CELLS)
+
+# The global router's incremental mode is opened before anything changes,
+# so that it sees every new and changed net, and so that the resizer can
+# change cells under it.
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) TopMetal2
+source flow/lib/fastroute.tcl
+source flow/lib/global_route.tcl
+global_route -start_incremental
 
 # The 1.0 cells and nets, to hold them and to find what changed.
 set base_cells [dict create]
@@ -117,6 +126,42 @@ proc ungated {net} {
   return 0
 }
 
+# Ungated clock leaf of a domain nearest a register, with room for one more
+# sink under sign-off's clock fanout limit (8), counting the sinks that
+# earlier calls have added.
+set clock_fanout_limit 8
+set added_sinks [dict create]
+proc clock_leaf {clock inst} {
+  lassign [inst_centre $inst] x y
+  set best ""
+  set best_distance 1e12
+  set seen [dict create]
+  foreach sta_inst [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set register [sta::sta_to_db_inst $sta_inst]
+    if {[$register findITerm SCD] eq "NULL"} continue
+    set net [[$register findITerm CLK] getNet]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![ungated $net]} continue
+    set sinks [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+    if {[dict exists $::added_sinks [$net getName]]} { incr sinks [dict get $::added_sinks [$net getName]] }
+    if {$sinks + 1 > $::clock_fanout_limit} continue
+    lassign [inst_centre [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 989 "ECO: no $clock leaf with room for another sink."
+  }
+  dict incr ::added_sinks [$best getName]
+  utl::info FLW 988 "ECO: new $clock sink on [$best getName], [format %.0f $best_distance] um from [$inst getName]"
+  return $best
+}
+
 # Scan chain link of a domain nearest a point: a top-level register P on an
 # ungated clock leaf whose Q drives the scan input of the next register S
 # directly. Returns {P S}.
@@ -159,7 +204,7 @@ foreach link [list [list $core_previous $core_next] [list $ring_previous $ring_n
   utl::info FLW 993 "ECO: chain link [$previous getName] at [inst_centre $previous] -> [$next getName] at [inst_centre $next]"
 }
 
-dict set net_of core_clock [pin_net $core_previous CLK]
+dict set net_of core_clock [clock_leaf core_clk $core_previous]
 dict set net_of core_reset_n [pin_net [register u_sum_output/sum_out_valid] RESET_B]
 dict set net_of core_scan_enable [pin_net $core_previous SCE]
 dict set net_of core_scan_in [pin_net $core_previous Q]
@@ -172,7 +217,9 @@ dict set net_of transfer_kind\[0\] [pin_net [register u_ring_bridge/transfer_kin
 dict set net_of transfer_kind\[1\] [pin_net [register u_ring_bridge/transfer_kind\[1\]] Q]
 dict set net_of transfer_data_13 [pin_net [register u_ring_bridge/transfer_data\[13\]] Q]
 
-dict set net_of ring_clock [pin_net $ring_previous CLK]
+foreach port {ring_clock_first_stage ring_clock_data_out ring_clock_read_data} {
+  dict set net_of $port [clock_leaf ring_clk $ring_previous]
+}
 dict set net_of ring_reset_n [pin_net [register u_ring_bridge/u_status_sync/data_out\[0\]] RESET_B]
 dict set net_of ring_scan_enable [pin_net $ring_previous SCE]
 dict set net_of ring_scan_in [pin_net $ring_previous Q]
@@ -218,11 +265,10 @@ dict for {port entry} $eco_ports {
     dict set eco_net $bit $net
   }
 }
-# Clock, reset and scan enable pull toward the chain registers, not toward
-# their tree's drivers.
-foreach {port inst} [list core_clock $core_previous core_scan_enable $core_previous \
-    core_reset_n [register u_sum_output/sum_out_valid] ring_clock $ring_previous ring_scan_enable $ring_previous \
-    ring_reset_n [register u_ring_bridge/u_status_sync/data_out\[0\]]] {
+# Reset and scan enable pull toward the registers they were taken from, not
+# toward their tree's drivers.
+foreach {port inst} [list core_scan_enable $core_previous core_reset_n [register u_sum_output/sum_out_valid] \
+    ring_scan_enable $ring_previous ring_reset_n [register u_ring_bridge/u_status_sync/data_out\[0\]]] {
   dict set eco_anchor [lindex [dict get $eco_ports $port] 1] [inst_centre $inst]
 }
 
@@ -400,11 +446,6 @@ close $channel
 utl::info FLW 998 "ECO: $added cells added."
 
 # 7. Routing of the new nets and of the 1.0 nets that gained or lost a pin.
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) TopMetal2
-source flow/lib/fastroute.tcl
-source flow/lib/global_route.tcl
-global_route -start_incremental
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]

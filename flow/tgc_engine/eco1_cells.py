@@ -3,6 +3,7 @@
 nets and ports that eco1.tcl reads."""
 
 import json
+import re
 import sys
 
 
@@ -49,7 +50,9 @@ def main():
             if len(bits) != 1 or not isinstance(bits[0], int):
                 sys.exit(f"eco1_cells: pin {name}/{pin} is not one net")
             pins.append(f"{pin} {bits[0]}")
-        label = name.lstrip("\\") if not name.startswith("$") else f"cell_{number}"
+        label = name.lstrip("\\")
+        if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", label):
+            label = f"cell_{number}"
         lines.append(f"  {{{{{label}}} {cell['type']} {{{' '.join(pins)}}}}}")
     lines.append("}")
     open(target, "w").write("\n".join(lines) + "\n")

@@ -18,8 +18,10 @@ module tgc_engine_eco1_logic (
     input  wire        transfer_data_13,
     output wire        sum_clipped,
 
-    // ring domain
-    input  wire        ring_clock,
+    // ring domain, each register on a clock leaf of its own choosing
+    input  wire        ring_clock_first_stage,
+    input  wire        ring_clock_data_out,
+    input  wire        ring_clock_read_data,
     input  wire        ring_reset_n,
     input  wire        ring_scan_enable,
     input  wire        ring_scan_in,
@@ -41,9 +43,10 @@ module tgc_engine_eco1_logic (
     genvar tile;
     generate
         for (tile = 0; tile < 4; tile = tile + 1) begin : limit_check
-            wire [15:0] sum = sum_out_data[16*tile+15:16*tile];
-
-            assign sum_at_limit[tile] = (sum == 16'h8000) | (sum == 16'h7fff);
+            tgc_engine_eco1_limit u_limit (
+                .sum      (sum_out_data[16*tile+15:16*tile]),
+                .at_limit (sum_at_limit[tile])
+            );
         end
     endgenerate
 
@@ -65,7 +68,7 @@ module tgc_engine_eco1_logic (
     wire status_synced;
 
     sg13g2_sdfrbpq_1 first_stage_reg (
-        .CLK     (ring_clock),
+        .CLK     (ring_clock_first_stage),
         .RESET_B (ring_reset_n),
         .D       (sum_clipped),
         .SCD     (ring_scan_in),
@@ -74,7 +77,7 @@ module tgc_engine_eco1_logic (
     );
 
     sg13g2_sdfrbpq_1 data_out_reg (
-        .CLK     (ring_clock),
+        .CLK     (ring_clock_data_out),
         .RESET_B (ring_reset_n),
         .D       (status_first_stage),
         .SCD     (status_first_stage),
@@ -95,7 +98,7 @@ module tgc_engine_eco1_logic (
     );
 
     sg13g2_sdfrbpq_1 read_data_low_reg (
-        .CLK     (ring_clock),
+        .CLK     (ring_clock_read_data),
         .RESET_B (no_reset),
         .D       (read_low_next),
         .SCD     (status_synced),
