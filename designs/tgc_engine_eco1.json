@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/eco1"
     ],
     "seconds": 40,
     "plusargs": [

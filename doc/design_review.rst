@@ -155,6 +155,86 @@ Findings
        beat.
      - ``ring_reset`` run
 
+Release 1.1
+-----------
+
+The clip flag of release 1.1 adds state and a crossing, so its
+specification change was reviewed in one independent pass that had only the
+specification and the change. It worked the flag through a core reset in
+mid-line, a clear in the cycle it sets and the cycles around it, ring resets
+while the flag was set and while it was being set, reads while it changed,
+both resets together and the host sequence as written. The specification
+was then fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - A host that clears the flag while its new patch is still being
+       written (1,040 frames, at least 166 us) reads it set again by the
+       old patch's lines and lowers the gain a second time.
+     - medium
+     - The host clears ``sum_clipped`` once ``STATUS`` shows the new bank
+       active (*Host sequence*).
+     - host sequence text; not a property of the RTL, so no bench run
+   * - RV-2
+     - A ``STATUS`` read right behind the clear (beat 2 three ring cycles
+       after the write's beat 3) can still show bit 13 set, since the
+       transfer takes up to 3 ring cycles and the synchronizer up to 3 more.
+     - medium
+     - A read shows a clear only if its beat 2 is sampled at least 7 ring
+       cycles after the write's beat 3; the host leaves one frame slot.
+     - ``saturation`` run of the release 1.1 bench: reads swept across a
+       clear. The RTL shows every clear by the earliest read, so the
+       outcome that still shows the flag was never exercised
+   * - RV-3
+     - After a reset the host repeats a clear it may have lost. If the clear
+       had taken effect, the repeat erases a clip that came after the read.
+     - medium
+     - A flag clear is repeated only for the flags that the read still
+       shows set (*What each reset does*, *Host sequence*).
+     - specification text; the bench cannot judge what a host repeats
+   * - RV-4
+     - A word loaded in the two edges before a core reset takes hold may set
+       the flag in the same edge as the reset clears it. The text did not
+       rank the two.
+     - low
+     - A core reset wins over a set; the word still leaves on the port and
+       its flag may show for a moment.
+     - ``saturation`` run of the release 1.1 bench: four core resets one
+       core cycle apart against clipped words, every later read clear
+   * - RV-5
+     - The rule for a clear meeting a set used a core edge that no port
+       shows, and "a word after the write" left out the word loaded at the
+       edge where the write arrives.
+     - low
+     - Words loaded at or after that edge keep the flag; seen at the ports,
+       words more than 3 ring cycles after beat 3 are judged after the clear.
+     - ``saturation`` run of the release 1.1 bench: a clipped word swept
+       across a clear one core cycle a step, the outcome switching once;
+       the core edge itself is not visible at the ports
+   * - RV-6
+     - "Two ring edges after it changes" is the second or third edge, and
+       the ring-reset claim counted edges from the release, not from the pin.
+     - low
+     - Edges restated from the rise of ``ring_rst_n``: the synchronizer
+       holds the flag from the fourth edge, beat 2 is sampled at the fifth.
+     - ``saturation`` run of the release 1.1 bench: two ring resets, with
+       the flag set and clear, and the first read after each
+   * - RV-7
+     - The units table did not say which unit holds the flag, 1.2 mm from
+       the line control that decodes the clear.
+     - low
+     - ``tgc_sum_output`` holds the flag and the clip check; the line
+       control decodes the clear.
+     - units table
+
 Changes to the plan
 -------------------
 
