@@ -206,7 +206,7 @@ signoff:
 	signoff run signoff/tgc_engine_eco1.toml --record --out $(BUILD)/signoff/tgc_engine_eco1 -j $(SIGNOFF_RUN_CORES) || status=1; \
 	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done tile-stage-balance check-flat check-floorplan check-own \
 	  handoff check-model integration-tables tile-picture engine-picture || status=1; \
-	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done check-eco1 handoff-eco1 check-model-eco1 eco1-picture || status=1; \
+	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done check-eco1 eco1-proofs handoff-eco1 check-model-eco1 eco1-picture || status=1; \
 	exit $$status
 
 # flat timing of the engine with the tiles' routed netlists in place, from

@@ -659,6 +659,61 @@ out, and ``reset_rules`` now checks it. The check covers the unit alone: it
 says nothing about the engine ports, where the bench accepts both outcomes
 of a transfer cut by a reset.
 
+Release 1.1
+~~~~~~~~~~~
+
+The release 1.1 bench reads ``sum_clipped`` only through ``STATUS``, and no
+port shows the core edge at which a ``STATUS`` write reaches the core. A
+hand-made mutant of the flag, on which a clear wins over a set in the same
+cycle, therefore survives the bench. The rule check ``sum_clipped_rules``
+proves the rules of *Geyserite-TGC engine specification*, Clipped output
+words, on the patched ``tgc_sum_output`` alone, behind the core reset
+synchronizer, with ``tile_sum_data``, ``tile_sum_valid`` and
+``clear_sum_clipped`` free in every step. Each rule speaks of the flag after
+a core edge and is asserted in every solver step, so the flag must also
+keep its value between edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule
+     - Assertion
+   * - A word with ``sum_out_valid`` high and any sum at ``0x8000`` or
+       ``0x7fff`` sets the flag, even with ``clear_sum_clipped`` high in
+       the same cycle
+     - ``set_wins``
+   * - Without such a word, ``clear_sum_clipped`` clears it
+     - ``clear_acts``
+   * - With neither, it holds
+     - ``flag_holds``
+   * - A clear flag stays clear unless such a word is in the register
+     - ``only_clipped_sets``
+   * - While ``core_reset_n`` is low it is 0, and it stays 0 until the
+       first edge after the reset
+     - ``reset_clears``, ``reset_leaves_clear``
+
+The check reads ``sum_out_data`` and ``sum_out_valid`` as they stand at the
+unit's outputs, because the specification states the rule on the word in
+the output register. The collectors and the register take any 64-bit word
+from the free tile pins, with ``sum_out_valid`` high at the second edge, so
+no value is left out (this is read from the RTL, not proved), and the check
+needs no second model of the collectors. It runs on ``smtbmc`` with z3,
+since it covers a 64-bit word, and is proved by k-induction at depth 4
+(1 s).
+
+The bad case ``sum_clipped_rules_clear_wins`` runs the same assertions,
+bounded to 24 steps, on a copy in which the clear wins. It fails at
+``set_wins`` in step 9, on a word with ``0x8000`` in tile 2 and a clear in
+the same cycle (under 1 s). ``make eco1-proofs`` builds the patched sources
+and runs both, outside CI, and fails when the proof does not pass or the
+bad case does not fail. The times are from one ``make -j1 eco1-proofs``.
+
+The check covers the unit alone. The line control's decode of
+``clear_sum_clipped`` from a ``STATUS`` write with bit 13, the bridge's
+delivery of that write, the status synchronizer and the station's bit
+mapping are not in it, and rest on the bench.
+
 Gate-level simulation
 ---------------------
 
@@ -692,10 +747,11 @@ What is not checked
   the bench tests for them, since Verilator has two states. The four-state
   reset simulation covers unknown control outputs after reset.
 * Rules that the specification states for pins inside the engine, which
-  the bench cannot reach. Six of them are proved in ``formal/`` (see
+  the bench cannot reach. Seven of them are proved in ``formal/`` (see
   *Mutants*): the tile clock enable and the zone clear of zero-weighted
   lines on the line control, the SRAM enable on the slope fetch, the strobe
   after a burst's last word and the clock enable during slope bursts on the
-  line control and slope fetch, and the reset synchronizer's edges.
+  line control and slope fetch, the reset synchronizer's edges, and from
+  release 1.1 the clip flag's set, clear and hold on the sum output.
 * Latencies inside the bridge and the reset synchronizers, wherever the
   specification leaves the outcome open, as described above.

@@ -16,6 +16,23 @@ $(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*.v) $(wildcard tb/*.sv) $(wildc
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/src < $$patch || exit 1; done
 	touch $@
 
+# rule check of the clip flag on the patched sum output and its bad case,
+# in which the clear wins, run like the mutant proofs of formal/mutants.mk.
+# ECO1_PROOF_WORK= on the make command line names another folder.
+ECO1_PROOF_WORK = $(ECO1)/proofs
+PROOF_sum_clipped_rules := sum_clipped_rules.sby prove none rtl PASS
+PROOF_sum_clipped_rules_clear_wins := sum_clipped_rules.sby bmc sum_clipped_clear_wins.patch rtl FAIL
+ECO1_PROOF_NAMES = sum_clipped_rules sum_clipped_rules_clear_wins
+
+.PHONY: eco1-proofs
+eco1-proofs: $(addprefix $(ECO1_PROOF_WORK)/,$(addsuffix .done,$(ECO1_PROOF_NAMES)))
+	@cat $(addprefix $(ECO1_PROOF_WORK)/,$(addsuffix /result.txt,$(ECO1_PROOF_NAMES)))
+
+$(ECO1_PROOF_WORK)/%.done: $(ECO1_SOURCES) $(PROOF_FILES)
+	@mkdir -p $(@D)
+	PROOF_RTL=$(ECO1)/src/rtl formal/run_proof.sh $(ECO1_PROOF_WORK)/$* $(PROOF_$*)
+	@touch $@
+
 # the project's own checks and the hand-off views on the ECO layout
 -include scripts/eco1_checks.mk
 

@@ -7,6 +7,8 @@
 #             rtl: patch the design's own copy (rule checks)
 #   EXPECTED  PASS, or FAIL where the run must find a counterexample
 #   LANE      lane that a per-lane patch applies to (lane 0 as committed)
+# PROOF_RTL in the environment names another RTL folder than rtl (the
+# release 1.1 proofs run on the patched copy).
 set -e
 work=$1
 sby_file=$2
@@ -15,10 +17,11 @@ patch_file=$4
 patched=$5
 expected=$6
 lane=${7:-0}
+rtl_dir=${PROOF_RTL:-rtl}
 
 rm -rf "$work"
 mkdir -p "$work/mutant"
-cp -r rtl "$work/rtl"
+cp -r "$rtl_dir" "$work/rtl"
 cp formal/*.v formal/*.sv formal/*.sby "$work/"
 
 if [ "$patch_file" != none ]; then
@@ -26,7 +29,7 @@ if [ "$patch_file" != none ]; then
     if [ "$patched" = rtl ]; then
         patch -s -d "$work/rtl" -p1 < "$work/change.patch"
     else
-        cp rtl/*.v "$work/mutant/"
+        cp "$rtl_dir"/*.v "$work/mutant/"
         patch -s -d "$work/mutant" -p1 < "$work/change.patch"
         # renamed so that the design and the mutant stand in one miter
         for file in "$work"/mutant/tgc_*.v; do
