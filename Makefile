@@ -196,16 +196,22 @@ clean-flow:
 .PHONY: signoff
 SIGNOFF_RUN_CORES := 8
 
+# The ECO is built while the tile is signed off, and signed off while the
+# 1.0 checks run; each of those runs writes its own log under build/.
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done engine-final engine-insertion
-	$(MAKE) ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done eco1-final
 	status=0; \
+	$(MAKE) ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done eco1-final > $(BUILD)/eco1_final.log 2>&1 & eco=$$!; \
 	signoff run signoff/tgc_tile.toml --record --out $(BUILD)/signoff/tgc_tile -j $(SIGNOFF_RUN_CORES) || status=1; \
+	wait $$eco || { echo "eco1-final failed, see $(BUILD)/eco1_final.log"; status=1; }; \
 	signoff run signoff/tgc_engine.toml --record --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
-	signoff run signoff/tgc_engine_eco1.toml --record --out $(BUILD)/signoff/tgc_engine_eco1 -j $(SIGNOFF_RUN_CORES) || status=1; \
+	signoff run signoff/tgc_engine_eco1.toml --record --out $(BUILD)/signoff/tgc_engine_eco1 -j 6 \
+	  > $(BUILD)/signoff_eco1.log 2>&1 & eco_signoff=$$!; \
 	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done tile-stage-balance check-flat check-floorplan check-own \
 	  handoff check-model integration-tables tile-picture engine-picture || status=1; \
+	wait $$eco_signoff || status=1; \
+	cat $(BUILD)/signoff_eco1.log; \
 	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done check-eco1 eco1-proofs handoff-eco1 check-model-eco1 eco1-picture || status=1; \
 	exit $$status
 

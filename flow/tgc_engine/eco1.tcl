@@ -126,15 +126,35 @@ proc ungated {net} {
   return 0
 }
 
+# Loads of a net as sign-off counts them: input pins and output ports,
+# antenna cells aside.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+  }
+  return $count
+}
+
 # Ungated clock leaf of a domain nearest a register, with room for one more
 # sink under sign-off's clock fanout limit (8), counting the sinks that
 # earlier calls have added.
 set clock_fanout_limit 8
 set added_sinks [dict create]
-proc clock_leaf {clock inst} {
+proc clock_leaf {clock inst {preferred ""}} {
   lassign [inst_centre $inst] x y
   set best ""
   set best_distance 1e12
+  if {$preferred ne "" && [ungated $preferred] && [load_count $preferred] + 1 <= $::clock_fanout_limit} {
+    dict incr ::added_sinks [$preferred getName]
+    utl::info FLW 988 "ECO: new $clock sink on [$preferred getName], the leaf of [$inst getName]"
+    return $preferred
+  }
   set seen [dict create]
   foreach sta_inst [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set register [sta::sta_to_db_inst $sta_inst]
@@ -144,7 +164,7 @@ proc clock_leaf {clock inst} {
     dict set seen [$net getName] 1
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![ungated $net]} continue
-    set sinks [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+    set sinks [load_count $net]
     if {[dict exists $::added_sinks [$net getName]]} { incr sinks [dict get $::added_sinks [$net getName]] }
     if {$sinks + 1 > $::clock_fanout_limit} continue
     lassign [inst_centre [$driver getInst]] dx dy
@@ -162,17 +182,14 @@ proc clock_leaf {clock inst} {
   return $best
 }
 
-# Scan chain link of a domain nearest a point: a top-level register P on an
-# ungated clock leaf whose Q drives the scan input of the next register S
-# directly. Returns {P S}.
+# Scan chain link of a domain nearest a point: a top-level register P whose
+# Q drives the scan input of the next register S directly. Returns {P S}.
 proc chain_link {clock x y} {
   set best ""
   set best_distance 1e12
   foreach sta_inst [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [sta::sta_to_db_inst $sta_inst]
     if {[$inst findITerm SCD] eq "NULL"} continue
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {![ungated $clock_net]} continue
     set next ""
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
@@ -191,9 +208,11 @@ proc chain_link {clock x y} {
   return $best
 }
 
-# 1. The 1.0 nets that the ECO logic reads. The core registers link into the
-# chain beside the sum output's valid register, the ring registers beside
-# the status synchronizers.
+# 1. The 1.0 nets that the ECO logic reads. The flag links into the core
+# chain beside the sum output's valid register and takes that register's
+# clock leaf, whose insertion matches the output register that launches
+# into it (a leaf 0.9 ns earlier cost the flag its setup in trial C). The
+# ring registers link in beside the status synchronizers.
 set net_of [dict create]
 lassign [inst_centre [register u_sum_output/sum_out_valid]] core_x core_y
 lassign [chain_link core_clk $core_x $core_y] core_previous core_next
@@ -204,7 +223,8 @@ foreach link [list [list $core_previous $core_next] [list $ring_previous $ring_n
   utl::info FLW 993 "ECO: chain link [$previous getName] at [inst_centre $previous] -> [$next getName] at [inst_centre $next]"
 }
 
-dict set net_of core_clock [clock_leaf core_clk $core_previous]
+set output_valid [register u_sum_output/sum_out_valid]
+dict set net_of core_clock [clock_leaf core_clk $output_valid [pin_net $output_valid CLK]]
 dict set net_of core_reset_n [pin_net [register u_sum_output/sum_out_valid] RESET_B]
 dict set net_of core_scan_enable [pin_net $core_previous SCE]
 dict set net_of core_scan_in [pin_net $core_previous Q]
@@ -243,9 +263,11 @@ set output_names {
   ring_out_data_13_next {u_ring_station/ring_out_data_13_next}
 }
 
-# 2. Nets of the ECO logic: 1.0 nets for inputs, new nets for the rest.
+# 2. Nets of the ECO logic: 1.0 nets for inputs, new nets for the rest. A
+# 1.0 net pulls the cells on it toward its driver, and reset, scan enable
+# and clock toward the registers they were taken from.
 set eco_net [dict create]
-set eco_anchor [dict create]
+set net_anchor [dict create]
 dict for {port entry} $eco_ports {
   lassign $entry direction bit
   if {$direction eq "input"} {
@@ -256,20 +278,18 @@ dict for {port entry} $eco_ports {
     dict set eco_net $bit $net
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-      dict set eco_anchor $bit [inst_centre [$driver getInst]]
+      dict set net_anchor [$net getName] [inst_centre [$driver getInst]]
     } else {
-      dict set eco_anchor $bit [inst_centre $ring_previous]
+      dict set net_anchor [$net getName] [inst_centre $ring_previous]
     }
   } else {
     set net [odb::dbNet_create $block [dict get $output_names $port]]
     dict set eco_net $bit $net
   }
 }
-# Reset and scan enable pull toward the registers they were taken from, not
-# toward their tree's drivers.
-foreach {port inst} [list core_scan_enable $core_previous core_reset_n [register u_sum_output/sum_out_valid] \
+foreach {port inst} [list core_scan_enable $core_previous core_reset_n $output_valid core_clock $output_valid \
     ring_scan_enable $ring_previous ring_reset_n [register u_ring_bridge/u_status_sync/data_out\[0\]]] {
-  dict set eco_anchor [lindex [dict get $eco_ports $port] 1] [inst_centre $inst]
+  dict set net_anchor [[dict get $net_of $port] getName] [inst_centre $inst]
 }
 
 set register_names {
@@ -280,7 +300,6 @@ set register_names {
   read_data_low_tie {u_ring_station/read_data_low\[13\]$_DFFE_PP__eco1}
 }
 set new_insts {}
-set cell_nets [dict create]
 foreach entry $eco_cells {
   lassign $entry name master pins
   if {[dict exists $register_names $name]} {
@@ -297,7 +316,6 @@ foreach entry $eco_cells {
       dict set eco_net $bit [odb::dbNet_create $block $net_name]
     }
     [$inst findITerm $pin] connect [dict get $eco_net $bit]
-    dict lappend cell_nets [$inst getName] $bit
   }
 }
 # the synchronizer's nets keep the patched RTL's names
@@ -323,8 +341,55 @@ reconnect [$core_next findITerm SCD] [output_net sum_clipped]
 reconnect [$ring_next findITerm SCD] [output_net read_data_low_13]
 reconnect [$ring_out_13 findITerm D] [output_net ring_out_data_13_next]
 
+# Sign-off holds every pin to a fanout of 8. A 1.0 net that the new loads
+# take over 8 hands them to one of its own buffers that has room, or else to
+# a new buffer, which also takes over the 1.0 loads nearest its new ones
+# until the 1.0 net is back at 8.
+set fanout_limit 8
+set taps 0
+foreach net [lsort -unique [dict values $net_of]] {
+  if {[$net getSigType] eq "CLOCK" || [load_count $net] <= $fanout_limit} continue
+  set new_pins {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} { lappend new_pins $iterm }
+  }
+  set target ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $new_insts $inst] >= 0 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [load_count $output] + [llength $new_pins] <= $fanout_limit} {
+      set target $output
+      break
+    }
+  }
+  if {$target eq ""} {
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco1_tap_$taps]
+    set target [odb::dbNet_create $block eco1_tap_${taps}_out]
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $target
+    lappend new_insts $tap
+    incr taps
+  }
+  foreach iterm $new_pins { reconnect $iterm $target }
+  if {[load_count $net] > $fanout_limit} {
+    lassign [dict get $net_anchor [$net getName]] ax ay
+    set old_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [lsearch -exact $new_insts [$iterm getInst]] >= 0} continue
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend old_loads [list [expr {abs($x - $ax) + abs($y - $ay)}] $iterm]
+    }
+    foreach entry [lsort -real -increasing -index 0 $old_loads] {
+      if {[load_count $net] <= $fanout_limit} break
+      reconnect [lindex $entry 1] $target
+    }
+  }
+}
+
 # 4. Places: each new cell at the mean of its nets' places, where a 1.0 net
-# stands at its driver and a new net at the mean of its other cells.
+# stands at its anchor and a new net at the mean of its other cells.
 set position [dict create]
 foreach inst $new_insts {
   dict set position [$inst getName] [list $core_x $core_y]
@@ -334,20 +399,22 @@ for {set round 0} {$round < 60} {incr round} {
     set name [$inst getName]
     set xs {}
     set ys {}
-    foreach bit [dict get $cell_nets $name] {
-      if {[dict exists $eco_anchor $bit]} {
-        lassign [dict get $eco_anchor $bit] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $net_anchor [$net getName]]} {
+        lassign [dict get $net_anchor [$net getName]] x y
         lappend xs $x
         lappend ys $y
         continue
       }
-      foreach iterm [[dict get $eco_net $bit] getITerms] {
-        set other [[$iterm getInst] getName]
+      foreach other_iterm [$net getITerms] {
+        set other [[$other_iterm getInst] getName]
         if {$other eq $name} continue
         if {[dict exists $position $other]} {
           lassign [dict get $position $other] x y
         } else {
-          lassign [inst_centre [$iterm getInst]] x y
+          lassign [inst_centre [$other_iterm getInst]] x y
         }
         lappend xs $x
         lappend ys $y
@@ -392,16 +459,44 @@ foreach net [$block getNets] {
   if {[dict exists $base_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
 # The clip checks of tiles 1 to 3 sit above their columns, up to 2 mm from
-# the flag at the west end, so new wires longer than 400 um get buffers
-# whatever their slew. Setup keeps a margin for routing and extraction.
+# the flag at the west end, so new wires longer than 300 um get buffers
+# whatever their slew, and slews and loads keep 20% in hand. Routed wires
+# came out longer than the placement's estimate (trial C lost 1.4 ns on the
+# flag's path at sign-off), so setup keeps 1 ns.
 estimate_parasitics -placement
-repair_design -max_wire_length 400 -verbose
-repair_timing -setup -setup_margin 0.5 -skip_pin_swap -verbose
+repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 1.0 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # The held marks come off again, so that later stages see the 1.0 database.
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+
+# A new register's scan input hangs on its chain predecessor's output, a
+# 1.0 net that the resizer holds, and the flag's clock leaf is 0.29 ns later
+# at the fast corner than its predecessor's (trial D). Delay cells go in
+# front of such a scan input here, one at a time, until it meets hold with
+# the same margin.
+set hold_cells 0
+foreach name [dict values $register_names] {
+  set inst [$block findInst $name]
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  for {set step 0} {$step < 4} {incr step} {
+    estimate_parasitics -placement
+    set slack [get_property [sta_pin [$inst findITerm SCD]] slack_min]
+    if {$slack >= 0.05} break
+    lassign [$inst getLocation] x y
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] eco1_scan_hold_$hold_cells]
+    set output [odb::dbNet_create $block eco1_scan_hold_${hold_cells}_out]
+    [$cell findITerm A] connect [[$inst findITerm SCD] getNet]
+    reconnect [$inst findITerm SCD] $output
+    [$cell findITerm X] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    utl::info FLW 987 "ECO: hold cell eco1_scan_hold_$hold_cells in front of $name/SCD, whose hold slack was [format %.3f $slack] ns"
+    incr hold_cells
+  }
+}
 
 # Legalise what repair added, the 1.0 cells still locked.
 detailed_placement -max_displacement {500 100}
