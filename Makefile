@@ -218,13 +218,17 @@ signoff:
 # flat timing of the engine with the tiles' routed netlists in place, from
 # the two levels' sign-off runs, at both corners in both modes
 .PHONY: check-flat
+FLAT ?= $(BUILD)/flat
+FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/tgc_tile
+FLAT_ENGINE_SIGNOFF ?= $(BUILD)/signoff/tgc_engine
+
 check-flat:
-	mkdir -p $(BUILD)/flat
+	mkdir -p $(FLAT)
 	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  TGC_TILE_OUT=$(BUILD)/signoff/tgc_tile TGC_ENGINE_OUT=$(BUILD)/signoff/tgc_engine \
+	  TGC_TILE_OUT=$(FLAT_TILE_SIGNOFF) TGC_ENGINE_OUT=$(FLAT_ENGINE_SIGNOFF) \
 	  TGC_CORNER=$$corner TGC_MODE=$$mode sta -no_init -exit scripts/flat_timing.tcl \
-	    > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep "^flat_timing" $(BUILD)/flat/$${mode}_$$corner.log; \
+	    > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^flat_timing" $(FLAT)/$${mode}_$$corner.log; \
 	done; done; \
 	exit $$status

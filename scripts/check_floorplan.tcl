@@ -1,5 +1,6 @@
 # Floorplan and scan check of one level against its targets and the flow's
-# own settings, on build/LEVEL/floorplan.odb and placed.odb. TGC_EDIT names a
+# own settings, on build/LEVEL/floorplan.odb and placed.odb, or on the
+# databases that TGC_FLOORPLAN_DB and TGC_PLACED_DB name. TGC_EDIT names a
 # script to source on the placed database first (a test case).
 #   TGC_LEVEL=tgc_engine openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -67,12 +68,14 @@ proc check_pin_sides {level sides} {
 }
 
 # Utilization of a block's cells and macros, with the blocks named in
-# TGC_ROW_MACROS counted as outside the core.
+# TGC_ROW_MACROS counted as outside the core. Filler and decap cells of a
+# routed database take only what the rows left over, so they are not counted.
 proc utilization {block settings} {
   set core [area [$block getCoreArea]]
   set cells 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set size [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
     if {[$master getName] in [dict get [dict merge {TGC_ROW_MACROS {}} $settings] TGC_ROW_MACROS]} {
       set core [expr {$core - $size}]
@@ -228,14 +231,24 @@ proc check_layers {level settings top supply_layer} {
 # level
 set level $::env(TGC_LEVEL)
 set settings [settings $level]
-foreach stage {floorplan placed} {
-  if {![file exists build/$level/$stage.odb]} {
-    fail "$level: no database build/$level/$stage.odb"
+set floorplan_db build/$level/floorplan.odb
+set placed_db build/$level/placed.odb
+set placed_stage "after placement"
+if {[info exists ::env(TGC_FLOORPLAN_DB)]} {
+  set floorplan_db $::env(TGC_FLOORPLAN_DB)
+}
+if {[info exists ::env(TGC_PLACED_DB)]} {
+  set placed_db $::env(TGC_PLACED_DB)
+  set placed_stage "in $placed_db"
+}
+foreach database [list $floorplan_db $placed_db] {
+  if {![file exists $database]} {
+    fail "$level: no database $database"
     exit 1
   }
 }
-set floorplan [[[odb::read_db [odb::dbDatabase_create] build/$level/floorplan.odb] getChip] getBlock]
-load_level $level build/$level/placed.odb slow
+set floorplan [[[odb::read_db [odb::dbDatabase_create] $floorplan_db] getChip] getBlock]
+load_level $level $placed_db slow
 read_sdc constraints/$level/func.sdc
 if {[info exists ::env(TGC_EDIT)]} {
   puts "Edit: $::env(TGC_EDIT)"
@@ -258,9 +271,9 @@ if {abs($sized - $target) > 1.0} {
   pass [format "$level utilization at the floorplan %.1f%% (target %s%%)" $sized $target]
 }
 if {$placed > $target + 10.0} {
-  fail [format "$level utilization after placement %.1f%%, more than 10 points over the target" $placed]
+  fail [format "$level utilization $placed_stage %.1f%%, more than 10 points over the target" $placed]
 } else {
-  pass [format "$level utilization after placement %.1f%%" $placed]
+  pass [format "$level utilization $placed_stage %.1f%%" $placed]
 }
 
 # outline

@@ -85,13 +85,18 @@ check-fanout-cases:
 # clock insertion through the hierarchy on the final layouts, with
 # sign-off's own parasitics, at the slow and fast corners
 .PHONY: check-insertion check-insertion-cases
+INSERTION_TILE_DB ?= $(BUILD)/tgc_tile/final.odb
+INSERTION_TILE_PARASITICS ?= $(BUILD)/signoff/tgc_tile/parasitics
+INSERTION_ENGINE_DB ?= $(BUILD)/tgc_engine/final.odb
+INSERTION_ENGINE_PARASITICS ?= $(BUILD)/signoff/tgc_engine/parasitics
+
 check-insertion:
 	mkdir -p $(CHECKS)/insertion
 	for corner in slow fast; do \
 	  name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
-	  TGC_DB=$(BUILD)/tgc_tile/final.odb TGC_CORNER=$$corner TGC_SPEF=$(BUILD)/signoff/tgc_tile/parasitics/$$name.spef \
+	  TGC_DB=$(INSERTION_TILE_DB) TGC_CORNER=$$corner TGC_SPEF=$(INSERTION_TILE_PARASITICS)/$$name.spef \
 	    $(CHECK_OPENROAD) -log $(CHECKS)/insertion/tgc_tile_$$corner.log flow/lib/tile_insertion.tcl || exit 1; \
-	  TGC_DB=$(BUILD)/tgc_engine/final.odb TGC_CORNER=$$corner TGC_PARASITICS=$(BUILD)/signoff/tgc_engine/parasitics/$$name.spef \
+	  TGC_DB=$(INSERTION_ENGINE_DB) TGC_CORNER=$$corner TGC_PARASITICS=$(INSERTION_ENGINE_PARASITICS)/$$name.spef \
 	    $(CHECK_OPENROAD) -log $(CHECKS)/insertion/tgc_engine_$$corner.log flow/lib/engine_insertion.tcl || exit 1; \
 	done
 

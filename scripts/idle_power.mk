@@ -6,8 +6,12 @@ POWER_ENGINE_ODB ?= $(BUILD)/tgc_engine/final.odb
 POWER_TILE_PARASITICS ?= $(BUILD)/signoff/tgc_tile/parasitics
 POWER_ENGINE_PARASITICS ?= $(BUILD)/signoff/tgc_engine/parasitics
 POWER_WORK ?= $(CHECKS)/power
+
+# The workload runs on the bench and RTL of designs/tgc_engine.json unless
+# POWER_DESIGN names another design description.
+POWER_DESIGN ?=
 POWER_INPUTS = --tile-odb $(POWER_TILE_ODB) --engine-odb $(POWER_ENGINE_ODB) \
-	--tile-parasitics $(POWER_TILE_PARASITICS) --engine-parasitics $(POWER_ENGINE_PARASITICS)
+	--tile-parasitics $(POWER_TILE_PARASITICS) --engine-parasitics $(POWER_ENGINE_PARASITICS)$(if $(POWER_DESIGN), --design $(POWER_DESIGN))
 
 # idle against full-load standard-cell power, from the workload run's windows
 check-idle-power:

@@ -238,6 +238,7 @@ def main():
     parser.add_argument("--engine-odb", required=True)
     parser.add_argument("--tile-parasitics", required=True, help="folder of the tile's CORNER.spef")
     parser.add_argument("--engine-parasitics", required=True, help="folder of the engine's CORNER.spef")
+    parser.add_argument("--design", default="designs/tgc_engine.json", help="design description of the RTL and bench")
     parser.add_argument("--work", required=True)
     parser.add_argument("--edit", help="sed script applied to the simulated netlist (a test case)")
     arguments = parser.parse_args()
@@ -247,6 +248,12 @@ def main():
     for path in (arguments.tile_odb, arguments.engine_odb):
         if not os.path.isfile(path):
             fail(f"no database {path}")
+    if not os.path.isfile(arguments.design):
+        fail(f"no design description {arguments.design}")
+    design = json.load(open(arguments.design))
+    for path in [*design["files"], *design["bench"]["files"]]:
+        if not os.path.isfile(path):
+            fail(f"no source {path} of {arguments.design}")
     for folder in (arguments.tile_parasitics, arguments.engine_parasitics):
         for corner in CORNERS:
             path = os.path.join(folder, f"{CORNER_NAMES[corner]}.spef")
@@ -287,7 +294,6 @@ def main():
 
     # The bench runs on the RTL and records its port inputs and outputs; the
     # replay drives the same inputs into the routed netlists and is traced.
-    design = json.load(open("designs/tgc_engine.json"))
     srams = [os.path.join(SRAM_MODELS, f"{SRAM}.v"), os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     builds = {
         "record": (["--top-module", "tgc_power_record"],

@@ -1,5 +1,6 @@
 # Scan chains of a placed database, traced from scan_in to scan_out, and its netlist
 #   TGC_DB=build/tgc_tile/placed.odb TGC_OUT=build/checks/scan/tgc_tile openroad -no_init -exit scripts/scan_shift.tcl
+# TGC_EDIT names a Tcl file sourced on the database first (a test case).
 
 set database $::env(TGC_DB)
 set output $::env(TGC_OUT)
@@ -9,6 +10,10 @@ if {![file exists $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
+if {[info exists ::env(TGC_EDIT)]} {
+  puts "scan_shift: applying $::env(TGC_EDIT)"
+  source $::env(TGC_EDIT)
+}
 file mkdir [file dirname $output]
 write_verilog $output.v
 
@@ -144,6 +149,20 @@ foreach inst [$block getInsts] {
 }
 if {$loose} {
   puts "scan_shift: FAIL, $loose scan flops on no chain"
+  incr failures
+}
+
+# every flip-flop a scan flop, since a plain one would pass the trace unseen
+set plain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^sg13g2_s?df} [$master getName]] && ![scan_flop $master]} {
+    if {$plain < 5} { puts "scan_shift: flip-flop [$inst getName] ([$master getName]) has no scan input" }
+    incr plain
+  }
+}
+if {$plain} {
+  puts "scan_shift: FAIL, $plain flip-flops without a scan input"
   incr failures
 }
 if {[info exists ::flop_lines]} {
