@@ -618,6 +618,51 @@ kit's TM2.bR spacing rule applies, and a project script measures that rule
 on the GDS. The 3% static drop is shared as 1.5% in a tile and 1.5% at the
 top, because the drops of the two levels add.
 
+Release 1.1 engineering change
+------------------------------
+
+Release 1.1 adds ``sum_clipped`` (see *Clipped output words*) to the
+released engine as an engineering change on its final database, the way a
+block that has gone to chip integration takes a late change. The 1.0 RTL,
+testbench, model and flow scripts stay as they are, so ``make signoff``
+still builds the 1.0 databases of both levels. The RTL, model and
+testbench changes are patches in ``eco/``, which make applies to a copy in
+``build/eco1/src``, and the tile does not change.
+
+The change is written once more against the 1.0 netlist, as a small module
+whose ports are 1.0 nets: the four tiles' clip checks on the output
+register, the flag with its clear, the twelfth status synchronizer, and
+the station's bit 13 with its term in the next state of
+``ring_out_data[13]``. In 1.0 that bit of a read's beat 3 was always zero,
+so the old next state only gains a term, and the equivalence check proves
+the result against a synthesis of the patched RTL. Synthesis maps the
+module to 76 cells, each tile's clip check on its own so that one wire a
+tile crosses the die. The ECO script ties each port to the net of the 1.0
+register that drives it, places every new cell at the middle of what it
+connects to, and legalises the new cells into the rows with every 1.0 cell
+locked, after the fillers are taken out. The new registers are scan
+flip-flops. The flag takes the clock leaf of ``sum_out_valid``, whose
+insertion matches the output register that launches into it, the ring
+registers take the nearest ring clock leaves with room under the clock
+fanout limit of 8, and each new register is linked into the chain of its
+domain beside the register that came before it. A 1.0 net that the new
+loads would take over 8 hands them to a tap buffer. Long new wires are
+buffered and new paths sized with every 1.0 cell held, and only the new
+nets and the 1.0 nets that gained or lost a pin are routed again.
+
+Its sign-off configuration includes the same locked limits, compares the
+netlist with the patched RTL and its synthesis, and freezes the 1.0
+engine's ports, pin shapes and order, outline and placement. Its own goals
+follow from the patch: no 1.0 cell moved, removed or resized, at most 101
+cells added (76 mapped, 17 buffers at one per 250 um on the wires from the
+clip checks of tiles 1 to 3 to the flag, which span about 845, 1,500 and
+2,155 um, and two more for each of the four registers, for a fanout tap
+on a full reset, scan enable or data net or a delay cell on its scan
+input),
+and at most 408 nets rerouted (the 101 cells' nets and the 103 1.0 nets
+that the logic reads, twice over, since the detailed router also moves
+about one neighbouring wire for each net it routes).
+
 Sign-off
 --------
 

@@ -76,3 +76,32 @@ reason = "station number strap, which must not change while ring_rst_n is high"
 [frozen]
 start = "build/tgc_engine/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ECO goals on the frozen figures. The patch maps to 76 cells on 76 new
+# nets and reads 103 1.0 nets. Its wires from the clip checks of tiles 1 to
+# 3 to the flag at the west end span about 845, 1,500 and 2,155 um, so one
+# buffer every 250 um gives 17. Each of the four new registers may need two
+# more, for a fanout tap on a full 1.0 reset, scan enable or data net or a
+# delay cell on its scan input: 8. The ECO routes the new cells' nets and the
+# 1.0 nets they read, at most 101 + 103; the detailed router also moves
+# about one neighbouring wire for each net it routes (0.77 in trials D and
+# E), so twice that is allowed.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 101
+
+[[goal]]
+figure = "nets_rerouted"
+max = 408
