@@ -154,6 +154,56 @@ Figures
      - ``workload``: 2,800 cycles between lines while the ring writes, the
        idle window
 
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the bench, model and cases of 1.0 and changes them by
+patches (``eco/tb.patch``, ``eco/model.patch``), which make applies to a copy
+in ``build/eco1/src``. The patched generator writes its cases to
+``tests/cases/eco1/``. Every ``STATUS`` read that the model expects carries
+bit 13, so ``saturation`` now expects ``0x2001`` where 1.0 read ``0x0001``,
+and a flag clear writes ``0x3F00``. Sign-off takes at most twelve bench
+runs and 1.0 uses all twelve, so the flag's own checks run at the end of
+``saturation``, on the patch that run leaves active:
+
+* sums of 32766 and -32767 on every tile, which must not set the flag, and
+  sums exactly at full scale without saturating (a constant 896 at depth
+  293 gives 32767, and -750 at depth 350 gives -32768), which must;
+* each tile saturating alone, high and low;
+* ``0x2000`` clearing bit 13 alone, ``0xDFFF`` clearing the other flags and
+  leaving it, and writes with bit 13 set to other registers, to
+  ``RING_STATUS`` and to another station, which must not clear it;
+* a clipped word held on the port with ``sum_out_valid`` low after a clear;
+* a clipped word swept across a clear one core cycle a step (24 steps) and
+  across a read (29 steps), each step a whole number of core cycles, with
+  fixed outcomes at both ends of each sweep, so that the outcome switches
+  once between two neighbouring steps;
+* two ring resets, with the flag set and clear, and four core resets in
+  mid-line one core cycle apart against clipped words.
+
+A monitor in the bench judges every ``STATUS`` read whose timing the
+specification decides, from what the ports show (clipped words, the beat 3
+of each clear, core resets and the read's beat 2). In ``saturation`` it
+judged 139 of 189 reads and left the others, where the read meets a change
+inside the window that the specification leaves open. The patched bench
+failed on the 1.0 RTL (first error at 101,795.5 ns, ``STATUS 00000001: bit
+13 clear, but a word clipped at 76461.4 ns after a clear``) and passes on
+the patched RTL. With the patched bench, the default mutant draw of
+sign-off killed 29 of 30 and 17 of 20 control mutants, the four survivors
+being the 1.0 ones listed below, and coverage was 100% of lines (428) and
+99.3% of branches (148 of 149). That draw put no mutant in the new logic.
+Seed 1 drew one, a bit of the ``0x8000`` compare, which ``saturation``
+caught. 29 mutants of the new logic made by hand were all caught but one,
+which *Release 1.1* under *Mutants* answers.
+
+Weaknesses: the one-core-cycle steps rest on the bench's 1 ps rounding of
+the core period (7.272 ns) and a ring period of exactly 40 ns. A probe bound
+into the RTL outside the bench (not committed) showed step 7 of 24 of the
+clear sweep landing the clear and the set in one core cycle, with the flag
+left set. Every read placed right after a clear already showed the clear,
+since the RTL makes a clear visible by the earliest read, so the outcome in
+which such a read still shows the flag was never seen.
+
 Mutants
 -------
 

@@ -84,8 +84,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # more, for a fanout tap on a full 1.0 reset, scan enable or data net or a
 # delay cell on its scan input: 8. The ECO routes the new cells' nets and the
 # 1.0 nets they read, at most 101 + 103; the detailed router also moves
-# about one neighbouring wire for each net it routes (0.77 in trials D and
-# E), so twice that is allowed.
+# about one neighbouring wire for each net it routes (0.67 to 0.80 in trials D to
+# F), so twice that is allowed.
 [[goal]]
 figure = "cells_moved"
 max = 0
