@@ -459,13 +459,13 @@ foreach net [$block getNets] {
   if {[dict exists $base_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
 # The clip checks of tiles 1 to 3 sit above their columns, up to 2 mm from
-# the flag at the west end, so new wires longer than 300 um get buffers
+# the flag at the west end, so new wires longer than 250 um get buffers
 # whatever their slew, and slews and loads keep 20% in hand. Routed wires
-# came out longer than the placement's estimate (trial C lost 1.4 ns on the
-# flag's path at sign-off), so setup keeps 1 ns.
+# came out slower than the placement's estimate, by 1.4 ns on the flag's
+# path in trial C and 1.3 ns in trials D and E, so setup keeps 2 ns.
 estimate_parasitics -placement
-repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 1.0 -skip_pin_swap -verbose
+repair_design -max_wire_length 250 -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 2.0 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # The held marks come off again, so that later stages see the 1.0 database.
