@@ -5,7 +5,8 @@ The engine is delivered as one hard block, ``tgc_engine``, which the chip
 places eight times. It contains four copies of the hardened ``tgc_tile`` and
 eight SRAMs, all inside its own outline, and the chip sees only the engine's
 ports, supplies and views. Both levels are signed off, and every figure
-below is from run S2, the clean sign-off run. The tables marked as
+below is from run S2, the clean sign-off run of release 1.0, except in
+*Release 1.1*, whose figures are from run S4. The tables marked as
 generated are rewritten by ``make integration-tables`` from the database,
 the sign-off reports and the model check.
 
@@ -257,6 +258,38 @@ The SRAMs' BIST ports are tied off inside the engine (every ``A_BIST_*``
 input at 0), with ``A_DLY`` at 1 and the byte mask at all ones, so the chip
 has no BIST access to them and no pin to tie. Scan is the engine's only
 test access.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one sticky core flag, ``sum_clipped``, as ``STATUS`` bit
+13 (*Geyserite-TGC interface*, ``STATUS``). It is set when an output word
+with ``sum_out_valid`` high has a sum at -32768 or 32767, and cleared by a
+core reset or by writing ``0x0000_2000`` to ``STATUS``. Nothing else
+changes at the engine's boundary: the ports, pins, outline, supply pins
+and port budgets are 1.0's, the sums keep their latency of 13 cycles, and
+the chip sees the same abstract. The host's use of the flag is in
+*Geyserite-TGC interface*, Host sequence.
+
+``make handoff-eco1`` builds the 1.1 views from the ECO's database of run
+S4 into ``build/eco1/handoff/tgc_engine/``, with the same file names as
+above and the 1.0 tile's views beside them.
+
+=====================================  ================  ================
+Figure                                 1.0 (S2)          1.1 (S4)
+=====================================  ================  ================
+``core_clk`` mean arrival, slow        3.407 ns          3.407 ns
+``core_clk`` mean arrival, fast        1.496 ns          1.496 ns
+``ring_clk`` mean arrival, slow        0.853 ns          0.860 ns
+``ring_clk`` mean arrival, fast        0.374 ns          0.376 ns
+static drop, ``VSS``                   1.58 mV           1.58 mV
+model check                            104 within 20 ps  104 within 20 ps
+=====================================  ================  ================
+
+The ring clock's mean arrival moved by up to 7 ps because three ring
+registers were added on existing leaves. The chip clocks the ring with the
+1.1 figure when it uses the 1.1 views. Both releases are signed off, and
+the chip may take either; their views must not be mixed.
 
 Open checks
 -----------

@@ -1,13 +1,82 @@
+Releases
+========
+
+The Geyserite-TGC engine has two releases. Release 1.0 is the engine as
+signed off in run S2. Release 1.1 adds the sticky flag ``sum_clipped``
+(``STATUS`` bit 13, *Geyserite-TGC engine specification*, Clipped output
+words) as an engineering change on 1.0's final engine database. The tile is
+the same in both, and 1.0 keeps building unchanged beside 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit that carries this file. Its layouts come from
+run S4, one ``make signoff`` from a clean checkout of commit ``d542999``
+(``runs/S3_S4_clean_signoff.rst``), which rebuilt both 1.0 levels to the bit
+as in S2 and then ran the ECO (``flow/tgc_engine/eco1.tcl``) on the 1.0
+engine.
+
+==================================  ======================  ======================
+Figure                              1.0 (S2)                1.1 (S4)
+==================================  ======================  ======================
+sign-off, tgc_tile                  SIGNOFF PASS            SIGNOFF PASS (1.0 tile)
+sign-off, tgc_engine                SIGNOFF PASS            SIGNOFF PASS
+sign-off, tgc_engine_eco1                                   SIGNOFF PASS
+setup, slow corner, func            +0.109 ns               +0.059 ns
+setup of the new flag's path                                +0.783 ns
+setup, slow corner, shift           +0.467 ns               +0.470 ns
+hold, fast corner                   +0.028 ns               +0.014 ns
+clock pin slew, typical             132.8 ps                131.9 ps
+clock insertion, slow and fast      4.335 and 1.969 ns      4.346 and 1.973 ns
+idle power, typical                 9.9% (8.59 of 87.14     9.9% (8.62 of 87.19
+                                    mW)                     mW)
+static IR drop                      0.132%                  0.132%
+wire length                         1,169,978 um            1,186,432 um
+flat timing, func, setup and hold   +0.109 and +0.028 ns    +0.059 and +0.014 ns
+==================================  ======================  ======================
+
+Every figure is sign-off's or the project's own check's on the layouts of
+the run named. The 1.1 engine's worst setup and hold are 1.0 paths in the
+line control (a zone-table entry into ``bank_valid``, and one into
+``zone_end_current``), which moved by some tens of picoseconds because the
+ECO's router moved 134 neighbouring wires, although no 1.0 cell changed.
+The project's own checks all passed on the 1.1 layout: flat timing in both
+modes at both corners, insertion, idle power, fanout, the floorplan and
+scan order, scan shift through every chain (2,881 flip-flops in chain 0
+and 150 in chain 4, one and three more than 1.0), four-state reset on the
+patched RTL, its synthesis and the routed netlist, TM2.bR, and the rule
+check of the flag.
+
+The change itself, against 1.0: 98 cells added (76 from the patch's
+synthesis, 17 wire buffers, 3 fanout taps and 2 delay cells, with 13
+antenna diodes from routing), none moved, removed or resized, and 334 nets
+rerouted, within the ECO's own goals of 101 and 408. The new registers are
+``sum_clipped`` on core chain 0 and three ring registers on chain 4. The
+ports, pins, outline and abstract are 1.0's. ``signoff run --release`` on
+the ECO configuration of the S4 layout gave SIGNOFF PASS, 32 passed, the
+record and the eleven goals included (``build/signoff/release_engine_eco1``).
+
+Hand-off views of 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco1`` writes the 1.1 views to ``build/eco1/handoff/`` from
+the S4 ECO database, with the same files as 1.0 below. The tile's views
+are 1.0's, and the engine's abstract is byte for byte 1.0's. ``make
+check-model-eco1`` passed on them in S4: 104 comparisons within 20 ps or
+explained, as for 1.0.
+
 Release 1.0
-===========
+-----------
 
-Release 1.0 of the Geyserite-TGC engine is the commit that carries this
-file. Both levels are signed off. The layouts come from run S2, one
-``make signoff`` from a clean checkout of commit ``da0e27e``
-(``runs/S2_clean_signoff.rst``), and every view below was built from them.
+Release 1.0 was first described at commit ``77364ce``. Both levels are
+signed off.
+The layouts come from run S2, one ``make signoff`` from a clean checkout of
+commit ``da0e27e`` (``runs/S2_clean_signoff.rst``), and every view below was
+built from them. ``make signoff`` at later commits rebuilds them to the bit
+(run S4).
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 ==========  ===================  ==========================================
 Level       Verdict in run S2    Worst figures
@@ -34,8 +103,8 @@ no clone needed, the floorplan and scan order, scan shift through every
 chain of both levels, four-state reset on the RTL and the netlist, TM2.bR,
 and idle power at 9.9% of full load at the typical corner.
 
-Hand-off views
---------------
+Hand-off views of 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes them to ``build/handoff/`` from the S2 databases.
 Each is named in ``doc/integration.rst`` with the run and commit that made
@@ -60,7 +129,7 @@ the routed wire on ``core_rst_n`` (``scripts/model_check.toml``). Only the
 engine's models are compared, not the tile's.
 
 Changes since the first full pass
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The tile's slope pins moved to its north edge under the SRAM outputs and
   its scan outputs to its east edge, and each engine chain now runs through

@@ -188,10 +188,11 @@ judged 139 of 189 reads and left the others, where the read meets a change
 inside the window that the specification leaves open. The patched bench
 failed on the 1.0 RTL (first error at 101,795.5 ns, ``STATUS 00000001: bit
 13 clear, but a word clipped at 76461.4 ns after a clear``) and passes on
-the patched RTL. With the patched bench, the default mutant draw of
-sign-off killed 29 of 30 and 17 of 20 control mutants, the four survivors
-being the 1.0 ones listed below, and coverage was 100% of lines (428) and
-99.3% of branches (148 of 149). That draw put no mutant in the new logic.
+the patched RTL. In run S4, sign-off's default mutant draw on the patched
+RTL and bench killed 29 of 30 and 17 of 20 control mutants, the four
+survivors being the 1.0 ones listed below, and coverage was 100% of lines
+(428) and 99.3% of branches (148 of 149). That draw put no mutant in the
+new logic.
 Seed 1 drew one, a bit of the ``0x8000`` compare, which ``saturation``
 caught. 29 mutants of the new logic made by hand were all caught but one,
 which *Release 1.1* under *Mutants* answers.

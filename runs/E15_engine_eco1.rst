@@ -59,15 +59,19 @@ New wires are buffered every 300 um, slews and loads keep 20%, and setup
 keeps 1 ns on the estimate.
 
 E17 (trial D) passed every physical check: setup +0.050 ns, on the flag's
-path from ``sum_out_data[55]``, and hold +0.016 ns. The ECO's own estimate
-had put a hold miss of -0.046 ns on the flag's scan input, whose
-predecessor ``sum_out_data[8]`` is clocked 0.29 ns earlier at the fast
-corner, on a 1.0 net that the resizer may not touch. E18 (trial E) adds
-delay cells in front of such a scan input itself, two here, and gave
-SIGNOFF FAIL on the record row alone (no run had been recorded yet):
-setup +0.037 ns on the flag, hold +0.019 ns. The routed path showed why the
-estimate had been 1.3 ns too kind: a ``nand4_1`` drove 83 fF with 1.50 ns
-of slew.
+path from ``sum_out_data[55]``, and hold +0.016 ns. The routed path showed
+why the estimate had been 1.3 ns too kind: a ``nand4_1`` drove 83 fF with
+1.50 ns of slew. The ECO's own estimate had put a hold miss of -0.046 ns on
+the flag's scan input, whose predecessor ``sum_out_data[8]`` is clocked
+0.29 ns earlier at the fast corner, on a 1.0 net that the resizer may not
+touch, so trial E adds delay cells in front of such a scan input itself
+(two here). E18 is not that trial. Trial E was first run with only the tap
+order changed, and that run's database was finished and signed off before
+the second run, with the delay cells, overwrote its routed database: E18's
+figures (setup +0.037 ns on the flag, hold +0.019 ns, SIGNOFF FAIL on the
+record row alone) are those of the first run, and its netlist has no delay
+cell. The second run was never signed off as a trial. The clean run S3 ran
+it and missed setup by 0.024 ns on the same flag path.
 
 E19 (trial F) buffers new wires every 250 um and keeps 2 ns of setup on the
 estimate. The flag's path rose to +0.783 ns and is no longer the engine's
@@ -78,18 +82,20 @@ worst. Its sign-off failed on the record row alone::
     ERROR record       0 of 1 items passed
     SIGNOFF FAIL tgc_engine_eco1 (not signed off): 31 passed; failed: record
 
-The clean run S3 runs this script.
+Trial F's settings were committed only after the clean run S3 had started
+from commit ``d03d6a3``, so S3 ran trial E's, and the clean run S4 runs
+trial F's (``runs/S3_S4_clean_signoff.rst``).
 
-=====  =======  ==========  ==========  ===========  ===========  =====  ========  ========
-Run    Trial    Setup (ns)  Hold (ns)   Flag setup   Cells added  Nets   Wire (um)  Verdict
-=====  =======  ==========  ==========  ===========  ===========  =====  ========  ========
-S2     1.0      +0.109      +0.028                                       1,169,978  PASS
-E15    A        (opens)                              95                  1,175,252  FAIL
-E16    C        -0.135      +0.018      -0.135       84           334    1,186,510  FAIL
-E17    D        +0.050      +0.016      +0.050       90           345    1,186,982  FAIL (1.0 bench)
-E18    E        +0.037      +0.019      +0.037       90           344    1,186,328  record only
-E19    F        +0.059      +0.014      +0.783       98           334    1,186,432  record only
-=====  =======  ==========  ==========  ===========  ===========  =====  ========  ========
+===  ======  ==========  =========  ==========  ===========  ====  =========  ================
+Run  Trial   Setup (ns)  Hold (ns)  Flag setup  Cells added  Nets  Wire (um)  Verdict
+===  ======  ==========  =========  ==========  ===========  ====  =========  ================
+S2   1.0     +0.109      +0.028                                    1,169,978  PASS
+E15  A       (opens)                            95                 1,175,252  FAIL
+E16  C       -0.135      +0.018     -0.135      84           334   1,186,510  FAIL
+E17  D       +0.050      +0.016     +0.050      90           345   1,186,982  FAIL (1.0 bench)
+E18  E, 1st  +0.037      +0.019     +0.037      90           344   1,186,328  record only
+E19  F       +0.059      +0.014     +0.783      98           334   1,186,432  record only
+===  ======  ==========  =========  ==========  ===========  ====  =========  ================
 
 Setup is the worst at the slow corner in functional mode, hold the worst at
 any corner, both from sign-off with extracted parasitics. Cells added and
@@ -132,6 +138,7 @@ Not checked here
 ----------------
 
 The trials ran sign-off only. The project's own checks ran once on E18's
-layout before the clean run (flat timing, floorplan and scan, four-state,
+layout before the clean runs (flat timing, floorplan and scan, four-state,
 scan shift, TM2.bR, fanout, idle power, insertion, the rule check and the
-1.1 views), and all passed; run S3 records them on its own layout.
+1.1 views), and all passed. The clean runs record them on their own
+layouts.

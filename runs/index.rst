@@ -8,32 +8,43 @@ placement estimates. Hold is reported but not yet repaired at placement.
 Area is the utilization of the core (at the top, outside the tile
 footprints). Overflow and DRC count need routing and are blank until then.
 
-=====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
-Run    Level       Stage        WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC  Area        Record
-=====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
-T1     tgc_tile    placement    0.000        0.000      +0.122                    60.9%       `T1 <T1_tile_place.rst>`_
-T2     tgc_tile    sign-off     +1.256       0.000      +0.026     0         0    67.2%       `T2 <T2_tile_route.rst>`_
-T3     tgc_tile    sign-off     +0.217       0.000      +0.050     0         0    66.1%       `T3 <T3_tile_clock_area.rst>`_
-T4     tgc_tile    sign-off     +1.305       0.000      +0.047     0         0    64.7%       `T4 <T4_tile_signoff.rst>`_
-E1     tgc_engine  placement    -0.433       -1.136     -0.554                                `E1, E2 <E1_engine_place.rst>`_
-E2     tgc_engine  placement    0.000        0.000      -0.555                    54.0%       `E1, E2 <E1_engine_place.rst>`_
-E3     tgc_engine  global rt.   +0.35                              0                             `E3 <E3_engine_clock_tree.rst>`_
-E4     tgc_engine  sign-off     -0.257                  -0.111     0         0    84.9% all   `E4 <E4_engine_routed.rst>`_
-E5     tgc_engine  sign-off     -0.135                  -0.132     0         0                `E5 <E5_engine_leaf_balance.rst>`_
-E6     tgc_engine  ECO 1        +0.518                  +0.041     0         0                `E6, E7 <E6_engine_eco.rst>`_
-E7     tgc_engine  ECO 2        +0.392                  +0.012     0         0    85.0% all   `E6, E7 <E6_engine_eco.rst>`_
-E8     tgc_engine  ECO 3        -0.980                  -0.234     0         0                `E6 to E8 <E6_engine_eco.rst>`_
-T5     tgc_tile    sign-off     +0.901       0.000      +0.045     0         0    64.7%       `T5, T6 <T5_tile_pins.rst>`_
-T6     tgc_tile    routed                                          0                             `T5, T6 <T5_tile_pins.rst>`_
-E9     tgc_engine  global rt.                                      >0                            `E9 <E9_engine_sram_registers.rst>`_
-E10    tgc_engine  ECO 2 trial  +0.063                  +0.047     0         0                `E9, E10 <E9_engine_sram_registers.rst>`_
-T7     tgc_tile    sign-off     +0.900       0.000      +0.045     0         0    64.6%       `S1 <S1_clean_signoff.rst>`_
-E11    tgc_engine  sign-off     -0.196                  -0.090     0         0    85.1% all   `S1 <S1_clean_signoff.rst>`_
-E12    tgc_engine  ECO 2 trial  -0.026                  +0.026     0         0                `E12, E13 <E12_engine_eco_fix.rst>`_
-E13    tgc_engine  ECO 2 trial  +0.109                  +0.028     0         0                `E12, E13 <E12_engine_eco_fix.rst>`_
-T8     tgc_tile    sign-off     +0.900       0.000      +0.045     0         0    64.6%       `S2 <S2_clean_signoff.rst>`_
-E14    tgc_engine  sign-off     +0.109                  +0.028     0         0    85.1% all   `S2 <S2_clean_signoff.rst>`_
-=====  ==========  ===========  ===========  =========  =========  ========  ===  ==========  ===========================
+=====  ==========  =============  ===========  =========  =========  ========  ===  ==========  =========================================
+Run    Level       Stage          WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC  Area        Record
+=====  ==========  =============  ===========  =========  =========  ========  ===  ==========  =========================================
+T1     tgc_tile    placement      0.000        0.000      +0.122                    60.9%       `T1 <T1_tile_place.rst>`_
+T2     tgc_tile    sign-off       +1.256       0.000      +0.026     0         0    67.2%       `T2 <T2_tile_route.rst>`_
+T3     tgc_tile    sign-off       +0.217       0.000      +0.050     0         0    66.1%       `T3 <T3_tile_clock_area.rst>`_
+T4     tgc_tile    sign-off       +1.305       0.000      +0.047     0         0    64.7%       `T4 <T4_tile_signoff.rst>`_
+E1     tgc_engine  placement      -0.433       -1.136     -0.554                                `E1, E2 <E1_engine_place.rst>`_
+E2     tgc_engine  placement      0.000        0.000      -0.555                    54.0%       `E1, E2 <E1_engine_place.rst>`_
+E3     tgc_engine  global rt.     +0.35                              0                          `E3 <E3_engine_clock_tree.rst>`_
+E4     tgc_engine  sign-off       -0.257                  -0.111     0         0    84.9% all   `E4 <E4_engine_routed.rst>`_
+E5     tgc_engine  sign-off       -0.135                  -0.132     0         0                `E5 <E5_engine_leaf_balance.rst>`_
+E6     tgc_engine  ECO 1          +0.518                  +0.041     0         0                `E6, E7 <E6_engine_eco.rst>`_
+E7     tgc_engine  ECO 2          +0.392                  +0.012     0         0    85.0% all   `E6, E7 <E6_engine_eco.rst>`_
+E8     tgc_engine  ECO 3          -0.980                  -0.234     0         0                `E6 to E8 <E6_engine_eco.rst>`_
+T5     tgc_tile    sign-off       +0.901       0.000      +0.045     0         0    64.7%       `T5, T6 <T5_tile_pins.rst>`_
+T6     tgc_tile    routed                                            0                          `T5, T6 <T5_tile_pins.rst>`_
+E9     tgc_engine  global rt.                                        >0                         `E9 <E9_engine_sram_registers.rst>`_
+E10    tgc_engine  ECO 2 trial    +0.063                  +0.047     0         0                `E9, E10 <E9_engine_sram_registers.rst>`_
+T7     tgc_tile    sign-off       +0.900       0.000      +0.045     0         0    64.6%       `S1 <S1_clean_signoff.rst>`_
+E11    tgc_engine  sign-off       -0.196                  -0.090     0         0    85.1% all   `S1 <S1_clean_signoff.rst>`_
+E12    tgc_engine  ECO 2 trial    -0.026                  +0.026     0         0                `E12, E13 <E12_engine_eco_fix.rst>`_
+E13    tgc_engine  ECO 2 trial    +0.109                  +0.028     0         0                `E12, E13 <E12_engine_eco_fix.rst>`_
+T8     tgc_tile    sign-off       +0.900       0.000      +0.045     0         0    64.6%       `S2 <S2_clean_signoff.rst>`_
+E14    tgc_engine  sign-off       +0.109                  +0.028     0         0    85.1% all   `S2 <S2_clean_signoff.rst>`_
+E15    tgc_engine  1.1 ECO trial  (opens)                                                       `E15 to E19 <E15_engine_eco1.rst>`_
+E16    tgc_engine  1.1 ECO trial  -0.135                  +0.018     0         0                `E15 to E19 <E15_engine_eco1.rst>`_
+E17    tgc_engine  1.1 ECO trial  +0.050                  +0.016     0         0                `E15 to E19 <E15_engine_eco1.rst>`_
+E18    tgc_engine  1.1 ECO trial  +0.037                  +0.019     0         0                `E15 to E19 <E15_engine_eco1.rst>`_
+E19    tgc_engine  1.1 ECO trial  +0.059                  +0.014     0         0    85.2% all   `E15 to E19 <E15_engine_eco1.rst>`_
+T9     tgc_tile    sign-off       +0.900       0.000      +0.045     0         0    64.6%       `S3 <S3_S4_clean_signoff.rst>`_
+E20    tgc_engine  sign-off       +0.109                  +0.028     0         0    85.1% all   `S3 <S3_S4_clean_signoff.rst>`_
+E21    tgc_engine  1.1 sign-off   -0.024                  +0.020     0         0    85.2% all   `S3 <S3_S4_clean_signoff.rst>`_
+T10    tgc_tile    sign-off       +0.900       0.000      +0.045     0         0    64.6%       `S4 <S3_S4_clean_signoff.rst>`_
+E22    tgc_engine  sign-off       +0.109                  +0.028     0         0    85.1% all   `S4 <S3_S4_clean_signoff.rst>`_
+E23    tgc_engine  1.1 sign-off   +0.059                  +0.014     0         0    85.2% all   `S4 <S3_S4_clean_signoff.rst>`_
+=====  ==========  =============  ===========  =========  =========  ========  ===  ==========  =========================================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
 the clock is met. At placement the worst slack is positive in T1 (+1.323 ns)
@@ -54,3 +65,11 @@ not read for E3 to E7 (sign-off reports the worst slack). T1, E1 and E2 are
 made by ``make engine-place`` at 8 threads and repeat to the picosecond. The
 back-end runs use the targets of each level's ``backend.mk``, at 6 threads
 for the tile and 5 for the engine. The pictures are in ``pictures/``.
+
+E15 to E19 are trials of the release 1.1 ECO on S2's final engine
+database, each judged by a whole sign-off run of the ECO's configuration.
+E18 is the first run of trial E (its record says why). T9, E20 and E21 are
+the levels of the clean run S3, in which the ECO (E21) missed setup by
+0.024 ns on the new flag's path. T10, E22 and E23 are those of the clean run
+S4, and all three gave SIGNOFF PASS. The 1.0 levels of S3 and S4 repeat S2
+to the bit.

@@ -20,6 +20,27 @@ tgc_engine,setup_slack_ns,0.109295
 tgc_engine,synth_cells,6947
 tgc_engine,timed_endpoints,12660
 tgc_engine,wire_length_um,1.16998e+06
+tgc_engine_eco1,bench_element_samples_per_cycle,16
+tgc_engine_eco1,bench_idle_end_ns,231264
+tgc_engine_eco1,bench_idle_start_ns,210902
+tgc_engine_eco1,bench_latency_cycles,13
+tgc_engine_eco1,bench_load_end_ns,185974
+tgc_engine_eco1,bench_load_start_ns,171430
+tgc_engine_eco1,cell_area_um2,280154
+tgc_engine_eco1,core_area_um2,3.10861e+06
+tgc_engine_eco1,die_area_um2,3.19274e+06
+tgc_engine_eco1,die_aspect,2.22362
+tgc_engine_eco1,excepted_endpoints,290
+tgc_engine_eco1,exceptions,16
+tgc_engine_eco1,hold_slack_ns,0.013652
+tgc_engine_eco1,latency_spread_cycles,0
+tgc_engine_eco1,max_delays_ns,57.9908
+tgc_engine_eco1,period_ns,7.2727
+tgc_engine_eco1,power_mw,35.7827
+tgc_engine_eco1,setup_slack_ns,0.058575
+tgc_engine_eco1,synth_cells,7128
+tgc_engine_eco1,timed_endpoints,12682
+tgc_engine_eco1,wire_length_um,1.18643e+06
 tgc_tile,bench_element_samples_per_cycle,16
 tgc_tile,bench_idle_end_ns,231264
 tgc_tile,bench_idle_start_ns,210902

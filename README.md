@@ -13,43 +13,59 @@ the output registers and a 25 MHz register ring.
 The engine of run S2 after routing and its two ECO rounds: four tiles in
 one row at the bottom, drawn as their abstracts, each with its two SRAMs
 above it, and the top's cells and wires in the bands around them. The
-routed tile is in `runs/pictures/tgc_tile_routed.png`.
+routed tile is in `runs/pictures/tgc_tile_routed.png`, and the release 1.1
+engine in `runs/pictures/tgc_engine_eco1_routed.png`.
 
-**Status: signed off at both levels.** In run S2, one uninterrupted `make
-signoff` from a clean checkout of commit `da0e27e`
-(`runs/S2_clean_signoff.rst`), the tile (`tgc_tile`) and the engine
-(`tgc_engine`) both gave SIGNOFF PASS, and every check of the project's own
-passed on the same layouts. `signoff/pending` is empty.
+**Status: release 1.1 signed off at every level.** In run S4, one
+uninterrupted `make signoff` from a clean checkout of commit `d542999`
+(`runs/S3_S4_clean_signoff.rst`), the tile (`tgc_tile`), the 1.0 engine
+(`tgc_engine`) and the release 1.1 ECO on it (`tgc_engine_eco1`) all gave
+SIGNOFF PASS, and every check of the project's own passed on the same
+layouts. `signoff/pending` is empty.
 
-RTL freeze is declared at commit `9a41eca`, and no RTL change was made
-since.
+Release 1.1 adds a sticky flag, `sum_clipped` (`STATUS` bit 13), which is
+set when an output word has a sum at -32768 or 32767. It is built as an
+engineering change on the 1.0 engine's final database: the 1.0 RTL, bench,
+model and flow are unchanged and still build the 1.0 layouts to the bit,
+the change is a patch in `eco/` and a script on the database
+(`flow/tgc_engine/eco1.tcl`), and no 1.0 cell moved, was removed or was
+resized. Release 1.0 is the S2 engine (`doc/release.rst`).
+
+RTL freeze of 1.0 is declared at commit `9a41eca`, and the 1.0 RTL has not
+changed since. The 1.1 RTL is the 1.0 RTL with `eco/rtl.patch`.
 
 ## Targets
 
-Figures are from run S2, the build from an empty `build/` at commit
-`da0e27e`, unless the source says otherwise. The bench figures hold at
-every commit since `9a41eca`.
+Release 1.0 figures are from run S2, the build from an empty `build/` at
+commit `da0e27e`; run S4 rebuilt both 1.0 levels to the bit and gave the
+same figures. Release 1.1 figures are from run S4 at commit `d542999`; the commits after
+it change only documents and run records.
+The bench figures hold at every commit since `9a41eca`, and with the 1.1
+patches.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | 16 element-samples a cycle | 16.0 | bench `workload` |
-| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | bench; gatesim |
-| Core clock, slow corner with OCV, tile | 7.2727 ns | +0.900 ns setup, +0.045 ns hold (fast) | S2, SIGNOFF PASS |
-| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.109 ns setup, +0.028 ns hold (fast); shift +0.467 ns setup | S2, SIGNOFF PASS |
-| Flat timing across the hierarchy | no negative slack | setup +0.109 ns (func) and +0.202 ns (shift), hold +0.028 ns | S2, `make check-flat` |
-| Stage balance | spread at most 1.5 ns | 1.261 ns on the routed tile | S2, `make tile-stage-balance` |
-| Fanout after placement | at most 24 | 24 (tile), 16 (engine); the clone stage kept no clone, every candidate listed | S2, `make check-fanout`, `doc/clones.rst` |
-| Idle power against full load | at most 15% | 9.9% (8.59 of 87.14 mW, typical corner; 9.8% slow, 9.9% fast), routed netlists of both levels with sign-off's parasitics and the built trees, SRAMs excluded | S2, `make check-idle-power` |
-| Clock insertion through the hierarchy | at most 4.6 ns | 4.335 ns latest at the slow corner, 1.969 ns at the fast | S2, `make check-insertion` |
-| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um (3,192,740 um2), 2.22, one row | S2, goals pass |
-| Tile outline | at most 493,300 um2 | 629.76 x 782.46 um (492,762 um2) | S2, goals pass |
-| Utilization | tile 59%, top 53% | 58.8% and 52.7% at the floorplan | `make check-floorplan` |
-| Channels between tiles | at most 25 um | 24.96 um, no rows | `make check-floorplan` |
-| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check | S2 |
-| Static IR drop | 1.5% a level | tile 0.018%, engine 0.132% | S2 sign-off |
-| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um | S2, `make check-tm2` |
-| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells, top 6,486 | S2 sign-off |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, engine PASS | S2 |
+| Target | Limit | 1.0 (S2) | 1.1 (S4) | Source |
+|---|---|---|---|---|
+| Throughput | 16 element-samples a cycle | 16.0 | 16.0 | bench `workload` |
+| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs | bench; gatesim |
+| Core clock, slow corner with OCV, tile | 7.2727 ns | +0.900 ns setup, +0.045 ns hold (fast) | the 1.0 tile | sign-off |
+| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.109 ns setup, +0.028 ns hold (fast); shift +0.467 ns | +0.059 ns setup, +0.014 ns hold (fast); shift +0.470 ns; the new flag's path +0.783 ns | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +0.109 ns (func), +0.202 ns (shift), hold +0.028 ns | setup +0.059 ns (func), +0.202 ns (shift), hold +0.014 ns | `make check-flat`, `check-flat-eco1` |
+| Stage balance | spread at most 1.5 ns | 1.261 ns on the routed tile | the 1.0 tile | `make tile-stage-balance` |
+| Fanout after placement | at most 24 | 24 (tile), 16 (engine); no clone kept, every candidate listed | 20 on the ECO database | `make check-fanout`, `check-fanout-eco1`, `doc/clones.rst` |
+| Idle power against full load | at most 15% | 9.9% (8.59 of 87.14 mW, typical; 9.8% slow, 9.9% fast) | 9.9% (8.62 of 87.19 mW, typical; 9.8% slow, 9.9% fast) | `make check-idle-power`, `check-idle-power-eco1` |
+| Clock insertion through the hierarchy | at most 4.6 ns | 4.335 ns slow, 1.969 ns fast | 4.346 ns slow, 1.973 ns fast | `make check-insertion`, `check-insertion-eco1` |
+| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um (3,192,740 um2), 2.22, one row | the same, frozen | goals |
+| Tile outline | at most 493,300 um2 | 629.76 x 782.46 um (492,762 um2) | the 1.0 tile | goals |
+| Utilization | tile 59%, top 53% | 58.8% and 52.7% at the floorplan | 59.4% of the top on the final database | `make check-floorplan` |
+| Channels between tiles | at most 25 um | 24.96 um, no rows | the same | `make check-floorplan` |
+| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check | the same | sign-off |
+| Static IR drop | 1.5% a level | tile 0.018%, engine 0.132% | engine 0.132% | sign-off |
+| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um | widest 4.0 um | `make check-tm2`, `check-tm2-eco1` |
+| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells, top 6,486 | top 6,655 in the patched synthesis | sign-off |
+| ECO: cells moved, removed, resized | 0 | | 0, 0, 0 | frozen figures |
+| ECO: cells added | at most 101, from the patch | | 98 | frozen figures |
+| ECO: nets rerouted | at most 408, from the patch | | 334 | frozen figures |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, engine PASS | tile, engine and ECO PASS | S2, S4 |
 
 ## Closed and open
 
@@ -74,6 +90,20 @@ hundreds of nets round the SRAM stacks and made every layout worse.
 Release 1.0 (`doc/release.rst`) is built from the S2 layouts, and `signoff
 run --release` on them gave SIGNOFF PASS at both levels.
 
+Release 1.1 closed: the specification change and its review
+(`doc/design_review.rst`, RV-1 to RV-7), the RTL, bench and model patches
+(the bench fails on the 1.0 RTL and passes on the patched one), a rule check
+of the flag for the one case that no port shows (`make eco1-proofs`), the
+ECO script and its own sign-off configuration with a frozen table and goals
+derived from the patch, the project's checks and the hand-off views on the
+ECO layout (`scripts/eco1_checks.mk`), and CI's bench run on the ECO
+configuration. Trials E15 to E19 (`runs/E15_engine_eco1.rst`) found and
+fixed the ECO's misses. Clean run S3 rebuilt 1.0 to the bit but ran the
+ECO with earlier settings and missed setup by 0.024 ns on the flag's path;
+S4, with trial F's settings, passed. `signoff run --release` on
+the ECO configuration of the S4 layout gave SIGNOFF PASS (32 passed, the
+record included).
+
 Open, and known weaknesses:
 
 * The engine's slope wire grew (17,049 to 37,356 um) after the slope pins
@@ -86,6 +116,22 @@ Open, and known weaknesses:
   slope-write and shadow-clock proofs assume tile pin rules that are proved
   on tile 0's slope fetch only, and two assumptions at the ring bridge that
   are not proved (`doc/verification.rst`).
+* The ECO holds every 1.0 cell, but the detailed router moved 134
+  neighbouring 1.0 wires while it cleared its own violations, so 1.0 paths
+  moved by some tens of picoseconds: the engine's worst setup is +0.059 ns
+  in 1.1 against +0.109 ns in 1.0 (a zone-table entry into `bank_valid`),
+  and hold +0.014 ns against +0.028 ns (into `zone_end_current`).
+* The ECO's placement estimate read the flag's routed path 1.3 to 1.4 ns
+  too kindly, so the ECO keeps 2 ns of setup on its own paths; the margin
+  rests on those trials, not on a model of the router.
+* The release 1.1 bench judges the flag through `STATUS` reads only. A read
+  placed right after a clear never showed the old value, and a clear and a
+  set in one core cycle cannot be told apart at the ports; that rule is
+  proved on the sum output unit alone (`make eco1-proofs`), without the
+  line control's decode or the bridge.
+* On the ECO layout the four-state check shows `STATUS` known after reset
+  but does not check that bit 13 reads 0, and the idle-power workload never
+  sets the flag.
 
 ## Building and testing
 
@@ -99,18 +145,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the tile and
-`--only lock,design,bench,coverage,mutants` on the engine, takes the tile
+It applies the release 1.1 patches to a copy of the sources, runs `signoff
+run --only lock,design,bench,mutants` on the tile,
+`--only lock,design,bench,coverage,mutants` on the engine and `--only
+lock,design,bench` on the release 1.1 configuration, takes the tile
 through global placement with the flow's checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), places
 both levels, runs the floorplan and scan check with its bad cases, and runs
 `signoff run --early` on the tile's placed database and the engine's
 synthesized netlist.
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS,
-the `signoff` command at each level with `--record`, the project's own
-checks, the hand-off views and their model check; 1 hour 47 minutes in
-run S2), `make engine-fix` (the targeted ECO round),
+Other targets: `make signoff` (both levels from a clean checkout to GDS
+and the release 1.1 ECO on the engine, the `signoff` command at each level
+and on the ECO with `--record`, the project's own checks, the hand-off
+views and their model check of 1.0 and of 1.1; 2 hours 3 minutes in run
+S4), `make eco1-final` (the ECO on the 1.0 engine), `make check-eco1`,
+`make handoff-eco1` and `make check-model-eco1` (the checks and views of
+1.1), `make eco1-proofs` (the rule check of the new flag),
+`make engine-fix` (the targeted ECO round),
 `make tile-views`, `make engine-final`, `make handoff`, `make check-model`,
 `make mutant-proofs` (formal runs for the surviving mutants, outside CI),
 `make check-floorplan`, and the project's own checks in `scripts/checks.mk`
@@ -124,7 +176,8 @@ the committed files.
 |---|---|
 | `doc/` | specification, interface, design review, verification, clones, integration notes |
 | `rtl/` | Verilog, one module per file |
-| `tb/`, `model/`, `tests/cases/` | engine testbench, reference model and its generated cases |
+| `eco/` | release 1.1: the RTL, bench and model patches and the make rules of the ECO |
+| `tb/`, `model/`, `tests/cases/` | engine testbench, reference model and its generated cases (release 1.1 cases in `tests/cases/eco1/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl by level, shared Tcl in `flow/lib/` |
 | `signoff/` | sign-off configurations and the locked limits |
