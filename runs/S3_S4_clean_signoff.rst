@@ -91,6 +91,11 @@ against the 200 that the ECO routed), and the line control's zone-table
 paths moved by some tens of picoseconds with them. Insertion grew by 11 ps
 at the slow corner, from the four sinks added to existing leaves.
 
+After the run, ``make check-eco1-cases`` on S4's build saw each of its bad
+inputs fail as it must: a plain flip-flop in a chain (``scan_shift: FAIL,
+1 flip-flops without a scan input``), a missing ECO database and one newer
+than its sign-off run (``eco1: FAIL``).
+
 What was not run: stage balance is the 1.0 tile's, which the ECO does not
 touch. The ECO's fanout check counts antenna diodes as sinks, which is
 stricter than sign-off. The four-state bench checks that ``STATUS`` is known
