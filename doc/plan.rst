@@ -874,6 +874,139 @@ between lines at the typical corner (63.13 and 1.99 mW slow, 93.33 and
 registers and logic stayed where they were; between lines the top's core
 clock tree went from 6.12 to 1.02 mW (``runs/S8_clean_signoff.rst``).
 
+Spare cells
+-----------
+
+Up to release 1.2 neither level has spare cells, so every change after
+tape-out needs new base masks. From release 1.3 both levels carry groups of
+spare cells, so that a later fix can be made in the metal and via layers
+alone. Function, interface, latency and every other target stay as in
+release 1.2.
+
+The group
+~~~~~~~~~
+
+Each group is the same mix of kit cells, chosen for what a late fix
+usually needs: a gate or two in a cone, a polarity change, a buffer on a
+long or heavily loaded net, a register and a clock gate.
+
+=====================  =====  ======================================================
+Cell                   Count  Use in a fix
+=====================  =====  ======================================================
+``sg13g2_inv_1``       2      polarity, or a pair as a buffer
+``sg13g2_nand2_1``     1      two-input gating
+``sg13g2_nor2_1``      1      two-input gating
+``sg13g2_a21oi_1``     1      AND-OR term
+``sg13g2_o21ai_1``     1      OR-AND term
+``sg13g2_mux2_1``      1      select, or a hold path
+``sg13g2_xor2_1``      1      compare, parity
+``sg13g2_xnor2_1``     1      compare, parity
+``sg13g2_buf_2``       1      short net, hold
+``sg13g2_buf_8``       1      long net, or a net at the fanout limit
+``sg13g2_sdfrbpq_1``   1      the design's only register kind, scan and reset
+``sg13g2_slgcp_1``     1      the design's clock gate
+``sg13g2_tielo``       2      ties of the group's spare inputs
+=====================  =====  ======================================================
+
+A group has 13 spares and two tie cells in four rows, 18.72 x 15.12 um,
+with 232.2 um2 of cells. Every spare input is tied low through one of the
+group's own tie cells (13 and 16 loads, under the fanout limit of 24), and
+every spare output is left open, so a metal change can free any pin from
+its tie and connect it. A spare register has its clock, data, scan input,
+scan enable and reset all tied low. With its reset held active it keeps a
+known 0, draws no clock power and toggles nothing, so the four-state check
+sees it known after reset. It is on no scan chain. The scan checks leave
+out a spare register whose scan input is still on its group's tie net, and
+the flow check accepts unclocked registers only when they are spares with
+their clock on a tie net.
+
+On a clock leaf instead, each spare register would cost about 1.9 uW at
+full load (the top's register clock power of run S4 over its registers),
+and between lines too on an ungated leaf, about 0.25 mW an engine for its
+133 spare registers. It would also join the tree's balancing and the hold
+repair. A fix that uses a spare register must therefore route a clock leaf,
+a reset and, for test coverage, a scan connection to it in the same metal
+change.
+
+Every instance and net of a group is named ``spare_g<NN>_...`` (the spares
+``spare_g<NN>_<kind>_<k>``, the ties ``spare_g<NN>_tie0`` and ``_tie1`` on
+``spare_g<NN>_lo0`` and ``_lo1``), the one prefix by which sign-off's
+failure lines, the project's checks and the metal-only stage tell them
+apart.
+
+Placement
+~~~~~~~~~
+
+Every standard cell of a level must lie within 150 um (Manhattan, centre to
+centre) of a free spare of each kind. The groups are placed at the end of
+the floorplan stage, FIRM, before global placement and the clock tree, so
+no design cell is moved by them later. All spares but the registers are
+dont_touch, so that buffer removal and repair leave them alone. A dont_touch
+register stops the clock tree builder, and no step of the flow removes a
+register. Groups stand only in rows, never in the channels between tiles,
+which have none.
+
+The tile's groups stand on a staggered grid: centres 130 um apart in y and
+260 um apart in x, every other line shifted by 130 um, which puts every
+point of the core within 130 um of a group's centre. At the engine the rows
+form thin bands round the tiles and SRAM stacks, where such a grid put 43
+groups in the rows and needed 30 more, 1.5% of the core. There the groups
+are placed by a cover instead, which sweeps each band from west to east and
+puts the next group where it reaches the most row sites still out of reach.
+Both levels then measure the reach of each kind from every row site, every
+5 um, and keep it within 147 um.
+
+Two strips of the engine's rows get no group. The rows east of the last
+SRAM stack are 15 um wide, narrower than a group, and those beside the tile
+row at both die edges are 20 um wide and up to 780 um long. Both are now
+blocked for placement, the strips beside the tile row except for 100 um at
+each end, which the band groups reach. Run S8 had 300 cells there, mostly
+the last slope fetch's capture registers and multiplexers near its SRAMs,
+and global placement puts them in band M instead.
+
+Trial placements on the floorplans of run S8 gave:
+
+==========  ======  =====  =========  ================  =============  ==============
+Level       Groups  Cells  Area, um2  Share of the core  Reach, um      At floorplan
+==========  ======  =====  =========  ================  =============  ==============
+tgc_tile    21      315    4,877      1.02%             138.1          58.8 -> 59.8%
+tgc_engine  49      735    11,380     1.00%             145.9          52.9 -> 53.9%
+==========  ======  =====  =========  ================  =============  ==============
+
+The engine's share is of its core outside the tile footprints, as its
+utilization is counted. Each level stays inside the floorplan check's one
+point of its target (59% and 53%), and the tile's outline, fixed by its
+area goal, does not grow.
+
+A project check (``make check-spares``) measures the reach on the placed
+and the final database of each level: for each kind, the largest distance
+from a design cell to the nearest free spare of that kind, which must not
+exceed 150 um. It writes each level's table of spares (instance, kind,
+place), which the integration notes include.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix maps each new gate onto the nearest free spare of its kind, frees
+the spare's inputs from the tie net and routes only the nets it touched.
+It may change these layers and no others:
+
+==========  =====================================================
+Level       Layers
+==========  =====================================================
+tgc_tile    Metal1 to Metal5, Via1 to Via4
+tgc_engine  Metal1 to Metal5, TopMetal1, TopMetal2, Via1 to Via4,
+            TopVia1, TopVia2
+==========  =====================================================
+
+The signal routing of both levels starts on Metal2, and the spares' pins
+are on Metal1, so a reconnection needs an access point on the pin and room
+on Metal2 and Metal3 above the group. The groups are placed before the
+design, so the placer packs design cells round them at its own density, and
+the router has no reserve of free tracks near a group. What the trial on
+the 1.3 engine showed about reach, pin access and routing is recorded
+below.
+
 Release 1.1 engineering change
 ------------------------------
 
