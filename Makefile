@@ -23,7 +23,8 @@ check_flow = for mode in func shift; do \
 	    $(OPENROAD) -log $(BUILD)/$(1)/check_$(3)_$$mode.log flow/lib/check_flow.tcl || exit 1; \
 	done
 FLOW_SETUP = flow/lib/common.mk flow/lib/flow_sdc.tcl
-FLOORPLAN_LIB = flow/lib/outline.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/pins.tcl flow/lib/check_grid.tcl
+FLOORPLAN_LIB = flow/lib/outline.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/pins.tcl flow/lib/check_grid.tcl \
+	flow/lib/spares.tcl
 CHECK_LIB = flow/lib/check_flow.tcl flow/lib/check_grid.tcl flow/lib/session.tcl
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-abstract engine-synth engine-floorplan engine-place
@@ -153,6 +154,10 @@ check-flow-cases:
 	  $(OPENROAD) -log $(BUILD)/tgc_tile/check_flow_bad.log flow/lib/check_flow.tcl
 	grep -q "FLW-0930" $(BUILD)/tgc_tile/check_flow_bad.log
 	grep -q "FLW-0931" $(BUILD)/tgc_tile/check_flow_bad.log
+	! TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb TGC_MODE=func TGC_STAGE=placed \
+	  TGC_SDC_FILE=tests/cases/flow_check_unclocked_tile.sdc \
+	  $(OPENROAD) -log $(BUILD)/tgc_tile/check_flow_unclocked.log flow/lib/check_flow.tcl
+	grep -q "FLW-0932" $(BUILD)/tgc_tile/check_flow_unclocked.log
 
 check-floorplan-cases:
 	! TGC_LEVEL=tgc_tile TGC_EDIT=tests/cases/floorplan_bad_tile.tcl \

@@ -185,14 +185,20 @@ proc check_chains {level settings} {
     }
   }
   set missed 0
+  set spares 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [[$inst getMaster] isBlock] || [regexp {_clone\d+$} [$inst getName]]} continue
+    set scan_data [[$inst findITerm SCD] getNet]
+    if {[string match spare_g* [$inst getName]] && $scan_data ne "NULL" && [string match spare_g* [$scan_data getName]]} {
+      incr spares
+      continue
+    }
     if {![dict exists $seen [$inst getName]] || [dict get $seen [$inst getName]] != 1} { incr missed }
   }
   if {$missed} {
     fail "$level scan: $missed scan flops on no chain or on several"
   } else {
-    pass "$level scan: every scan flop on one chain"
+    pass "$level scan: every scan flop on one chain, $spares spare flops with tied scan input left out"
   }
 }
 

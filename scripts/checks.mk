@@ -17,8 +17,8 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
 .PHONY: check-tm2 check-tm2-cases
 .PHONY: check-fanout check-fanout-cases
 
-check-own: check-xprop check-lockstep check-scan check-tm2 check-fanout check-idle-power check-insertion
-check-own-cases: check-xprop-cases check-lockstep-cases power-breakdown-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases check-insertion-cases check-clone-cases
+check-own: check-xprop check-lockstep check-scan check-tm2 check-fanout check-idle-power check-insertion check-spares
+check-own-cases: check-xprop-cases check-lockstep-cases power-breakdown-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases check-insertion-cases check-clone-cases check-spares-cases
 
 # four-state reset simulation, RTL and netlists
 check-xprop:
@@ -127,3 +127,26 @@ check-clone-cases:
 	  $(CHECK_OPENROAD) -log $(CHECKS)/clone/forced.log flow/lib/clone.tcl > /dev/null
 	grep -q "^clone: FAIL, 1 data nets over 24 sinks" $(CHECKS)/clone/forced.log
 	test ! -e $(CHECKS)/clone/forced.odb
+
+# reach of the free spare cells on the placed and the final database of
+# each level, with the table of each level's spares
+.PHONY: check-spares check-spares-cases
+spare_reach = TGC_LEVEL=$(1) TGC_DB=$(BUILD)/$(1)/$(2).odb TGC_TABLE=$(CHECKS)/spares/$(1)_$(2).tsv \
+	$(CHECK_OPENROAD) -log $(CHECKS)/spares/$(1)_$(2).log scripts/spare_reach.tcl
+
+check-spares:
+	mkdir -p $(CHECKS)/spares
+	status=0; \
+	for level in tgc_tile tgc_engine; do for stage in placed final; do \
+	  $(call spare_reach,$$level,$$stage) > /dev/null || status=1; \
+	  grep "^spare_reach: \(PASS\|FAIL\)" $(CHECKS)/spares/$${level}_$$stage.log; \
+	done; done; \
+	exit $$status
+
+# the check seen failing on the tile with the group nearest its centre taken out
+check-spares-cases:
+	mkdir -p $(CHECKS)/spares
+	! TGC_LEVEL=tgc_tile TGC_DB=$(BUILD)/tgc_tile/final.odb TGC_EDIT=tests/cases/spare_reach_group_removed.tcl \
+	  $(CHECK_OPENROAD) -log $(CHECKS)/spares/tgc_tile_group_removed.log scripts/spare_reach.tcl > /dev/null
+	grep -q "^spare_reach: edit removed spare_g[0-9]*, 15 cells" $(CHECKS)/spares/tgc_tile_group_removed.log
+	grep -q "^spare_reach: FAIL sdfrbpq_1 .* farthest cell [12][0-9][0-9]\.[0-9] um away" $(CHECKS)/spares/tgc_tile_group_removed.log

@@ -68,6 +68,7 @@ BREAKDOWN_ROWS = {
                ("ring_station", "ring station (u_ring_station)"),
                ("reset_sync", "reset synchronizers"),
                ("engine_other", "shared nets and antenna diodes"),
+               ("spares", "spare cells (spare_g*)"),
                ("trunk", "clock trunk to the tile root gates"),
                ("core_clock", "core clock tree above the gates"),
                ("ring_clock", "ring clock tree")),
@@ -78,7 +79,8 @@ BREAKDOWN_ROWS = {
              ("control", "tile control (u_control)"),
              ("root_gate", "root clock gate"),
              ("tile_clock", "clock tree above the gates"),
-             ("tile_other", "shared nets, scan buffers, diodes")),
+             ("tile_other", "shared nets, scan buffers, diodes"),
+             ("spares", "spare cells (spare_g*)")),
 }
 
 BREAKDOWN_CLASSES = (("register_clock", "reg. clock"), ("register_data", "reg. data"),
@@ -411,7 +413,8 @@ def write_breakdown(results, target, power, expected_cells, windows, activities,
             placed[how] = placed.get(how, 0) + 1
     ways = {"name": "by the unit in their names", "cone": "by the registers that they reach",
             "fanin": "by the unit that drives them", "shared": "to a shared row",
-            "tie": "by the lane stage that drives them, after a tie", "unresolved": "by default after a tie both ways"}
+            "tie": "by the lane stage that drives them, after a tie", "unresolved": "by default after a tie both ways",
+            "spare": "as spare cells"}
     for how in placed:
         if how not in ways:
             fail(f"logic cells placed in an unknown way, {how}")

@@ -128,6 +128,17 @@ proc clock_source {name} {
   return $source
 }
 
+# Spare cells (release 1.3) form a row of their own at each level. Their
+# inputs are tied, so a spare register's power goes by the registers'
+# classes and every other spare's by logic.
+foreach name $names {
+  if {[string match spare_g* $local_name($name)]} {
+    set row($name) spares
+    set class($name) [expr {$cell_group($name) eq "registers" ? "registers" : "logic"}]
+    set placed_by($name) spare
+  }
+}
+
 # Clock cells: a gate belongs to its unit, a buffer below a gate to that
 # gate's unit, and a buffer on a level's root tree to a shared row. The top
 # clock gate (release 1.2) and the tree below it, down to the units' gates,
@@ -136,7 +147,7 @@ set top_gate u_top_gate/u_cell
 foreach name $names {
   set level $cell_level($name)
   set group $cell_group($name)
-  if {$group ni {trunk root_gate clock_tree}} {
+  if {$group ni {trunk root_gate clock_tree} || [info exists row($name)]} {
     continue
   }
   if {[is_gate $name] && $level eq "engine" && $name eq $top_gate} {
@@ -173,6 +184,7 @@ foreach name $names {
 
 # registers, SRAMs and antenna diodes
 foreach name $names {
+  if {[info exists row($name)]} continue
   switch $cell_group($name) {
     registers {
       set row($name) [named_row $name]
@@ -271,7 +283,7 @@ proc lane_stage {reached} {
 # buffer) to the shared row.
 set decided {}
 foreach name $names {
-  if {$cell_group($name) ne "logic"} {
+  if {$cell_group($name) ne "logic" || [info exists row($name)]} {
     continue
   }
   set class($name) logic

@@ -141,8 +141,14 @@ foreach port $scan_ins {
 
 # every scan flop on a chain
 set loose 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[scan_flop [$inst getMaster]] && ![dict exists $on_chain [$inst getName]]} {
+    set scan_data [[$inst findITerm SCD] getNet]
+    if {[string match spare_g* [$inst getName]] && $scan_data ne "NULL" && [string match spare_g* [$scan_data getName]]} {
+      incr spares
+      continue
+    }
     if {$loose < 5} { puts "scan_shift: scan flop [$inst getName] is on no chain" }
     incr loose
   }
@@ -151,6 +157,7 @@ if {$loose} {
   puts "scan_shift: FAIL, $loose scan flops on no chain"
   incr failures
 }
+puts "scan_shift: $spares spare flops with their scan input tied are on no chain"
 
 # every flip-flop a scan flop, since a plain one would pass the trace unseen
 set plain 0

@@ -40,7 +40,27 @@ if {[regexp {There (is|are) (\d+) unconstrained endpoint} $text -> verb count]} 
   utl::warn FLW 931 "$count unconstrained endpoints in $mode mode (see $report)."
   incr failures
 }
-if {[regexp {unclocked register} $text]} {
+# Spare registers have their clock tied low, and only those may go unclocked.
+if {[regexp {There (is|are) (\d+) unclocked register/latch pin[s]?\.\n((?:  \S+\n)*)} $text -> verb count listed]} {
+  set others {}
+  foreach pin [split [string trim $listed] \n] {
+    set pin [string trim $pin]
+    set spare 0
+    if {[regexp {^(spare_g\d+)_sdfrbpq_1_\d+/CLK$} $pin -> group]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [string match ${group}_lo* [[$iterm getNet] getName]]} {
+        set spare 1
+      }
+    }
+    if {!$spare} { lappend others $pin }
+  }
+  if {[llength $others] || [llength [split [string trim $listed] \n]] != $count} {
+    utl::warn FLW 932 "Registers without a clock in $mode mode (see $report)."
+    incr failures
+  } else {
+    utl::info FLW 1110 "$count spare registers with their clock tied, in $mode mode."
+  }
+} elseif {[regexp {unclocked register} $text]} {
   utl::warn FLW 932 "Registers without a clock in $mode mode (see $report)."
   incr failures
 }

@@ -31,6 +31,14 @@ export MAKE_TRACKS = $(FLOW_LIB)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LIB)/check_grid.tcl
+# spare groups
+# Every row site must lie within 147 um of a spare of each kind, 3 um inside
+# the 150 um limit for the 5 um between the sample points. TGC_SPARE_PITCH
+# is set by each level.
+export TGC_SPARE_REACH = 150
+export TGC_SPARE_MARGIN = 3
+export TGC_SPARE_STEP = 5
+export TGC_SPARE_CANDIDATE_STEP = 10
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl

@@ -28,7 +28,12 @@ set limit [expr {[info exists ::env(TGC_LIMIT_NS)] ? $::env(TGC_LIMIT_NS) : 2.0}
 # late and early arrival at each flip-flop
 set late {}
 set early {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match spare_g* [get_full_name $pin]] && [string match spare_g* [get_full_name [$pin net]]]} {
+    incr spares
+    continue
+  }
   set max [get_property $pin arrival_max_rise]
   set min [get_property $pin arrival_min_rise]
   if {$max eq "" || $min eq "" || abs($max) > 1e10} {
@@ -53,7 +58,7 @@ set min_early [tcl::mathfunc::min {*}$early]
 puts "tile_insertion: database $database, $parasitics, $corner corner, func mode, 5% derates"
 puts [format "tile_insertion: %d flip-flops, late arrival min %.3f mean %.3f max %.3f ns, skew %.3f ns, earliest early arrival %.3f ns" \
   $count $min_late $mean $max_late [expr {$max_late - $min_late}] $min_early]
-puts "tile_insertion: first $first, last $last"
+puts "tile_insertion: first $first, last $last, $spares spare flops with a tied clock left out"
 report_clock_latency -clocks core_clk -digits 3
 if {$max_late > $limit} {
   puts [format "tile_insertion: FAIL, latest arrival %.3f ns is over the limit of %.3f ns" $max_late $limit]

@@ -35,6 +35,12 @@ export TGC_SCAN_CHAINS = core_clk:0,1,2,3 ring_clk:4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
+# spare groups
+# The engine's rows form thin bands round the tiles and SRAMs, where a
+# staggered grid of 130 um needed 73 groups (1.5% of the core). The groups
+# are placed by the cover alone, 49 of them.
+export TGC_SPARE_PITCH = 0
+
 # threads
 # The engine's back end shares the machine, so every stage runs at five
 # threads whatever the caller passes.

@@ -98,6 +98,30 @@ foreach sram $srams {
     [expr {double([$box xMax]) / $dbu + $sram_halo}] [expr {double([$box yMax]) / $dbu + $sram_halo}]
 }
 
+# Spare groups must reach every cell, and the narrow rows at the east and
+# west edges would need groups of their own. The rows east of the last
+# column's SRAM stack (15 um wide, narrower than a group) are kept free, and
+# so are those beside the tile row (20 um) except for 100 um at each end,
+# which the groups of the bands reach.
+set east_x 0
+set stack_bottom {}
+set stack_top {}
+foreach sram $srams {
+  set box [[lindex $sram 2] getBBox]
+  set east_x [expr {max($east_x, [$box xMax])}]
+  set stack_bottom [expr {$stack_bottom eq "" ? [$box yMin] : min($stack_bottom, [$box yMin])}]
+  set stack_top [expr {$stack_top eq "" ? [$box yMax] : max($stack_top, [$box yMax])}]
+}
+hard_blockage [expr {double($east_x) / $dbu + $sram_halo}] [expr {double($stack_bottom) / $dbu - $sram_halo}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double($stack_top) / $dbu + $sram_halo}]
+set first_tile [[lindex $tiles 0] getBBox]
+set last_tile [[lindex $tiles end] getBBox]
+set strip_bottom [expr {$tile_y + 100}]
+set strip_top [expr {$tile_y + $tile_height - 100}]
+hard_blockage $core_x $strip_bottom [expr {double([$first_tile xMin]) / $dbu - $tile_halo}] $strip_top
+hard_blockage [expr {double([$last_tile xMax]) / $dbu + $tile_halo}] $strip_bottom \
+  [expr {double([$core xMax]) / $dbu}] $strip_top
+
 # SRAM registers
 # Each SRAM's input registers stand in the rows in front of its pins, each
 # near its own pin's column.
@@ -172,3 +196,7 @@ place_edge_pins west Metal3 $west [expr {$tile_y + $tile_height + 10}] [expr {$c
 # top clock gate
 source $::env(TGC_LEVEL_DIR)/top_gate.tcl
 place_top_gate
+
+# spare groups
+source $::env(TGC_FLOW_LIB)/spares.tcl
+place_spares

@@ -17,6 +17,10 @@ export TGC_SCAN_CHAINS = core_clk:0,1,2,3
 # tile's east edge, and the slope pins face its data outputs.
 export TGC_SRAM_WIDTH = 416.64
 
+# spare groups
+# A staggered grid of 130 um reaches the whole core with 21 groups.
+export TGC_SPARE_PITCH = 130
+
 # repair
 # With buf_2 leaves the routed tile's hold fell from +0.045 to +0.020 ns at
 # the fast corner (trial T12), so repair keeps 0.08 ns instead of 0.05 to hold

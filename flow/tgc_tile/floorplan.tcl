@@ -37,3 +37,7 @@ place_edge_pins north Metal4 \
 place_edge_pins west Metal3 [concat [port_names scan_enable] [port_names scan_in*]] \
   [expr {0.45 * $height}] [expr {0.55 * $height}]
 place_edge_pins east Metal3 [port_names scan_out*] [expr {0.45 * $height}] [expr {0.55 * $height}]
+
+# spare groups
+source $::env(TGC_FLOW_LIB)/spares.tcl
+place_spares
