@@ -150,3 +150,19 @@ check-spares-cases:
 	  $(CHECK_OPENROAD) -log $(CHECKS)/spares/tgc_tile_group_removed.log scripts/spare_reach.tcl > /dev/null
 	grep -q "^spare_reach: edit removed spare_g[0-9]*, 15 cells" $(CHECKS)/spares/tgc_tile_group_removed.log
 	grep -q "^spare_reach: FAIL sdfrbpq_1 .* farthest cell [12][0-9][0-9]\.[0-9] um away" $(CHECKS)/spares/tgc_tile_group_removed.log
+
+# routed pictures with the spare groups marked, from the pictures' DEFs and
+# the final databases' spare tables
+.PHONY: spare-pictures
+PICTURE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+spare-pictures:
+	$(CHECK_PYTHON) scripts/layout_picture.py $(BUILD)/pictures/tgc_tile_routed.def \
+	  --lef $(PICTURE_PLATFORM)/lef/sg13g2_tech.lef --lef $(PICTURE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --gds $(PICTURE_PLATFORM)/gds/sg13g2_stdcell.gds --layers $(PICTURE_PLATFORM)/sg13g2.lyp --width 900 \
+	  --mark $(CHECKS)/spares/tgc_tile_final.tsv --mark-size 24 --out runs/pictures/tgc_tile_spares.png
+	$(CHECK_PYTHON) scripts/layout_picture.py $(BUILD)/pictures/tgc_engine_routed.def \
+	  --lef $(PICTURE_PLATFORM)/lef/sg13g2_tech.lef --lef $(PICTURE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --lef $(BUILD)/sram/$(SRAM).lef --lef $(BUILD)/tgc_tile/tgc_tile.lef \
+	  --gds $(PICTURE_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(BUILD)/sram/$(SRAM).gds \
+	  --layers $(PICTURE_PLATFORM)/sg13g2.lyp --mark $(CHECKS)/spares/tgc_engine_final.tsv --mark-size 40 \
+	  --out runs/pictures/tgc_engine_spares.png

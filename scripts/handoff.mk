@@ -122,4 +122,5 @@ integration-tables: scripts/integration_pins.tcl scripts/integration_tables.py
 	grep -q "^integration_pins: [0-9]* pins, each in the abstract" $(HANDOFF)/integration_pins.log
 	python3 scripts/integration_tables.py --doc doc/integration.rst --pins $(HANDOFF)/tgc_engine_pins.tsv \
 	  --engine-report $(HANDOFF_ENGINE_REPORT) --tile-report $(HANDOFF_TILE_REPORT) --pending signoff/pending \
-	  --model-check $(MODEL_CHECK) --engine-run $(INTEGRATION_RUN) --engine-commit $(INTEGRATION_COMMIT)
+	  --model-check $(MODEL_CHECK) --engine-run $(INTEGRATION_RUN) --engine-commit $(INTEGRATION_COMMIT) \
+	  --spares $(BUILD)/checks/spares --spare-tables doc/spare_tables.rst
