@@ -477,6 +477,14 @@ proc place_spares {} {
   set margin [expr {round($::env(TGC_SPARE_MARGIN) * $dbu)}]
   set ::spares::groups {}
   set core [$block getCoreArea]
+
+  # The tapcell step cuts the rows under the macros later, but it leaves a
+  # row whole once it holds a placed cell, and a group beside an SRAM stack
+  # would then keep rows and their Metal1 rails under the SRAMs. The rows are
+  # cut here first, the same way.
+  if {[llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]} {
+    cut_rows
+  }
   set rows [spares::row_table $block]
   spares::index_lines $rows [spares::occupied $block]
   # macros and blockages hold no design cell: the reach is not sampled there
