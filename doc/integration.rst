@@ -261,6 +261,28 @@ input at 0), with ``A_DLY`` at 1 and the byte mask at all ones, so the chip
 has no BIST access to them and no pin to tie. Scan is the engine's only
 test access.
 
+Spare cells
+-----------
+
+From release 1.3 both levels hold groups of spare cells for fixes in the
+metal and via layers alone (*Geyserite-TGC engine specification*, Spare
+cells). Each group has two inverters, a two-input NAND and NOR, an AND-OR
+and an OR-AND inverting gate, a two-input multiplexer, an XOR and an XNOR,
+``sg13g2_buf_2`` and ``sg13g2_buf_8``, a scan flip-flop
+(``sg13g2_sdfrbpq_1``) and a clock gate (``sg13g2_slgcp_1``), with every
+input tied low by the group's own ``sg13g2_tielo`` cells and every output
+open. They add nothing at the engine's boundary. Each tile's spares are
+inside its abstract, and only a change at the engine's level reaches the
+engine's own. A spare register is held in reset and is on no scan chain,
+so the chains and the pattern count are those of release 1.2.
+
+.. generated spares (scripts/integration_tables.py)
+
+.. end of generated spares
+
+Every spare with its kind and place is listed in *Spare cell tables* at the
+end of this document.
+
 Release 1.2
 -----------
 
@@ -336,3 +358,8 @@ is empty. Every check that sign-off noted as not made:
 The hand-off itself leaves open that the LEF abstract has no antenna
 values for the engine's inputs, as for the tile above, so the chip's router
 cannot judge antennas on nets into the engine.
+
+Spare cell tables
+-----------------
+
+.. include:: spare_tables.rst

@@ -138,7 +138,7 @@ check-spares:
 	mkdir -p $(CHECKS)/spares
 	status=0; \
 	for level in tgc_tile tgc_engine; do for stage in placed final; do \
-	  $(call spare_reach,$$level,$$stage) > /dev/null || status=1; \
+	  $(call spare_reach,$${level},$${stage}) > /dev/null || status=1; \
 	  grep "^spare_reach: \(PASS\|FAIL\)" $(CHECKS)/spares/$${level}_$$stage.log; \
 	done; done; \
 	exit $$status

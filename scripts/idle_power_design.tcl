@@ -121,6 +121,11 @@ foreach instance [sta::network_leaf_instances] {
       lappend pins $pin
     }
   }
+  # A clock gate is a state table, not a latch, to the tool, which counts a
+  # gate outside the clock network (a spare one) as logic.
+  if {$sequential && !$clock && [string match sg13g2_*lgcp_* [get_property $instance ref_name]]} {
+    set sequential 0
+  }
   # The tool puts a cell without outputs (an antenna diode) in its clock
   # group, so it gets a group of its own here.
   if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
