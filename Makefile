@@ -185,6 +185,7 @@ clean-flow:
 # back end of each level: clock tree, routing, GDS and views
 -include flow/tgc_tile/backend.mk
 -include flow/tgc_engine/backend.mk
+-include flow/metal_eco.mk
 
 # hand-off views of both levels for chip integration
 -include scripts/handoff.mk

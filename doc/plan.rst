@@ -987,25 +987,40 @@ place), which the integration notes include.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A fix maps each new gate onto the nearest free spare of its kind, frees
-the spare's inputs from the tie net and routes only the nets it touched.
-It may change these layers and no others:
+A fix is a gate-level patch: new gates of the spare kinds, their nets, and
+existing input pins moved to other nets. The metal-only stage
+(``flow/lib/metal_eco.tcl``, ``make metal-eco``) maps each new gate onto the
+free spare of its kind nearest to the pins it connects, within 150 um, and
+stops with a message, writing nothing, where no free spare within reach
+offers the kind. It frees the spare's inputs from the tie net, connects its
+pins and routes only the nets that gained or lost a pin, the tie net
+included, so that no old wire stays on a freed pin. It adds, moves, removes
+and resizes no cell, fill included, and it checks that itself.
 
-==========  =====================================================
-Level       Layers
-==========  =====================================================
-tgc_tile    Metal1 to Metal5, Via1 to Via4
-tgc_engine  Metal1 to Metal5, TopMetal1, TopMetal2, Via1 to Via4,
-            TopVia1, TopVia2
-==========  =====================================================
+The detailed router, run again on a routed level, also rewires neighbours
+of what it routes. A detailed route of the released tile with no change at
+all moved 237 nets. The stage therefore routes in a session of its own on a
+DEF of the changed level, in which every net it did not touch is a special
+net whose wires are fixed, and copies only the touched nets' new wires
+back. Every other wire stays as released, bit for bit.
 
-The signal routing of both levels starts on Metal2, and the spares' pins
-are on Metal1, so a reconnection needs an access point on the pin and room
-on Metal2 and Metal3 above the group. The groups are placed before the
-design, so the placer packs design cells round them at its own density, and
-the router has no reserve of free tracks near a group. What the trial on
-the 1.3 engine showed about reach, pin access and routing is recorded
-below.
+A change may use the layers below, and the sign-off configuration of a
+change holds the rest whole with the base layers:
+
+==========  ========================================  ====================================
+Level       Routed by the change                      Held whole
+==========  ========================================  ====================================
+tgc_tile    Metal2 to Metal4, Via1 to Via3, and the   Metal5 and Via4 (supply pins)
+            pins' Metal1
+tgc_engine  Metal2 to Metal5, Via1 to Via4, and the   TopMetal1, TopMetal2, TopVia1,
+            pins' Metal1                              TopVia2 (supply grid)
+==========  ========================================  ====================================
+
+The spares' pins are on Metal1 and the signal routing starts on Metal2, so
+a reconnection needs an access point on the pin and room on Metal2 and
+Metal3 above the group. The groups are placed before the design, the
+placer packs design cells round them at its own density, and no tracks are
+reserved near a group.
 
 Release 1.1 engineering change
 ------------------------------
@@ -1069,4 +1084,5 @@ through the hierarchy, flat timing, fanout after placement with the list of
 clones, idle power, utilization, channels and aspect, TM2.bR spacing, the
 scan shift through every chain and the four-state reset simulation. From
 release 1.2 they also cover the power targets of *Power* and the lockstep
-of the top clock gate (*Top clock gate*).
+of the top clock gate (*Top clock gate*), and from release 1.3 the reach of
+the spare cells (*Spare cells*).

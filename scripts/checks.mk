@@ -18,7 +18,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
 .PHONY: check-fanout check-fanout-cases
 
 check-own: check-xprop check-lockstep check-scan check-tm2 check-fanout check-idle-power check-insertion check-spares
-check-own-cases: check-xprop-cases check-lockstep-cases power-breakdown-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases check-insertion-cases check-clone-cases check-spares-cases
+check-own-cases: check-xprop-cases check-lockstep-cases power-breakdown-cases check-scan-cases check-tm2-cases check-fanout-cases check-idle-power-cases check-insertion-cases check-clone-cases check-spares-cases metal-eco-case
 
 # four-state reset simulation, RTL and netlists
 check-xprop:

@@ -1,0 +1,85 @@
+# Geyserite-TGC tile after a metal-only change on its spare cells
+include = "signoff/tgc_tile.limits.toml"
+design = "designs/tgc_tile.json"
+
+[files]
+synth = "build/tgc_tile/synth.v"
+odb = "build/flow/results/ihp-sg13g2/tgc_tile/metal_eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tgc_tile/metal_eco/6_final.gds"
+
+# the engine bench that tests the tile in place simulates the SRAMs too
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tgc_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tgc_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# Port budgets of the tile, derived from the engine's timing in the
+# specification (Tile port budgets). They are not locked.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+
+# line controls, clock enable and reset, decoded once and sent to all four tiles
+[[timing.port]]
+name = ["sample_valid", "sample_phase*", "zone_*", "clock_enable", "core_rst_n", "scan_enable"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Metal-only change on the spare cells (flow/lib/metal_eco.tcl): ports, pin
+# shapes and order, outline, every cell with the fill, and the logic up to
+# buffers stay as released. The change routes on Metal2 to Metal4 with the
+# pins' Metal1 and Via1 to Via3, and Metal5 with Via4, which carry the supply
+# pins, are held whole.
+[frozen]
+start = "build/tgc_tile/released.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "logic"]
+layers = ["Metal5", "Via4"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The scan enable split touches 3 nets: net1663, which gives two loads away,
+# the new scan_enable_far, and the tie net spare_g09_lo0, which lets go of
+# the buffer's input. The stage routes only the nets that the patch touches
+# and holds every other wire as released, so these 3 are all that may change.
+[[goal]]
+figure = "nets_rerouted"
+max = 3
