@@ -83,6 +83,15 @@ foreach macro $macros {
     utl::warn FLW 935 "Macro $name is off the manufacturing grid."
     incr failures
   }
+  # A row under a macro brings Metal1 rails over it (run S9).
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$box xMin] < [$row_box xMax] && [$row_box xMin] < [$box xMax] && [$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+      utl::warn FLW 1111 "Row [$row getName] runs under macro $name."
+      incr failures
+      break
+    }
+  }
   foreach other $macros {
     if {$other eq $macro} continue
     set box2 [$other getBBox]
