@@ -403,6 +403,14 @@ def write_breakdown(results, target, power, expected_cells, windows, activities,
             heading = f"{BREAKDOWN_TITLES[(level, window)]}, mW"
             text += [heading, "-" * len(heading), ""]
             text += rst_table(["unit", "cells", *(title for _, title in shown), "total"], body)
+    spare_power = []
+    for level in BREAKDOWN_ROWS:
+        for window in windows:
+            value = sum(value for (other, at, row, _), value in sums.items()
+                        if other == window and at == level and row == "spares")
+            spare_power.append(f"{1e6 * value:.3f} uW {BREAKDOWN_TITLES[(level, window)][0].lower()}"
+                               f"{BREAKDOWN_TITLES[(level, window)][1:]}")
+    text += ["The spare cells draw " + ", ".join(spare_power) + ".", ""]
     if len(shown) < len(BREAKDOWN_CLASSES):
         text += [f"The antenna diodes draw at most {1e6 * diodes:.3f} uW in any level and window, so their column is "
                  "left out. They stay in the shared rows and in the totals.", ""]
@@ -502,7 +510,7 @@ def write_breakdown(results, target, power, expected_cells, windows, activities,
     cycles = {window: round((float(end) - float(begin)) / PERIOD_NS) for window, (begin, end) in windows.items()}
     buses = {}
     for name, (level, row, group, *_) in cells.items():
-        if level != "engine" or group != "registers":
+        if level != "engine" or group != "registers" or row == "spares":
             continue
         root, gated = clock_root(name)
         if gated:
@@ -523,7 +531,7 @@ def write_breakdown(results, target, power, expected_cells, windows, activities,
     # toggle rates of the tile's registers at full load
     groups = {}
     for name, (level, row, group, *_) in cells.items():
-        if level == "tile" and group == "registers":
+        if level == "tile" and group == "registers" and row != "spares":
             entry = groups.setdefault(bus_name(re.sub(r"^tile_column\[\d+\]\.u_tile/", "", name)), [row, 0, 0])
             entry[1] += 1
             entry[2] += sum(toggles["load"][net] for net in outputs[name])

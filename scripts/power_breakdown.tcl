@@ -295,7 +295,9 @@ foreach name $names {
   } else {
     set how cone
     set reached [endpoints $name]
-    set rows [lsort -unique [dict values $reached]]
+    # An SRAM is no unit, so a buffer that feeds SRAM pins alone goes by its
+    # fan-in (a wire buffer of run S9).
+    set rows [lsearch -all -inline -not -exact [lsort -unique [dict values $reached]] sram]
     set lane_rows [lsearch -all -inline -regexp $rows {^lane_(weight|sample)$}]
     if {$named eq "lane" || ([llength $rows] > 0 && [llength $lane_rows] == [llength $rows])} {
       set row($name) [lane_stage $reached]
