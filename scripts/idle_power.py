@@ -408,8 +408,7 @@ def write_breakdown(results, target, power, expected_cells, windows, activities,
         for window in windows:
             value = sum(value for (other, at, row, _), value in sums.items()
                         if other == window and at == level and row == "spares")
-            spare_power.append(f"{1e6 * value:.3f} uW {BREAKDOWN_TITLES[(level, window)][0].lower()}"
-                               f"{BREAKDOWN_TITLES[(level, window)][1:]}")
+            spare_power.append(f"{1e6 * value:.3f} uW ({BREAKDOWN_TITLES[(level, window)].lower()})")
     text += ["The spare cells draw " + ", ".join(spare_power) + ".", ""]
     if len(shown) < len(BREAKDOWN_CLASSES):
         text += [f"The antenna diodes draw at most {1e6 * diodes:.3f} uW in any level and window, so their column is "
