@@ -121,9 +121,18 @@ source flow/lib/fastroute.tcl
 source flow/lib/global_route.tcl
 global_route -verbose
 
-# The flow's detailed routing settings, without antenna repair, since its
-# diodes are cells.
+# Antennas are mended by jumpers only, since diodes are cells. A moved load
+# can lose its path to a diode or driver below the layer that it is routed
+# on (the engine's trial).
+repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin 30
+
+# The flow's detailed routing settings, and jumpers again where the routed
+# wires still break an antenna rule.
 detailed_route -output_drc $::env(TGC_DRC) -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $::env(TGC_DRC) -droute_end_iter 64 -verbose 1
+}
 
 # routed wires
 set channel [open $hold/routed_wires.txt w]

@@ -219,6 +219,83 @@ foreach round {1 2 3} {
 }
 set drivers [overloaded_drivers]
 utl::info FLW 984 "ECO: [llength $drivers] drivers over their load limit after sizing: $drivers"
+
+# 2b. SRAM pins near their limits. Sign-off holds every SRAM input to a
+# 0.5952 ns slew and every output to 64 fF at the slow corner, and the nets
+# that this round routes again took run S11's worst pins 1.2 ps and 0.28 fF
+# over. Pins within 3% of a limit are mended here: an input's driver one
+# size up, and an output's loads behind a buffer at the pin.
+set sram_inputs {}
+set sram_outputs {}
+foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] {
+  foreach pin [get_pins -of_objects $sram] {
+    if {[$pin net] eq "NULL" || [$pin is_pwr_gnd]} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend sram_inputs [get_full_name $pin]
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend sram_outputs [get_full_name $pin]
+    }
+  }
+}
+set sram_slew_limit [expr {0.97 * 0.5952}]
+set sram_load_limit [expr {0.97 * 0.064}]
+proc largest_number {text} {
+  set worst 0.0
+  foreach value [regexp -all -inline {\d+\.\d+} $text] {
+    if {$value > $worst} { set worst $value }
+  }
+  return $worst
+}
+proc slow_sram_inputs {} {
+  set pins {}
+  foreach name $::sram_inputs {
+    sta::redirect_string_begin
+    report_slews -corner slow -digits 4 [get_pins $name]
+    set text [sta::redirect_string_end]
+    if {[largest_number [lrange [string trim $text] 1 end]] > $::sram_slew_limit} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+proc loaded_sram_outputs {} {
+  set pins {}
+  foreach name $::sram_outputs {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 4 [get_full_name [get_nets -of_objects [get_pins $name]]]
+    set text [sta::redirect_string_end]
+    if {[regexp {Total capacitance: (\S+)} $text -> total] && [largest_number $total] > $::sram_load_limit} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+foreach round {1 2 3} {
+  set pins [slow_sram_inputs]
+  if {![llength $pins]} break
+  foreach name $pins {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set larger [next_size [[$inst getMaster] getName]]
+    if {$larger eq ""} {
+      utl::warn FLW 987 "ECO: the driver of $name is at its largest size"
+      continue
+    }
+    resize $inst $larger
+  }
+}
+set index 0
+foreach name [loaded_sram_outputs] {
+  set pin [sta::sta_to_db_pin [get_pins $name]]
+  lassign [$pin getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [[$pin getNet] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_fix_sram_buffer_$index -net_name eco_fix_sram_net_$index
+  utl::info FLW 988 "ECO: $name drives eco_fix_sram_buffer_$index"
+  incr index
+}
+utl::info FLW 989 "ECO: SRAM pins within 3% of their limits after mending, on the old wires' parasitics: [slow_sram_inputs] [loaded_sram_outputs]"
 timing_summary "after clock pins and loads"
 
 # 3. Setup: sizing first, whose nets keep their extracted parasitics; then,
