@@ -1012,8 +1012,8 @@ Level       Routed by the change                      Held whole
 ==========  ========================================  ====================================
 tgc_tile    Metal2 to Metal4, Via1 to Via3, and the   Metal5 and Via4 (supply pins)
             pins' Metal1
-tgc_engine  Metal2 to Metal5, Via1 to Via4, and the   TopMetal1, TopMetal2, TopVia1,
-            pins' Metal1                              TopVia2 (supply grid)
+tgc_engine  Metal2 to TopMetal1, Via1 to TopVia1, and  TopMetal2 and TopVia2 (supply
+            the pins' Metal1                          pins)
 ==========  ========================================  ====================================
 
 The spares' pins are on Metal1 and the signal routing starts on Metal2, so

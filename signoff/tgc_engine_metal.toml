@@ -73,13 +73,14 @@ reason = "station number strap, which must not change while ring_rst_n is high"
 
 # Metal-only change on the spare cells (flow/lib/metal_eco.tcl): ports, pin
 # shapes and order, outline, every cell with the fill, and the logic up to
-# buffers stay as released. The change routes on Metal2 to Metal5 with the
-# pins' Metal1 and Via1 to Via4, and the supply grid's TopMetal1 and
-# TopMetal2 with their vias are held whole.
+# buffers stay as released. The change routes on Metal2 to TopMetal1 with
+# the pins' Metal1, and TopMetal2 with TopVia2, which carry the engine's
+# supply pins, are held whole. The released engine routes some signal nets
+# on TopMetal1, so a change to such a net changes that layer too.
 [frozen]
 start = "build/tgc_engine/released.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "logic"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+layers = ["TopMetal2", "TopVia2"]
 
 [[goal]]
 figure = "cells_added"
@@ -97,10 +98,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# A patch of up to 10 gates touches at most 50 nets: each gate's own nets
-# (up to 3 on an a21oi_1, o21ai_1 or mux2_1), the nets its loads leave and
-# its group's tie net. The stage routes only the nets that the patch touches
-# and holds every other wire as released, so no more than these may change.
+# The trial's patch (tests/cases/metal_eco/engine_trial.patch) touches three
+# nets: the register's output net, which loses six loads and gains the
+# buffer, the buffer's new net, and the tie net that the buffer's input
+# leaves. The stage holds every other wire as released.
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 3

@@ -4,7 +4,7 @@
 #
 #   net  NAME                          a new net
 #   gate NAME KIND PIN=NET [PIN=NET]   a new gate of kit cell sg13g2_KIND, with
-#                                      every signal pin on an existing or new net
+#        [near=INST]                   every signal pin on an existing or new net
 #   move INST/PIN NET                  an existing cell's input pin moves to NET
 #
 # Names are the database's, and brackets may go without their escapes, as
@@ -12,8 +12,8 @@
 #
 # Every gate becomes the free spare of its kind nearest (Manhattan) to the
 # centroid of the existing pins on its nets, within TGC_SPARE_REACH um (150
-# by default). A gate whose nets reach only other new gates goes next to
-# them. The gate name only labels the report, since the spare keeps its own.
+# by default), or to INST where the gate names one. A gate whose nets reach
+# only other new gates goes next to them. The gate name only labels the report, since the spare keeps its own.
 #
 # Only the touched nets are routed again, in a session of their own
 # (metal_eco_route.tcl), and every other wire stays exactly as released.
@@ -28,10 +28,10 @@ set level $::env(TGC_LEVEL)
 set out $::env(TGC_OUT)
 set patch $::env(TGC_PATCH)
 set reach_um [expr {[info exists ::env(TGC_SPARE_REACH)] ? $::env(TGC_SPARE_REACH) : 150.0}]
-# Routing stays below each level's supply layers: Metal5 holds the tile's
-# supply pins and TopMetal1 and TopMetal2 the engine's grid, which the
-# sign-off configuration of a change holds.
-set layers [dict get {tgc_tile {Metal2 Metal4} tgc_engine {Metal2 Metal5}} $level]
+# Routing stays below each level's supply pin layer (Metal5 in the tile,
+# TopMetal2 at the engine), which the sign-off configuration of a change
+# holds whole.
+set layers [dict get {tgc_tile {Metal2 Metal4} tgc_engine {Metal2 TopMetal1}} $level]
 if {![info exists ::env(TGC_LEFS)]} {
   utl::error FLW 1128 "TGC_LEFS must list the level's LEF files, technology first. Nothing was written."
 }
@@ -100,8 +100,15 @@ foreach text $lines {
       set master [$db findMaster sg13g2_$kind]
       if {$master eq "NULL"} { patch_error $number "unknown kind $kind (the kit has no cell sg13g2_$kind)." }
       set pins [dict create]
+      set near {}
       foreach word [lrange $words 3 end] {
         if {![regexp {^([^=]+)=(.+)$} $word -> pin net]} { patch_error $number "$word is not PIN=NET." }
+        if {$pin eq "near"} {
+          set target [find_named Inst $net]
+          if {$target eq "NULL"} { patch_error $number "unknown instance $net after near=." }
+          set near [box_centre [$target getBBox]]
+          continue
+        }
         set mterm [$master findMTerm $pin]
         if {$mterm eq "NULL" || [is_supply $mterm]} { patch_error $number "sg13g2_$kind has no signal pin $pin." }
         if {[dict exists $pins $pin]} { patch_error $number "pin $pin of gate $name is given twice." }
@@ -112,7 +119,7 @@ foreach text $lines {
           patch_error $number "gate $name leaves pin [$mterm getName] of sg13g2_$kind unconnected."
         }
       }
-      lappend gates [list $name $kind $pins $number]
+      lappend gates [list $name $kind $pins $number $near]
     }
     move {
       if {[llength $words] != 3} { patch_error $number "a move statement takes INST/PIN and a net." }
@@ -224,11 +231,12 @@ set waiting $gates
 while {[llength $waiting]} {
   set left {}
   foreach gate $waiting {
-    lassign $gate name kind pins number
+    lassign $gate name kind pins number near
     set points {}
     dict for {pin net} $pins {
       lappend points {*}[net_points $net]
     }
+    if {[llength $near]} { set points [list $near] }
     if {![llength $points]} {
       foreach entry $mapping {
         set shared 0
