@@ -531,7 +531,7 @@ puts $channel "database $::env(TGC_DB)"
 puts $channel "patch    $patch"
 puts $channel "reach    $reach_um um, routing layers [join $layers -]"
 puts $channel ""
-puts $channel [format "%-16s %-10s %-28s %12s  %s" gate kind spare distance_um "pin centroid (um)"]
+puts $channel [format "%-16s %-10s %-28s %12s  %s" gate kind spare distance_um "target (um)"]
 foreach entry $mapping {
   lassign $entry name kind - - spare distance cx cy
   puts $channel [format "%-16s %-10s %-28s %12s  (%s, %s)" $name $kind [$spare getName] [um $distance] [um $cx] [um $cy]]
