@@ -1022,6 +1022,20 @@ Metal3 above the group. The groups are placed before the design, the
 placer packs design cells round them at its own density, and no tracks are
 reserved near a group.
 
+The trial on the 1.3 engine (``runs/M1_engine_metal_trial.rst``) put a
+spare ``sg13g2_buf_8`` on the worst setup path, behind the far loads of a
+register's output, and took that path from +0.335 to +0.546 ns with no cell
+added, moved, removed or resized and 3 nets rerouted. It showed three
+things. Reach is not the whole story: the spare nearest the pins' centroid
+left a 330 um branch whose gates broke the Metal3 antenna ratio, which no
+jumper mended, and the spare next to the driver, 99 um away, routed clean.
+A patch can therefore name the instance to map next to (``near=``), and a
+long new branch needs a diode on its net already. Pin access on the group's
+Metal1 pins and room on Metal2 to Metal4 were no limit for three nets, and
+the router met the held wires with no violation left. The released engine
+routes some signal nets on TopMetal1, so a change to such a net changes
+that layer too, and only TopMetal2, with the supply pins, is held.
+
 Release 1.1 engineering change
 ------------------------------
 

@@ -1,17 +1,73 @@
 Releases
 ========
 
-The Geyserite-TGC engine has three releases. Release 1.0 is the engine as
+The Geyserite-TGC engine has four releases. Release 1.0 is the engine as
 signed off in run S2. Release 1.1 adds the sticky flag ``sum_clipped``
 (``STATUS`` bit 13, *Geyserite-TGC engine specification*, Clipped output
 words) as an engineering change on 1.0's final engine database. Release 1.2
 is a respin that carries 1.1 in its RTL and cuts the engine's
-standard-cell power, with 1.1's function and interface unchanged.
+standard-cell power, with 1.1's function and interface unchanged. Release
+1.3 is a base respin of 1.2 that adds spare cells to both levels, so that
+later fixes can be made in the metal and via layers alone.
+
+Release 1.3
+-----------
+
+Release 1.3 is the commit that carries this section. Its layouts come from
+run S13, one ``make signoff`` from a clean checkout of commit ``9c6f509``
+(``runs/S13_clean_signoff.rst``); the commits after it change the
+metal-only stage and its configurations, documents, run records and the
+default run named in the integration tables. Both levels gave SIGNOFF
+PASS, every project check passed, and ``signoff run --release`` gave
+SIGNOFF PASS at the tile (29 passed) and at the engine (31 passed).
+
+==================================  ======================  ======================
+Figure                              1.2 (S8)                1.3 (S13)
+==================================  ======================  ======================
+spare groups (tile / engine)        none                    21 / 49, 315 / 735 cells
+spare area, share of the core       none                    1.02% / 1.00%
+farthest cell from a free spare     none                    136.9 / 146.4 um
+utilization at the floorplan        58.8% / 52.9%           59.8% / 53.9%
+standard cells, full load, typical  76.30 mW                76.25 mW
+standard cells, between lines       2.31 mW                 2.27 mW
+setup, slow, func (tile / engine)   +0.992 / +0.155 ns      +1.040 / +0.335 ns
+hold, fast (tile / engine)          +0.053 / +0.044 ns      +0.051 / +0.022 ns
+setup, slow, shift (engine)         +1.878 ns               +1.300 ns
+clock insertion, slow and fast      3.581 and 1.480 ns      3.822 and 1.568 ns
+clock pin slew (engine / tile)      115.3 / 84.0 ps         83.4 / 82.8 ps
+stage balance (routed tile)         1.359 ns                0.937 ns
+static IR drop (tile / engine)      0.015% / 0.052%         0.016% / 0.055%
+wire length (tile / engine)         552,433 / 1,089,536 um  553,878 / 1,028,441 um
+model check (engine / tile)         104 / 56 within 20 ps   104 / 56 within 20 ps
+==================================  ======================  ======================
+
+What changes for integration:
+
+* Nothing at the ports. The engine's outline, pins, pin order, supply pins
+  and port budgets are those of 1.0, the function and ``STATUS`` those of
+  1.1, and the abstract has the same pins and shapes.
+* The spare cells, listed by instance, kind and place in the integration
+  notes (*Spare cell tables*). A later metal-only change of a level uses
+  them and keeps its base masks.
+* The timing models, since both levels were placed and routed again. The
+  mean arrival of ``core_clk`` at the port registers is 3.149 ns at the
+  slow corner (3.067 ns in 1.2), so the chip takes the 1.3 views as a set
+  and does not mix them with 1.2's.
+* Power. The spares draw 0.42 uW in an engine, their leakage, so the engine's
+  power is within the spread of a new layout (76.25 mW at full load and
+  2.27 mW between lines at the typical corner).
+
+The metal-only stage was tried on the 1.3 engine (run M1) and is not part
+of the release. Before a real metal-only change can be released on 1.3, it
+needs its own patch from a synthesis of changed RTL (the stage maps gates,
+it computes no patch), a sign-off configuration whose goals follow from that
+patch, and the flat timing, model check and power check on its layout,
+which the trial did not run.
 
 Release 1.2
 -----------
 
-Release 1.2 is the commit that carries this section. Its layouts come from
+Release 1.2 is commit ``d005f64``. Its layouts come from
 run S8, one ``make signoff`` from a clean checkout of commit ``dd2e636``
 (``runs/S8_clean_signoff.rst``); the commits after it change only documents,
 run records, the default run named in the integration tables and the bad
@@ -71,6 +127,9 @@ Release  Commit       Commands, from the root of the clone
 1.2      ``dd2e636``  ``git checkout dd2e636``, ``make signoff`` (which writes the
                       views), as run S8 did; the release commit adds
                       documents, records and bad cases of checks
+1.3      ``9c6f509``  ``git checkout 9c6f509``, ``make signoff`` (which writes the
+                      views), as run S13 did; the release commit adds the
+                      metal-only stage, documents and records
 =======  ===========  ==========================================================
 
 At ``77364ce``, ``make signoff`` builds both 1.0 levels as run S2 did, and
@@ -81,7 +140,10 @@ the ECO's layout to ``build/eco1/``. ``make handoff-eco1`` then writes the
 1.1 views to ``build/eco1/handoff/``. Both take about two hours on 15 cores
 (2 hours 3 minutes in run S4). At ``dd2e636``, ``make signoff`` builds both
 1.2 levels, signs them off, runs the project's checks and writes the 1.2
-views to ``build/handoff/``.
+views to ``build/handoff/``. At ``9c6f509`` it does the same for 1.3 (2
+hours in run S13), and ``make metal-eco`` with ``signoff run
+signoff/tgc_engine_metal.toml --record`` then repeats the metal-only trial
+M1 on the 1.3 engine.
 
 Release 1.1
 -----------

@@ -51,6 +51,14 @@ E25    tgc_engine  clock tree     +0.235                  +0.030                
 E26    tgc_engine  sign-off       +0.150                  +0.043     0         0                `E26 <E26_engine_power_trial.rst>`_
 T13    tgc_tile    sign-off       +0.992       0.000      +0.053     0         0    62.8%       `S8 <S8_clean_signoff.rst>`_
 E27    tgc_engine  sign-off       +0.155                  +0.044     0         0    84.5% all   `S8 <S8_clean_signoff.rst>`_
+T14    tgc_tile    sign-off       +1.216       0.000      +0.070     0         0    63.8%       `T14 <T14_tile_spares.rst>`_
+T15    tgc_tile    sign-off       +1.040       0.000      +0.051     0         0    63.9%       `S13 <S13_clean_signoff.rst>`_
+E28    tgc_engine  sign-off       +0.270                  +0.051     0         0    84.9% all   `S13 <S13_clean_signoff.rst>`_
+T16    tgc_tile    sign-off       +1.040       0.000      +0.051     0         0    63.9%       `S13 <S13_clean_signoff.rst>`_
+E29    tgc_engine  sign-off       +0.335                  +0.022     0         0    84.9% all   `S13 <S13_clean_signoff.rst>`_
+T17    tgc_tile    sign-off       +1.040       0.000      +0.051     0         0    63.9%       `S13 <S13_clean_signoff.rst>`_
+E30    tgc_engine  sign-off       +0.335                  +0.022     0         0    84.9% all   `S13 <S13_clean_signoff.rst>`_
+M1     tgc_engine  metal ECO      +0.546                  +0.022     0         0    84.9% all   `M1 <M1_engine_metal_trial.rst>`_
 =====  ==========  =============  ===========  =========  =========  ========  ===  ==========  =========================================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
@@ -93,3 +101,13 @@ same build.
 T13 and E27 are the levels of the clean run S8 of the 1.2 revision, and
 both gave SIGNOFF PASS, with ``--record`` and with ``--release``. The clean
 runs S5 to S7 were stopped before sign-off (their record says why).
+
+The runs of release 1.3 are T14 to T17, E28 to E30 and M1. T14 is the first
+tile with spare groups, whose sign-off passed every check but the record.
+T15 and E28 are the levels of the clean run S9, whose engine failed DRC and
+LVS on rows left under the SRAMs. T16 and E29 are those of S11, whose engine
+missed an SRAM pin's slew by 1.2 ps and another's load by 0.28 fF. T17 and
+E30 are the levels of the clean run S13 of release 1.3, and both gave
+SIGNOFF PASS. The tile is the same to the bit in S9, S11 and S13. M1 is the
+metal-only trial on E30, with sign-off's figures of its own configuration.
+

@@ -5,21 +5,21 @@ tgc_engine,bench_idle_start_ns,210902
 tgc_engine,bench_latency_cycles,13
 tgc_engine,bench_load_end_ns,185974
 tgc_engine,bench_load_start_ns,171430
-tgc_engine,cell_area_um2,260308
+tgc_engine,cell_area_um2,273709
 tgc_engine,core_area_um2,3.10861e+06
 tgc_engine,die_area_um2,3.19274e+06
 tgc_engine,die_aspect,2.22362
 tgc_engine,excepted_endpoints,290
 tgc_engine,exceptions,16
-tgc_engine,hold_slack_ns,0.043972
+tgc_engine,hold_slack_ns,0.022265
 tgc_engine,latency_spread_cycles,0
 tgc_engine,max_delays_ns,57.9908
 tgc_engine,period_ns,7.2727
-tgc_engine,power_mw,27.9682
-tgc_engine,setup_slack_ns,0.155036
+tgc_engine,power_mw,27.9237
+tgc_engine,setup_slack_ns,0.335337
 tgc_engine,synth_cells,7159
 tgc_engine,timed_endpoints,12708
-tgc_engine,wire_length_um,1.08954e+06
+tgc_engine,wire_length_um,1.02844e+06
 tgc_engine_eco1,bench_element_samples_per_cycle,16
 tgc_engine_eco1,bench_idle_end_ns,231264
 tgc_engine_eco1,bench_idle_start_ns,210902
@@ -41,21 +41,42 @@ tgc_engine_eco1,setup_slack_ns,0.058575
 tgc_engine_eco1,synth_cells,7128
 tgc_engine_eco1,timed_endpoints,12682
 tgc_engine_eco1,wire_length_um,1.18643e+06
+tgc_engine_metal,bench_element_samples_per_cycle,16
+tgc_engine_metal,bench_idle_end_ns,231264
+tgc_engine_metal,bench_idle_start_ns,210902
+tgc_engine_metal,bench_latency_cycles,13
+tgc_engine_metal,bench_load_end_ns,185974
+tgc_engine_metal,bench_load_start_ns,171430
+tgc_engine_metal,cell_area_um2,273709
+tgc_engine_metal,core_area_um2,3.10861e+06
+tgc_engine_metal,die_area_um2,3.19274e+06
+tgc_engine_metal,die_aspect,2.22362
+tgc_engine_metal,excepted_endpoints,290
+tgc_engine_metal,exceptions,16
+tgc_engine_metal,hold_slack_ns,0.022265
+tgc_engine_metal,latency_spread_cycles,0
+tgc_engine_metal,max_delays_ns,57.9908
+tgc_engine_metal,period_ns,7.2727
+tgc_engine_metal,power_mw,27.9235
+tgc_engine_metal,setup_slack_ns,0.545846
+tgc_engine_metal,synth_cells,7159
+tgc_engine_metal,timed_endpoints,12708
+tgc_engine_metal,wire_length_um,1.02816e+06
 tgc_tile,bench_element_samples_per_cycle,16
 tgc_tile,bench_idle_end_ns,231264
 tgc_tile,bench_idle_start_ns,210902
 tgc_tile,bench_latency_cycles,13
 tgc_tile,bench_load_end_ns,185974
 tgc_tile,bench_load_start_ns,171430
-tgc_tile,cell_area_um2,299078
+tgc_tile,cell_area_um2,304079
 tgc_tile,core_area_um2,475874
 tgc_tile,die_area_um2,492762
 tgc_tile,excepted_endpoints,0
 tgc_tile,exceptions,2
-tgc_tile,hold_slack_ns,0.053211
+tgc_tile,hold_slack_ns,0.050924
 tgc_tile,period_ns,7.2727
-tgc_tile,power_mw,5.22555
-tgc_tile,setup_slack_ns,0.992297
+tgc_tile,power_mw,5.20028
+tgc_tile,setup_slack_ns,1.03983
 tgc_tile,synth_cells,16474
 tgc_tile,timed_endpoints,10982
-tgc_tile,wire_length_um,552433
+tgc_tile,wire_length_um,553878

@@ -10,44 +10,46 @@ the output registers and a 25 MHz register ring.
 
 ![Routed engine](runs/pictures/tgc_engine_routed.png)
 
-The release 1.2 engine of run S8 after routing and its two ECO rounds: four
+The release 1.3 engine of run S13 after routing and its two ECO rounds: four
 tiles in one row at the bottom, drawn as their abstracts, each with its two
 SRAMs above it, and the top's cells and wires in the bands around them. The
-routed 1.2 tile is in `runs/pictures/tgc_tile_routed.png`, and the release
-1.1 engine of run S4 in `runs/pictures/tgc_engine_eco1_routed.png`.
+routed 1.3 tile is in `runs/pictures/tgc_tile_routed.png`, and both levels
+with their spare groups marked in `runs/pictures/tgc_tile_spares.png` and
+`runs/pictures/tgc_engine_spares.png`.
 
-**Status: release 1.2 signed off at both levels.** In run S8, one
-uninterrupted `make signoff` from a clean checkout of commit `dd2e636`
-(`runs/S8_clean_signoff.rst`), the tile (`tgc_tile`) and the engine
+**Status: release 1.3 signed off at both levels.** In run S13, one
+uninterrupted `make signoff` from a clean checkout of commit `9c6f509`
+(`runs/S13_clean_signoff.rst`), the tile (`tgc_tile`) and the engine
 (`tgc_engine`) gave SIGNOFF PASS, every check of the project's own passed
 on the same layouts, and `signoff run --release` gave SIGNOFF PASS at both
-levels. `signoff/pending` is empty. The commits after `dd2e636` change only
-documents, run records, the default run named in the integration tables and
-the bad cases of the project's checks (a spoiled tile model, and the
-message that the idle power case expects); no flow, RTL or check that
-`make signoff` runs changed.
+levels. `signoff/pending` is empty. The commits after `9c6f509` change the
+metal-only stage and its sign-off configuration, documents, run records and
+the default run named in the integration tables; no flow step, RTL or check
+that `make signoff` runs changed.
 
-Release 1.2 is a respin that cuts the engine's standard-cell power for the
-probe handle's heat limit, with release 1.1's function and interface
-unchanged: 76.30 mW at full load (87.19 mW in 1.1) and 2.31 mW between
-lines (8.62 mW), at the typical corner. It carries release 1.1 in its RTL,
-bench and model, since the 1.1 patches were folded into `rtl/`, `tb/` and
-`model/`, and it changes three things:
+Release 1.3 is a base respin of release 1.2 that adds spare cells to both
+levels, so that later fixes can be made in the metal and via layers alone
+(*Geyserite-TGC engine specification*, Spare cells). Its function,
+interface, latency, bench and every 1.2 target stay as they were. It adds:
 
-* a top clock gate that stops the top's core registers between lines
-  (*Geyserite-TGC engine specification*, *Top clock gate*), reviewed before
-  its RTL (RV-8 to RV-13 in `doc/design_review.rst`) and checked by a
-  lockstep simulation against the same engine with the gate held open
-  (`make check-lockstep`),
-* smaller clock buffers in the trees of both levels (trials T11 and E25),
-  and the gate at the clock pin with the tile pins at 2.0 ns (E24),
-* the power targets of 1.2 in the power check, the power by unit and class
-  (`make power-breakdown`) and a check of the tile's timing models against
-  its layout (`make check-model-tile`).
+* spare groups (two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2,
+  XNOR2, two buffers, the design's scan flip-flop and clock gate, two tie
+  cells), 21 in the tile on a 130 um staggered grid and 49 at the engine
+  placed by a cover of its bands, 1.02% and 1.00% of the cores, every cell
+  of either level within 150 um of a free spare of each kind (`make
+  check-spares`),
+* a metal-only change stage (`make metal-eco`) that maps a gate-level patch
+  onto the nearest free spares, frees their ties and routes only the nets
+  it touched with every other wire held, and its sign-off configurations
+  (`signoff/tgc_engine_metal.toml`, `signoff/tgc_tile_metal.toml`), tried on
+  the 1.3 engine in `runs/M1_engine_metal_trial.rst`,
+* a targeted mend of SRAM pins within 3% of their slew and load limits in
+  the engine's last ECO round, since run S11 missed them by 1.2 ps and
+  0.28 fF.
 
-The last release before it is 1.1 at commit `24eaf2e`, and release 1.0 is
-at commit `77364ce`. Both are rebuilt from clean clones of those commits
-(`doc/release.rst`, *Rebuilding a release*).
+Release 1.2 is at commit `dd2e636`, 1.1 at `24eaf2e` and 1.0 at `77364ce`.
+Each is rebuilt from a clean clone of its commit (`doc/release.rst`,
+*Rebuilding a release*).
 
 ## Targets
 
