@@ -5,8 +5,8 @@ The engine is delivered as one hard block, ``tgc_engine``, which the chip
 places eight times. It contains four copies of the hardened ``tgc_tile`` and
 eight SRAMs, all inside its own outline, and the chip sees only the engine's
 ports, supplies and views. Both levels are signed off, and every figure
-below is from run S8, the clean sign-off run of release 1.2, except in
-*Release 1.1*, whose figures are from runs S2 and S4. The tables marked as
+below is from run S13, the clean sign-off run of release 1.3, except in
+*Release 1.2* and *Release 1.1*, whose figures are from runs S8, S2 and S4. The tables marked as
 generated are rewritten by ``make integration-tables`` from the database,
 the sign-off reports and the model check.
 
@@ -20,17 +20,17 @@ engine.
 
 .. generated views (scripts/integration_tables.py)
 
-===================  ====================================================  =====================  ===============================================================
+===================  ====================================================  =====================  ================================================================
 View                 File in ``build/handoff/tgc_engine/``                 Corners                Made by
-===================  ====================================================  =====================  ===============================================================
-layout               ``tgc_engine.gds``                                                           run S8 (flow at ``dd2e636``)
-abstract             ``tgc_engine.lef``                                                           ``make handoff`` at ``dd2e636`` on run S8 (flow at ``dd2e636``)
-timing model, func   ``tgc_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``  one a session          ``make handoff`` at ``dd2e636`` on run S8 (flow at ``dd2e636``)
-timing model, shift  ``tgc_engine_shift_slow.lib`` and so on               one a session          ``make handoff`` at ``dd2e636`` on run S8 (flow at ``dd2e636``)
-netlist              ``tgc_engine.v``                                                             ``make handoff`` at ``dd2e636`` on run S8 (flow at ``dd2e636``)
-parasitics           ``tgc_engine_slow.spef`` and so on                    sign-off's extraction  run S8 (flow at ``dd2e636``)
-constraints          ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``                            ``make handoff`` at ``dd2e636`` on run S8 (flow at ``dd2e636``)
-===================  ====================================================  =====================  ===============================================================
+===================  ====================================================  =====================  ================================================================
+layout               ``tgc_engine.gds``                                                           run S13 (flow at ``9c6f509``)
+abstract             ``tgc_engine.lef``                                                           ``make handoff`` at ``9c6f509`` on run S13 (flow at ``9c6f509``)
+timing model, func   ``tgc_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``  one a session          ``make handoff`` at ``9c6f509`` on run S13 (flow at ``9c6f509``)
+timing model, shift  ``tgc_engine_shift_slow.lib`` and so on               one a session          ``make handoff`` at ``9c6f509`` on run S13 (flow at ``9c6f509``)
+netlist              ``tgc_engine.v``                                                             ``make handoff`` at ``9c6f509`` on run S13 (flow at ``9c6f509``)
+parasitics           ``tgc_engine_slow.spef`` and so on                    sign-off's extraction  run S13 (flow at ``9c6f509``)
+constraints          ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``                            ``make handoff`` at ``9c6f509`` on run S13 (flow at ``9c6f509``)
+===================  ====================================================  =====================  ================================================================
 
 .. end of generated views
 
@@ -137,10 +137,10 @@ pins as ideal supplies, is far below its share:
 ==============  =======  ===========  ========  ======  ========
 Level           Rail     Static drop            Budget  Sign-off
 ==============  =======  ===========  ========  ======  ========
-``tgc_engine``  ``VSS``  0.049%       0.583 mV  1.5%    PASS
-``tgc_engine``  ``VDD``  0.052%       0.621 mV  1.5%    PASS
-``tgc_tile``    ``VSS``  0.015%       0.174 mV  1.5%    PASS
-``tgc_tile``    ``VDD``  0.014%       0.172 mV  1.5%    PASS
+``tgc_engine``  ``VSS``  0.055%       0.66 mV   1.5%    PASS
+``tgc_engine``  ``VDD``  0.054%       0.644 mV  1.5%    PASS
+``tgc_tile``    ``VSS``  0.013%       0.155 mV  1.5%    PASS
+``tgc_tile``    ``VDD``  0.016%       0.19 mV   1.5%    PASS
 ==============  =======  ===========  ========  ======  ========
 
 .. end of generated drop
@@ -167,16 +167,16 @@ registers on port paths around the mean in picoseconds, are:
 ============  ===========  ============  ===========
 Clock         Slow (ns)    Typical (ns)  Fast (ns)
 ============  ===========  ============  ===========
-``core_clk``  3.067 (309)  1.917 (184)   1.272 (111)
-``ring_clk``  0.631 (337)  0.394 (214)   0.260 (144)
+``core_clk``  3.149 (281)  1.977 (178)   1.316 (136)
+``ring_clk``  0.632 (351)  0.394 (222)   0.260 (147)
 ============  ===========  ============  ===========
 
 .. end of generated insertion
 
 The cap of 4.6 ns on clock insertion binds the latest register, which run
-S8 clocks 3.581 ns after the pin at the slow corner (4.335 ns in release
-1.0). The ring clock's registers on port paths spread by 337 ps at the slow
-corner in release 1.2 (16 ps in 1.0), since the tree builder no longer pads
+S13 clocks 3.822 ns after the pin at the slow corner (3.581 ns in release
+1.2, 4.335 ns in 1.0). The ring clock's registers on port paths spread by
+351 ps at the slow corner in release 1.3 (337 ps in 1.2, 16 ps in 1.0), since the tree builder no longer pads
 its branches; sign-off's port skew check passes, and at 25 MHz the ring's
 neighbours see it as part of the port budget. Every engine on the chip
 has the same tree and the same 13-cycle latency, so the downstream delay
@@ -216,14 +216,14 @@ are:
 Port group         Slow (ps)  Fast (ps)
 =================  =========  =========
 ``line_controls``  0          0
-``resets``         +3         +1
-``ring_in``        0          0
-``ring_out``       +1         0
+``resets``         +2         +1
+``ring_in``        +2         +2
+``ring_out``       +2         +1
 ``sample_data``    0          0
-``scan_in``        -1         0
-``scan_out``       -11        -16
-``strap``          0          0
-``sum_out``        0          0
+``scan_in``        -2         +1
+``scan_out``       -4         -8
+``strap``          +2         +1
+``sum_out``        -1         -1
 =================  =========  =========
 
 .. end of generated accuracy
@@ -278,13 +278,37 @@ so the chains and the pattern count are those of release 1.2.
 
 .. generated spares (scripts/integration_tables.py)
 
+==============  ======  ======  ====
+Level           Groups  Spares  Free
+==============  ======  ======  ====
+``tgc_tile``    21      273     273
+``tgc_engine``  49      637     637
+==============  ======  ======  ====
+
 .. end of generated spares
 
 Every spare with its kind and place is listed in *Spare cell tables* at the
 end of this document.
 
-Release 1.2
+Release 1.3
 -----------
+
+Release 1.3 changes nothing at the engine's boundary: the ports, pins and
+their order, the outline, the supply pins, the port budgets and the
+function of release 1.2 all stay. What changes:
+
+* The spare cells of both levels (*Spare cells* above), for later fixes in
+  the metal and via layers alone. A tile's spares are inside its abstract.
+* The timing models and constraints, since both levels were placed and
+  routed again. The mean arrival of ``core_clk`` at the port registers is
+  3.149 ns at the slow corner (3.067 ns in 1.2), so the chip takes the 1.3
+  views as a set.
+* Power. An engine draws 76.25 mW at full load and 2.27 mW between lines at
+  the typical corner (76.30 and 2.31 mW in 1.2), of which the spares draw
+  0.42 uW, and its static drop is 0.055% (0.052%).
+
+In run S13 both model checks passed (104 and 56 comparisons within 20 ps).
+
 
 Release 1.2 changes nothing at the engine's boundary: the ports, pins and
 their order, the outline, the supply pins, the port budgets and the
@@ -343,7 +367,7 @@ the chip may take either; their views must not be mixed.
 Open checks
 -----------
 
-Sign-off of run S8 gave SIGNOFF PASS at both levels, and ``signoff/pending``
+Sign-off of run S13 gave SIGNOFF PASS at both levels, and ``signoff/pending``
 is empty. Every check that sign-off noted as not made:
 
 .. generated open (scripts/integration_tables.py)

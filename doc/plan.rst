@@ -973,8 +973,11 @@ tgc_tile    21      315    4,877      1.02%             138.1          58.8 -> 5
 tgc_engine  49      735    11,380     1.00%             145.9          52.9 -> 53.9%
 ==========  ======  =====  =========  ================  =============  ==============
 
-The engine's share is of its core outside the tile footprints, as its
-utilization is counted. Each level stays inside the floorplan check's one
+Run S13 placed the same groups, and on its final databases every cell lies
+within 136.4 um (tile) and 146.4 um (engine) of a free spare of each kind.
+The spares draw 0.42 uW of an engine's power, their leakage, since nothing
+in them switches. The engine's share is of its core outside the tile
+footprints, as its utilization is counted. Each level stays inside the floorplan check's one
 point of its target (59% and 53%), and the tile's outline, fixed by its
 area goal, does not grow.
 

@@ -57,37 +57,42 @@ Release 1.0 figures are from run S2, the build from an empty `build/` at
 commit `da0e27e`; run S4 rebuilt both 1.0 levels to the bit and gave the
 same figures. Release 1.1 figures are from run S4 at commit `d542999`, and
 its check targets ending in `-eco1` are those of the 1.1 commit. Release
-1.2 figures are from run S8 at commit `dd2e636`. The bench figures hold at
+1.2 figures are from run S8 at commit `dd2e636`, and release 1.3 figures
+from run S13 at commit `9c6f509` (the metal-only trial M1 on S13's engine
+with the stage of the release commit). The bench figures hold at
 every commit since `9a41eca`, with the 1.1 patches, and on the sources of
 the main line. RTL freeze of 1.0 was declared at commit `9a41eca`; the RTL
 changed after it for the released 1.1 change and for the 1.2 top clock
 gate.
 
-| Target | Limit | 1.0 (S2) | 1.1 (S4) | 1.2 (S8) | Source |
-|---|---|---|---|---|---|
-| Throughput | 16 element-samples a cycle | 16.0 | 16.0 | 16.0 | bench `workload` |
-| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs | 13 in all 12 runs, RTL and both netlists | bench; gatesim |
-| Standard-cell power at full load, typical | at most 82.0 mW (from 1.2) | 87.14 mW | 87.19 mW | 76.30 mW (63.13 slow, 93.33 fast) | `make check-idle-power` |
-| Standard-cell power between lines, typical | at most 4.3 mW (from 1.2) | 8.59 mW | 8.62 mW | 2.31 mW (1.99 slow, 2.79 fast) | `make check-idle-power` |
-| Idle power against full load | at most 15% | 9.9% (typical; 9.8% slow, 9.9% fast) | 9.9% (typical; 9.8% slow, 9.9% fast) | 3.0% (typical; 3.2% slow, 3.0% fast) | `make check-idle-power` |
-| Core clock, slow corner with OCV, tile | 7.2727 ns | +0.900 ns setup, +0.045 ns hold (fast) | the 1.0 tile | +0.992 ns setup, +0.053 ns hold (fast) | sign-off |
-| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.109 ns setup, +0.028 ns hold (fast); shift +0.467 ns | +0.059 ns setup, +0.014 ns hold (fast); shift +0.470 ns; the new flag's path +0.783 ns | +0.155 ns setup, +0.044 ns hold (fast); shift +1.878 ns | sign-off |
-| Flat timing across the hierarchy | no negative slack | setup +0.109 ns (func), +0.202 ns (shift), hold +0.028 ns | setup +0.059 ns (func), +0.202 ns (shift), hold +0.014 ns | setup +0.155 ns (func), +1.641 ns (shift), hold +0.044 ns | `make check-flat` |
-| Stage balance | spread at most 1.5 ns | 1.261 ns on the routed tile | the 1.0 tile | 1.359 ns on the routed tile | `make tile-stage-balance` |
-| Fanout after placement | at most 24 | 24 (tile), 16 (engine); no clone kept, every candidate listed | 20 on the ECO database | 24 (tile), 24 (engine); no clone kept | `make check-fanout`, `doc/clones.rst` |
-| Clock insertion through the hierarchy | at most 4.6 ns | 4.335 ns slow, 1.969 ns fast | 4.346 ns slow, 1.973 ns fast | 3.581 ns slow, 1.480 ns fast | `make check-insertion` |
-| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um (3,192,740 um2), 2.22, one row | the same, frozen | the same | goals |
-| Tile outline | at most 493,300 um2 | 629.76 x 782.46 um (492,762 um2) | the 1.0 tile | the same | goals |
-| Utilization | tile 59%, top 53% | 58.8% and 52.7% at the floorplan | 59.4% of the top on the final database | 58.8% and 52.9% at the floorplan | `make check-floorplan` |
-| Channels between tiles | at most 25 um | 24.96 um, no rows | the same | the same | `make check-floorplan` |
-| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check | the same | the same | sign-off |
-| Static IR drop | 1.5% a level | tile 0.018%, engine 0.132% | engine 0.132% | tile 0.015%, engine 0.052% | sign-off |
-| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um | widest 4.0 um | widest 4.0 um | `make check-tm2` |
-| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells, top 6,486 | top 6,655 in the patched synthesis | tile 15,405 logic cells, top 6,701 | sign-off |
-| ECO: cells moved, removed, resized | 0 (release 1.1 only) |  | 0, 0, 0 |  | frozen figures |
-| ECO: cells added | at most 101, from the patch (1.1) |  | 98 |  | frozen figures |
-| ECO: nets rerouted | at most 408, from the patch (1.1) |  | 334 |  | frozen figures |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, engine PASS | tile, engine and ECO PASS | tile PASS, engine PASS; both PASS with `--release` | S2, S4, S8 |
+| Target | Limit | 1.0 (S2) | 1.1 (S4) | 1.2 (S8) | 1.3 (S13) | Source |
+|---|---|---|---|---|---|---|
+| Throughput | 16 element-samples a cycle | 16.0 | 16.0 | 16.0 | 16.0 | bench `workload` |
+| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs, RTL and both netlists | bench; gatesim |
+| Standard-cell power at full load, typical | at most 82.0 mW (from 1.2) | 87.14 mW | 87.19 mW | 76.30 mW (63.13 slow, 93.33 fast) | 76.25 mW (63.07 slow, 93.30 fast) | `make check-idle-power` |
+| Standard-cell power between lines, typical | at most 4.3 mW (from 1.2) | 8.59 mW | 8.62 mW | 2.31 mW (1.99 slow, 2.79 fast) | 2.27 mW (1.95 slow, 2.74 fast) | `make check-idle-power` |
+| Idle power against full load | at most 15% | 9.9% (typical; 9.8% slow, 9.9% fast) | 9.9% (typical; 9.8% slow, 9.9% fast) | 3.0% (typical; 3.2% slow, 3.0% fast) | 3.0% (typical; 3.1% slow, 2.9% fast) | `make check-idle-power` |
+| Core clock, slow corner with OCV, tile | 7.2727 ns | +0.900 ns setup, +0.045 ns hold (fast) | the 1.0 tile | +0.992 ns setup, +0.053 ns hold (fast) | +1.040 ns setup, +0.051 ns hold (fast) | sign-off |
+| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.109 ns setup, +0.028 ns hold (fast); shift +0.467 ns | +0.059 ns setup, +0.014 ns hold (fast); shift +0.470 ns; the new flag's path +0.783 ns | +0.155 ns setup, +0.044 ns hold (fast); shift +1.878 ns | +0.335 ns setup, +0.022 ns hold (fast); shift +1.300 ns | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +0.109 ns (func), +0.202 ns (shift), hold +0.028 ns | setup +0.059 ns (func), +0.202 ns (shift), hold +0.014 ns | setup +0.155 ns (func), +1.641 ns (shift), hold +0.044 ns | setup +0.335 ns (func), +1.075 ns (shift), hold +0.022 ns | `make check-flat` |
+| Stage balance | spread at most 1.5 ns | 1.261 ns on the routed tile | the 1.0 tile | 1.359 ns on the routed tile | 0.937 ns on the routed tile | `make tile-stage-balance` |
+| Fanout after placement | at most 24 | 24 (tile), 16 (engine); no clone kept, every candidate listed | 20 on the ECO database | 24 (tile), 24 (engine); no clone kept | 24 (tile), 24 (engine); no clone kept | `make check-fanout`, `doc/clones.rst` |
+| Clock insertion through the hierarchy | at most 4.6 ns | 4.335 ns slow, 1.969 ns fast | 4.346 ns slow, 1.973 ns fast | 3.581 ns slow, 1.480 ns fast | 3.822 ns slow, 1.568 ns fast | `make check-insertion` |
+| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um (3,192,740 um2), 2.22, one row | the same, frozen | the same | the same | goals |
+| Tile outline | at most 493,300 um2 | 629.76 x 782.46 um (492,762 um2) | the 1.0 tile | the same | the same | goals |
+| Utilization | tile 59%, top 53% | 58.8% and 52.7% at the floorplan | 59.4% of the top on the final database | 58.8% and 52.9% at the floorplan | 59.8% and 53.9% at the floorplan, spares included | `make check-floorplan` |
+| Channels between tiles | at most 25 um | 24.96 um, no rows | the same | the same | the same | `make check-floorplan` |
+| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check | the same | the same | the same | sign-off |
+| Static IR drop | 1.5% a level | tile 0.018%, engine 0.132% | engine 0.132% | tile 0.015%, engine 0.052% | tile 0.016%, engine 0.055% | sign-off |
+| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um | widest 4.0 um | widest 4.0 um | widest 4.0 um | `make check-tm2` |
+| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells, top 6,486 | top 6,655 in the patched synthesis | tile 15,405 logic cells, top 6,701 | tile 15,405 logic cells, top 6,701, and the spares | sign-off |
+| ECO: cells moved, removed, resized | 0 (release 1.1 only) |  | 0, 0, 0 |  |  | frozen figures |
+| ECO: cells added | at most 101, from the patch (1.1) |  | 98 |  |  | frozen figures |
+| ECO: nets rerouted | at most 408, from the patch (1.1) |  | 334 |  |  | frozen figures |
+| Spare reach | every cell within 150 um of a free spare of each kind (from 1.3) |  |  |  | tile 136.9 um, engine 146.4 um, placed and final | `make check-spares` |
+| Spare area | about 1% of each core (from 1.3) |  |  |  | 1.02% (21 groups), 1.00% (49 groups) | floorplan hook |
+| Metal-only trial: cells added, moved, removed, resized; nets rerouted | 0; from the patch (1.3 trial, not released) |  |  |  | 0, 0, 0, 0; 3 of 3, SIGNOFF PASS (M1) | frozen figures |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, engine PASS | tile, engine and ECO PASS | tile PASS, engine PASS; both PASS with `--release` | tile PASS, engine PASS; both PASS with `--release` | S2, S4, S8, S13 |
 
 ## Closed and open
 
@@ -141,7 +146,49 @@ own balancing was turned off and the gate was moved onto the clock pin's
 net, and the ECO round's slew repair named a command that this OpenROAD
 lacks on a path no run had reached before.
 
+Release 1.3 closed: the spare plan (*Spare cells* in the specification)
+before any run, spare groups in both levels placed and fixed at the
+floorplan, the spares' reach check on the placed and final databases of
+both levels (`make check-spares`, seen failing with a group taken out),
+the spares' tables in the integration notes, their power in the power
+breakdown (0.42 uW an engine), the metal-only stage with its bad cases
+(`make metal-eco-case`: a kind that no group carries, and twelve `buf_8`
+at one place) and its sign-off configurations, the trial M1 on the 1.3
+engine (SIGNOFF PASS on its configuration, 0 cells changed, 3 nets
+rerouted, setup +0.335 to +0.546 ns, `runs/M1_engine_metal_trial.rst`), and
+one clean run (S13) in which both levels gave SIGNOFF PASS, every project
+check passed and `signoff run --release` passed at both levels. Clean runs
+S9 and S11 found a fault of the spare placement (rows left under the SRAMs),
+two SRAM pins just over their limits after the last ECO round, and three
+faults of the project's own scripts; each was fixed before S13
+(`runs/S13_clean_signoff.rst`).
+
 Open, and known weaknesses:
+
+* (Release 1.3) The metal-only stage maps and routes a given gate-level
+  patch; it computes no patch from changed RTL. The trial changed no
+  function, and the project's own checks (flat timing, model check, power,
+  scan shift) were not run on its layout. A spare register that a fix uses
+  must also get a clock leaf, a reset and a scan connection in the same
+  change.
+* (Release 1.3) Reach is measured centre to centre, not along the wire. In
+  the trial the spare nearest the loads' centroid gave a 330 um branch that
+  broke the Metal3 antenna ratio, which jumpers did not mend and diodes,
+  being cells, cannot; the patch had to name a spare next to the driver.
+  Held clock wires lose their non-default rule in the stage's routing
+  session, so a new wire keeps only the normal spacing from them.
+* (Release 1.3) `[frozen] layers` holds the layers it names, so the
+  configurations hold the supply pin layers (TopMetal2 at the engine,
+  Metal5 in the tile), and a change to a net that the released engine
+  routes on TopMetal1 changes that layer too.
+* (Release 1.3) The engine's floorplan utilization with spares is 53.9%,
+  0.1 point inside the floorplan check's one-point window, and its spares
+  reach 146.4 um of the 150 um limit. Two strips of rows at the engine's
+  east and west edges are kept free, since a group did not fit there.
+* (Release 1.3) The engine's worst hold fell from +0.044 to +0.022 ns
+  (hold repair's margin is 0.02 ns in the last round), and clock insertion
+  rose from 3.581 to 3.822 ns.
+* (Release 1.3) The optional move of the slope feeder was not made.
 
 * Release 1.2's power is measured on the bench's workload, whose samples
   toggle like random data. Between lines it counts ring writes at the rate
@@ -211,7 +258,10 @@ Other targets: `make signoff` (both levels from a clean checkout to GDS,
 the `signoff` command at each level with `--record`, the project's own
 checks including the lockstep of the top clock gate and the power targets,
 the rule check of the clip flag, the hand-off views and the model check of
-both levels, the power by unit and class; 1 hour 48 minutes in run S8),
+both levels, the power by unit and class, the spares' reach; 1 hour 41
+minutes in run S13), `make check-spares`, `make spare-pictures`, `make
+metal-eco` (the metal-only stage, with `METAL_ECO_LEVEL`, `METAL_ECO_PATCH`)
+and `make metal-eco-case`,
 `make check-lockstep`, `make power-breakdown`, `make check-model-tile`,
 `make flag-proofs` (the rule check of `sum_clipped`),
 `make engine-fix` (the targeted ECO round),
