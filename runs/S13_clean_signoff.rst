@@ -154,8 +154,9 @@ the metal-only stage of the release commit, and every one failed as it
 must, the spares' case (a group taken out: a spare register 240.5 um away) and the metal-only
 stage's two (a kind that no group carries, twelve ``buf_8`` at one place)
 among them. CI's targets on the same build (``make check-flow-cases
-check-floorplan-cases ci-early``) passed. The four-state check on the
-routed layouts' flat view (``-DXCHECK_FLAT``) was not run for 1.3.
+check-floorplan-cases ci-early``) passed. The four-state check on sign-off's routed
+netlists of both levels (``scripts/xcheck/run_xcheck.sh layout``, the flat
+view with the spares) passed as well.
 The optional move of the slope feeder beside the tile's north pins was not
 made: release 1.2's power breakdown found no measurable saving from it, and
 it would have needed a run of its own.
