@@ -47,8 +47,9 @@ interface, latency, bench and every 1.2 target stay as they were. It adds:
   the engine's last ECO round, since run S11 missed them by 1.2 ps and
   0.28 fF.
 
-Release 1.2 is at commit `dd2e636`, 1.1 at `24eaf2e` and 1.0 at `77364ce`.
-Each is rebuilt from a clean clone of its commit (`doc/release.rst`,
+Release 1.2's layouts were built at commit `dd2e636` (release commit
+`d005f64`), 1.1 is at `24eaf2e` and 1.0 at `77364ce`. Each is rebuilt from
+a clean clone of its build commit (`doc/release.rst`,
 *Rebuilding a release*).
 
 ## Targets
@@ -171,6 +172,10 @@ Open, and known weaknesses:
   scan shift) were not run on its layout. A spare register that a fix uses
   must also get a clock leaf, a reset and a scan connection in the same
   change.
+* (Release 1.3) The tile's configuration for a metal-only change
+  (`signoff/tgc_tile_metal.toml`) was run only while the stage was built,
+  on trial T14's tile and before its held layers were set, not on the 1.3
+  tile. A patch's cell and net names hold for one build of a level only.
 * (Release 1.3) Reach is measured centre to centre, not along the wire. In
   the trial the spare nearest the loads' centroid gave a 330 um branch that
   broke the Metal3 antenna ratio, which jumpers did not mend and diodes,
