@@ -76,10 +76,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The scan enable split touches 3 nets: net1663, which gives two loads away,
-# the new scan_enable_far, and the tie net spare_g09_lo0, which lets go of
-# the buffer's input. The stage routes only the nets that the patch touches
-# and holds every other wire as released, so these 3 are all that may change.
+# A one-buffer patch touches 3 nets: the net that gives loads away, the
+# buffer's new net and the tie net that lets go of the buffer's input, as in
+# the stage's trial on the tile of T14. The stage routes only the nets that
+# a patch touches and holds every other wire, so this goal is set from each
+# patch that the tile takes.
 [[goal]]
 figure = "nets_rerouted"
 max = 3
