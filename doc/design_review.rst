@@ -328,6 +328,81 @@ findings are about the clock, the enable and what the bench can see.
      - Section rewritten.
      - specification text; chain order by the floorplan and scan check
 
+Release 1.4
+-----------
+
+The plan's section on metal revision A1 (*Metal revision A1* in the
+specification) was reviewed once before the work, in one pass that had the
+requirements, the plan and the 1.3 design's documents, RTL and records. It
+found the specification change consistent, since the line control arms
+only while a patch is active, so ``arm_overlap`` and ``no_patch_line``
+never meet. Its five findings are all about the metal patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - Three spare registers cannot build the bit 7 read path. In 1.3
+       ``STATUS`` bit 7 is a constant 0, so synthesis removed
+       ``read_data_low[7]`` (loaded at beat 2, sent at beat 3). Without it
+       the bit leaves one ring cycle late and equivalence fails.
+     - high
+     - Four registers, the fourth a ring register on chain 4 whose reset is
+       held inactive through a spare inverter, since the groups carry only
+       tie-low cells.
+     - sign-off's equiv and rtl checks on ``tgc_engine_a1``, and the
+       ``no_patch_line`` run of the release 1.4 bench, whose reads have the
+       flag set between beat 2 and beat 3
+   * - DR-14
+     - The wire from the flag in the line control to its synchronizer by
+       the station is over 1 mm long and driven by one ``sdfrbpq_1``. A
+       metal change cannot add antenna diodes, and trial M1 broke the
+       Metal3 ratio with a 330 um branch.
+     - high
+     - Spare buffers about 250 um apart on the long wire, each placed with
+       ``near=``, and the synchronizer's spares beside a chosen ring leaf.
+     - the stage's report (no antenna net, DRC 0) and sign-off's electrical
+       and antenna checks on ``tgc_engine_a1``
+   * - DR-15
+     - A named clock leaf may be full. Leaves are built to 8 sinks, and the
+       1.1 change first put 10 and 9 sinks on two leaves.
+     - medium
+     - Each register on the nearest leaf of its clock with room, the flag's
+       leaf below a gate whose enable covers its set and clear, and a spare
+       buffer as a tap on any reset, scan-enable or decode net already at
+       its limit. The stage stops on a leaf over 8.
+     - sign-off's fanout check on ``tgc_engine_a1``, each touched leaf's
+       sink count in the stage's report, and the lockstep of the top clock
+       gate on the 1.4 RTL
+   * - DR-16
+     - The new short paths have no hold budget. The engine's worst hold
+       (+0.022 ns) runs from ``u_ring_bridge/transfer_valid`` into the line
+       control, held by repair cells, and the new clear starts there. The
+       1.1 flag's scan input took two delay cells, which a metal change
+       cannot add.
+     - high
+     - Scan inputs from registers on the same leaf, the second synchronizer
+       stage from the first, the clear taken after the existing hold cells,
+       and spare ``buf_2`` or inverter pairs for paths under 50 ps, judged
+       on the placed patch before routing.
+     - sign-off's hold check at the fast corner in both modes on
+       ``tgc_engine_a1``, and the scan shift through every chain
+   * - DR-17
+     - The new crossing is not in the crossing list. The spares keep their
+       names (``spare_g<NN>_sdfrbpq_1_<k>``), and the engine's entries match
+       ``u_line_control/*``, the clip flag and the bridge toggles.
+     - medium
+     - The configuration of ``tgc_engine_a1`` names the flag's spare
+       register under the synchronizer scheme, with its reason.
+     - sign-off's crossings check on ``tgc_engine_a1``, with no unlisted
+       crossing
+
 Changes to the plan
 -------------------
 

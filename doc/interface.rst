@@ -132,8 +132,8 @@ reach registers.
 ==========================  =====  ==============================================================
 Address                     Acc.   Content
 ==========================  =====  ==============================================================
-``0x0000 + 1024 b + 256 t   W      slope word ``w`` (``16 zone + element``) of bank ``b`` in
-+ w``                              tile ``t``: data ``[31:16]`` gain slope, ``[15:0]``
+``0x0000 + 1024 b``         W      slope word ``w`` (``16 zone + element``) of bank ``b`` in
+``+ 256 t + w``                    tile ``t``: data ``[31:16]`` gain slope, ``[15:0]``
                                    apodization slope
 ``0x8000 + 16 b + z``       W      zone end ``E[z]`` of bank ``b`` (``z`` 0 to 14), data
                                    ``[15:0]``
@@ -142,7 +142,8 @@ Address                     Acc.   Content
                                    clears the core flags whose bits are 1
 ``0x8031``                  R/W1C  ``RING_STATUS`` (ring side); a write clears the flags
                                    whose bits are 1
-``0x8032``                  R      ``ID``: ``0x0000_5400 + ring_station_id``
+``0x8032``                  R      ``ID``: ``0x0000_5400 + 16 r + ring_station_id``, with the
+                                   metal revision ``r`` in bits ``[7:4]``
 ==========================  =====  ==============================================================
 
 Bits 14 to 11 of a slope address are ignored. Writes to any other address,
@@ -164,6 +165,8 @@ Bit    Name                 Meaning
 4      ``line_active``      a line is running
 5      ``arming``           the engine is arming
 6      ``core_in_reset``    the core domain is in reset (from the ring side's synchronizer)
+7      ``no_patch_line``    sticky: a line started while no patch was active (from
+                            release 1.4)
 8      ``arm_overlap``      sticky: a line started while the engine armed
 9      ``write_dropped``    sticky: a write to the active or pending bank was dropped
 10     ``commit_ignored``   sticky: a commit of the active bank, or while one was pending
@@ -193,6 +196,21 @@ Bit    Name                  Meaning
 
 Other bits read zero. A ring reset clears bits 0 to 2 and sets bit 3.
 
+``ID``
+~~~~~~
+
+``ID`` tells software which engine and which revision of its layout it
+talks to. Bits ``[2:0]`` are ``ring_station_id`` and bits ``[7:4]`` the
+metal revision, a change made in the metal and via layers alone. The other
+bits are fixed at ``0x0000_5400``.
+
+=========  ==================  =====  ===================================
+Release    Layout              ``r``  ``ID``
+=========  ==================  =====  ===================================
+1.0 - 1.3  base A0             0      ``0x0000_5400 + ring_station_id``
+1.4        metal revision A1   1      ``0x0000_5410 + ring_station_id``
+=========  ==================  =====  ===================================
+
 Bridge transfers
 ~~~~~~~~~~~~~~~~
 
@@ -220,7 +238,14 @@ commit and line end in the same core cycle      the commit waits for the next li
                                                 at once if no patch is active)
 commit with no patch active, no line running    swap and arming at once
 commit with no patch active, line running       swap at the line end
-line start while arming                         line weighted by zero, ``arm_overlap``
+line start while arming                         line weighted by zero, ``arm_overlap``; arming
+                                                implies an active patch, so ``no_patch_line``
+                                                stays as it was
+line start with no patch active                 line weighted by zero, ``no_patch_line`` (release
+                                                1.4)
+line start with no patch active and a commit    the commit waits for the line end, since a line
+judged in the same core cycle                   is running; the line is weighted by zero and sets
+                                                ``no_patch_line`` (release 1.4)
 zone strobe and an unfinished read burst        cannot happen: every valid zone outlasts a burst
 line end during a read burst                    the burst is aborted and arming begins
 write while the bridge is busy                  dropped, ``transfer_lost``
@@ -243,6 +268,16 @@ ring reset while ``sum_clipped`` is set         the flag stays set in the core; 
                                                 (release 1.1)
 read of ``STATUS`` while ``sum_clipped``        the read shows the old or the new value
 changes                                         (release 1.1)
+line start with no patch active and a           ``no_patch_line`` stays set (release 1.4)
+``STATUS`` write with bit 7 in the same core
+cycle
+line start with no patch active and a core      the core reset wins: the start is ignored and the
+reset                                           flag is cleared (release 1.4)
+ring reset while ``no_patch_line`` is set       the flag stays set in the core; ``STATUS`` shows it
+                                                again from the first read after the reset
+                                                (release 1.4)
+read of ``STATUS`` while ``no_patch_line``      the read shows the old or the new value
+changes                                         (release 1.4)
 ``STATUS`` write and a later ``STATUS`` read    the read shows the write's clears only if its
                                                 beat 2 is sampled at least 7 ``ring_clk`` cycles
                                                 after the write's beat 3: the transfer takes up
@@ -267,6 +302,13 @@ flag again. Seen at the ports, words that leave more than 3 ``ring_clk``
 cycles after the write's beat 3 are judged by the flag after the clear,
 earlier ones may be counted either way, and the read that checks the clear
 leaves one frame slot after the write (see *Where requests meet*).
+
+From release 1.4, ``no_patch_line`` shows that lines ran while no patch
+was active, so that their sums were zero. This is the normal case after a
+core reset alone, since the patch state is cleared and every line until the
+next swap is weighted by zero. The host learns it from the flag, writes the
+patch again (steps 1 to 4) and, once ``STATUS`` shows ``has_patch``, clears
+the flag by writing ``0x0000_0080``.
 
 After any reset, or when ``transfer_lost`` or ``ring_reset_seen`` is set,
 the host reads ``STATUS`` and repeats what may have been lost, but repeats a

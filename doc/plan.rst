@@ -186,6 +186,33 @@ contents, but the host must write the whole patch and its zone table again
 before it commits, since a commit of a cleared table is rejected. Until the
 next swap every line is weighted by zero.
 
+Lines without a patch
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the engine records lines that ran unweighted for want of a
+patch, which after a core reset alone is otherwise invisible to the host.
+The sticky core flag ``no_patch_line`` is set when the line control accepts
+a line start (a valid word with ``sample_in_line_start`` outside a line)
+while ``has_patch`` is 0. It is set at the edge that starts the line, the
+same edge at which ``line_active`` rises. A start inside a line, which only
+sets ``frame_error``, and valid words outside a line do not set it. Arming
+begins only with a swap or with ``has_patch`` set, so a line that starts
+while the engine arms sets ``arm_overlap`` alone, as before. A commit judged
+in the cycle of the line start finds a line running and waits for its end,
+so that line is still unweighted and sets the flag.
+
+The flag behaves like the other sticky core flags. The line control holds
+it and decodes its clear from a ``STATUS`` write with bit 7 set, one core
+edge after the write reaches the core. A set and a clear in the same cycle
+leave it set, and a core reset clears it. It reaches ``STATUS`` bit 7
+through its own two-stage synchronizer in the ring domain, the thirteenth
+of the bridge's status synchronizers, and a ring reset clears that
+synchronizer but not the flag.
+
+``ID`` bits ``[7:4]`` carry the metal revision of the layout, 0 in releases
+1.0 to 1.3 and 1 in release 1.4, so that software can tell revision A1 from
+base A0 (*Metal revision A1*).
+
 Arming
 ~~~~~~
 
@@ -966,12 +993,12 @@ and global placement puts them in band M instead.
 
 Trial placements on the floorplans of run S8 gave:
 
-==========  ======  =====  =========  ================  =============  ==============
-Level       Groups  Cells  Area, um2  Share of the core  Reach, um      At floorplan
-==========  ======  =====  =========  ================  =============  ==============
-tgc_tile    21      315    4,877      1.02%             138.1          58.8 -> 59.8%
-tgc_engine  49      735    11,380     1.00%             145.9          52.9 -> 53.9%
-==========  ======  =====  =========  ================  =============  ==============
+==========  ======  =====  =========  =================  =============  ==============
+Level       Groups  Cells  Area, um2  Share of the core  Reach, um       At floorplan
+==========  ======  =====  =========  =================  =============  ==============
+tgc_tile    21      315    4,877      1.02%              138.1          58.8 -> 59.8%
+tgc_engine  49      735    11,380     1.00%              145.9          52.9 -> 53.9%
+==========  ======  =====  =========  =================  =============  ==============
 
 Run S13 placed the same groups, and on its final databases every cell lies
 within 136.4 um (tile) and 146.4 um (engine) of a free spare of each kind.
@@ -1015,8 +1042,8 @@ Level       Routed by the change                      Held whole
 ==========  ========================================  ====================================
 tgc_tile    Metal2 to Metal4, Via1 to Via3, and the   Metal5 and Via4 (supply pins)
             pins' Metal1
-tgc_engine  Metal2 to TopMetal1, Via1 to TopVia1, and  TopMetal2 and TopVia2 (supply
-            the pins' Metal1                          pins)
+tgc_engine  Metal2 to TopMetal1, Via1 to TopVia1,     TopMetal2 and TopVia2 (supply
+            and the pins' Metal1                      pins)
 ==========  ========================================  ====================================
 
 The spares' pins are on Metal1 and the signal routing starts on Metal2, so
@@ -1038,6 +1065,71 @@ Metal1 pins and room on Metal2 to Metal4 were no limit for three nets, and
 the router met the held wires with no violation left. The released engine
 routes some signal nets on TopMetal1, so a change to such a net changes
 that layer too, and only TopMetal2, with the supply pins, is held.
+
+Metal revision A1
+-----------------
+
+Release 1.4 is the first metal revision of release 1.3 (revision A1 of base
+A0). It adds ``no_patch_line`` (*Lines without a patch*) and the revision
+field of ``ID``, and it changes only the metal and via layers of the
+engine, on the spares that 1.3 placed. The tile, both levels' base layers,
+the engine's ports, pins, pin order and outline, the latency and every
+target stay as in 1.3. As for release 1.1, the 1.3 RTL, testbench and model
+stay as they are, so that ``make`` rebuilds 1.3, and the 1.4 changes of
+RTL, testbench and model are patches in ``eco/`` that make applies to a
+copy.
+
+The change is written as a gate-level patch against the 1.3 engine's final
+netlist, in the metal-only stage's format (*Metal-only changes*). It needs
+four registers, all spare ``sg13g2_sdfrbpq_1``:
+
+==========================  ==========  ==================================================
+Register                    Clock       Function
+==========================  ==========  ==================================================
+flag                        top clock   ``no_patch_line`` in the line control
+first stage                 ring clock  its synchronizer, fed from the flag alone
+second stage                ring clock  the synchronized flag, ``STATUS`` bit 7
+read register, bit 7        ring clock  bit 7 of the read data that beat 3 sends
+==========================  ==========  ==================================================
+
+In 1.3 ``STATUS`` bit 7 is a constant 0, so synthesis removed bit 7 of the
+station's read register (loaded at beat 2, sent at beat 3). Without a new
+register the bit would leave one ring cycle late and the equivalence check
+would fail. The next state of ``ring_out_data[7]`` only gains a term, since
+in 1.3 the read's beat 3 sends 0 in that bit, and likewise bit 4 of the
+read register gains the ``ID`` term.
+
+The flag sits in the line control and its first synchronizer stage beside
+the station, over 1 mm apart. A metal change cannot add an antenna diode,
+so that wire is cut by spare buffers about 250 um apart, which keeps each
+piece's antenna ratio and slew low.
+
+Each new register takes a clock leaf with room under the clock fanout
+limit of 8, below a gate whose enable covers every cycle in which the
+register can change. The flag changes only at a line start word or a
+``STATUS`` write reaching the core, and the top clock gate's enable covers
+both (``u_sample_in_valid`` and ``transfer_valid`` in *Top clock gate*),
+so it takes a leaf of the line control behind that gate. The lockstep of
+the top clock gate on the 1.4 RTL shows it. The ring registers take ring
+clock leaves, the read register a leaf whose gate, where one serves the
+read register, opens at the read's beat 2.
+
+No delay cell can be added, and the engine's worst hold slack in 1.3
+(+0.022 ns) starts at the register that drives the clear. Scan links and
+the clear's tap are therefore chosen for hold, and a path under 50 ps on
+the placed patch gets a spare ``sg13g2_buf_2`` or an inverter pair before
+routing. The flag joins a core chain and the three ring registers join
+chain 4, which grows from 150 to 153 registers, each with ``scan_enable``
+on its test enable. The read register's reset is held inactive by a spare
+inverter on its group's low tie, as the register it joins has no reset.
+
+The spares keep their own names, so the revision's sign-off configuration
+names the flag's spare register in its crossing list. It freezes the 1.3
+engine's ports, pins, pin order, outline and base layers, holds the supply
+pin layers whole as trial M1 did, and requires no cell added, moved,
+removed or resized. A project check compares the 1.3 and 1.4 GDS layer by
+layer, lists the masks that change and fails if any layer below Metal1
+differs.
 
 Release 1.1 engineering change
 ------------------------------
