@@ -187,6 +187,9 @@ clean-flow:
 -include flow/tgc_engine/backend.mk
 -include flow/metal_eco.mk
 
+# release 1.4, metal revision A1 of the 1.3 engine
+-include eco/a1.mk
+
 # hand-off views of both levels for chip integration
 -include scripts/handoff.mk
 
@@ -194,8 +197,10 @@ clean-flow:
 # the engine on them, the command at each level with its figures recorded in
 # runs/signoff.csv, then the project's own checks, the rule check of the clip
 # flag, the hand-off views and the check of both levels' models, the power
-# by unit, the integration tables and the layout pictures. Every step runs,
-# and any failure fails the target at the end.
+# by unit, the integration tables and the layout pictures. Release 1.4
+# follows: the metal revision A1 on the 1.3 engine, its sign-off and the
+# project's checks on its layout. Every step runs, and any failure fails the
+# target at the end.
 .PHONY: signoff
 SIGNOFF_RUN_CORES := 8
 
@@ -207,6 +212,9 @@ signoff:
 	signoff run signoff/tgc_engine.toml --record --out $(BUILD)/signoff/tgc_engine -j $(SIGNOFF_RUN_CORES) || status=1; \
 	$(MAKE) -k ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done tile-stage-balance check-flat check-floorplan check-own \
 	  flag-proofs handoff check-model check-model-tile power-breakdown integration-tables tile-picture engine-picture || status=1; \
+	$(MAKE) $(A1)/synth.v a1-final && $(MAKE) a1-signoff || status=1; \
+	$(MAKE) -k check-a1 a1-proofs check-xprop-a1 check-lockstep-a1 handoff-a1 check-model-a1 check-pins-a1 \
+	  check-a1-cases check-masks-cases a1-picture || status=1; \
 	exit $$status
 
 # flat timing of the engine with the tiles' routed netlists in place, from
