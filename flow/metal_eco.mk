@@ -34,15 +34,28 @@ metal-eco:
 	$(METAL_ECO_FLOW) do-6_report
 	$(METAL_ECO_FLOW) do-gds
 
-# The stage seen failing on patches that no free spare can serve: a kind
-# that the spare groups do not carry, and more buffers at one place than
-# there are free buf_8 spares within reach. Each must stop with its message
-# and leave no folder behind.
+# The stage seen failing on bad patches: on the tile, a kind that the spare
+# groups do not carry and more buffers at one place than there are free
+# buf_8 spares within reach; on the released engine, a register on a clock
+# leaf that already drives 8 pins, one whose scan enable is a data net, one
+# clocked from a data net, one whose reset comes from the low tie through a
+# buffer, tie0 on an output, a net and a near= instance that the engine
+# lacks, and a clock net named for routing again. Each must stop with its
+# message and leave no folder behind.
 METAL_ECO_CASE_DB ?= $(BUILD)/tgc_tile/final.odb
 METAL_ECO_CASE_OUT = $(WORK)/results/ihp-sg13g2/tgc_tile/metal_eco_case
+METAL_ECO_ENGINE_CASE_DB ?= $(BUILD)/tgc_engine/final.odb
+METAL_ECO_ENGINE_CASE_OUT = $(WORK)/results/ihp-sg13g2/tgc_engine/metal_eco_case
+
+# patch name, then the message that its log must hold
+define metal_eco_engine_case
+	! $(call metal_eco_stage,tgc_engine,$(METAL_ECO_ENGINE_CASE_DB),/dev/null,tests/cases/metal_eco/$(1).patch,$(METAL_ECO_ENGINE_CASE_OUT),$(BUILD)/tgc_engine/metal_eco_case_$(1).log,$(METAL_ECO_LEFS_tgc_engine))
+	grep -q "$(2)" $(BUILD)/tgc_engine/metal_eco_case_$(1).log
+	test ! -e $(METAL_ECO_ENGINE_CASE_OUT)
+endef
 
 metal-eco-case:
-	rm -rf $(METAL_ECO_CASE_OUT)
+	rm -rf $(METAL_ECO_CASE_OUT) $(METAL_ECO_ENGINE_CASE_OUT)
 	! $(call metal_eco_stage,tgc_tile,$(METAL_ECO_CASE_DB),/dev/null,tests/cases/metal_eco/tile_no_spare_kind.patch,$(METAL_ECO_CASE_OUT),$(BUILD)/tgc_tile/metal_eco_case_kind.log,$(METAL_ECO_LEFS_tgc_tile))
 	grep -q "FLW-1121\] No free spare sg13g2_and2_1 within .* for gate late_enable (patch line 4): the spare groups carry none" \
 	  $(BUILD)/tgc_tile/metal_eco_case_kind.log
@@ -51,3 +64,11 @@ metal-eco-case:
 	grep -q "FLW-1121\] No free spare sg13g2_buf_8 within .* for gate .*: the nearest free one, spare_g[0-9]*_buf_8_0, is .* um away" \
 	  $(BUILD)/tgc_tile/metal_eco_case_place.log
 	test ! -e $(METAL_ECO_CASE_OUT)
+	$(call metal_eco_engine_case,engine_register_full_leaf,FLW-1129\] .*line 3: clock leaf clknet_leaf_26_top_clock would drive 9 sinks)
+	$(call metal_eco_engine_case,engine_register_no_scan_enable,FLW-1130\] .*SCE of register data_enable_register is on .* which does not trace back through buffers to the port scan_enable)
+	$(call metal_eco_engine_case,engine_unknown_net,FLW-1120\] .*line 2: unknown net .*zone_end_value.16.\.)
+	$(call metal_eco_engine_case,engine_register_data_clock,FLW-1129\] .*CLK of register data_clock_register is on .* which is no clock tree leaf)
+	$(call metal_eco_engine_case,engine_register_reset_tied,FLW-1131\] .*RESET_B of register tied_reset_register is on tied_reset)
+	$(call metal_eco_engine_case,engine_tie_output,FLW-1120\] .*line 2: tie0 is for input pins)
+	$(call metal_eco_engine_case,engine_near_unknown,FLW-1120\] .*line 3: unknown instance u_line_control/no_such_register)
+	$(call metal_eco_engine_case,engine_reroute_clock,FLW-1120\] .*line 4: net clknet_leaf_1_top_clock is a supply, special or clock net)
