@@ -34,6 +34,11 @@ A1_RESULTS = $(WORK)/results/ihp-sg13g2/tgc_engine/a1
 A1_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/tgc_engine/config.mk FLOW_VARIANT=a1
 A1_STAGE = flow/lib/metal_eco.tcl flow/lib/metal_eco_route.tcl flow/lib/wire_text.tcl
 
+# Held clock trunks keep their drawn size in the routing session. Widened by
+# their rule's spacing, the transfer clock's trunk beside spare group 8 left
+# seven pin-access conflicts that 64 iterations did not clear. Each new wire
+# that comes closer to a trunk than its rule is listed in the stage's report.
+
 .PHONY: a1-base a1-final a1-signoff a1-picture
 
 # The base database is not a prerequisite, so that make never rebuilds
@@ -55,7 +60,7 @@ $(A1)/final.odb: $(A1_PATCH) eco/a1_base.sha256 scripts/db_fingerprint.tcl $(A1_
 	$(MAKE) --no-print-directory a1-base
 	rm -rf $(A1_RESULTS)
 	cp $(A1_BASE_DB) $(A1)/released.odb
-	$(call metal_eco_stage,tgc_engine,$(A1)/released.odb,$(dir $(realpath $(A1_BASE_DB)))6_final.sdc,$(A1_PATCH),$(A1_RESULTS),$(A1)/metal_eco.log,$(METAL_ECO_LEFS_tgc_engine))
+	TGC_HOLD_RULES=plain $(call metal_eco_stage,tgc_engine,$(A1)/released.odb,$(dir $(realpath $(A1_BASE_DB)))6_final.sdc,$(A1_PATCH),$(A1_RESULTS),$(A1)/metal_eco.log,$(METAL_ECO_LEFS_tgc_engine))
 	cp $(A1_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_final.sdc
 	$(A1_FLOW) do-6_report
 	ln -sf $(A1_RESULTS)/6_final.odb $@

@@ -14,6 +14,7 @@ A1_CHECKS ?= $(A1)/checks
 A1_FLAT ?= $(A1)/flat
 A1_HANDOFF ?= $(A1)/handoff
 A1_SPEF_NAMES = slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef
+A1_LAYOUT_NETLIST ?= $(A1_SIGNOFF)/layout/final.v
 
 .PHONY: check-a1 check-a1-cases a1-signoff-run
 .PHONY: check-flat-a1 check-scan-a1 check-tm2-a1 check-fanout-a1 check-idle-power-a1 check-insertion-a1

@@ -4,7 +4,8 @@
 #   scripts/xcheck/run_xcheck.sh netlist        build/tgc_engine/synth.v with build/tgc_tile/synth.v
 #   scripts/xcheck/run_xcheck.sh layout         sign-off's routed netlists of both levels
 # XCHECK_DESIGN, XCHECK_BENCH, XCHECK_ENGINE_NETLIST, XCHECK_TILE_NETLIST and
-# XCHECK_WORK name other inputs and another work folder.
+# XCHECK_WORK name other inputs and another work folder. XCHECK_DEFINES adds
+# compiler options (-DXCHECK_A1 for the release 1.4 checks).
 set -euo pipefail
 
 view=${1:?usage: run_xcheck.sh rtl|netlist|layout [PATCH]}
@@ -68,7 +69,7 @@ esac
 log=$work/$name.log
 # The routed netlist is flat, so the top clock gate is named as one cell.
 view_define=$( [ $view = layout ] && echo -DXCHECK_FLAT || true )
-iverilog -g2012 -DFUNCTIONAL $view_define -s tgc_xcheck_tb -o $work/$name.vvp $bench $files \
+iverilog -g2012 -DFUNCTIONAL $view_define ${XCHECK_DEFINES:-} -s tgc_xcheck_tb -o $work/$name.vvp $bench $files \
     $work/sg13g2_cells.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     > $log 2>&1 || { cat $log; echo "xcheck: FAIL, $name does not compile"; exit 1; }
 timeout 1800 vvp -n $work/$name.vvp >> $log 2>&1 || true

@@ -8,12 +8,23 @@ module tgc_xcheck_tb;
     localparam real RING_PHASE = 13.0;
     localparam real RESET_FALL = 61.0;
     localparam real RESET_LENGTH = 160.0;
-    localparam real CHECK_AFTER_RELEASE = 1000.0;
     localparam [2:0] STATION = 3'd5;
     localparam integer SAMPLES = 16;
     localparam real CORE_RESET_FALL = 1403.0;
     localparam real RING_RESET_FALL = 2203.0;
     localparam real RUN_END = 3200.0;
+
+    // Release 1.4 (XCHECK_A1) adds STATUS bit 7 and the revision in ID. Its
+    // first line waits for the first STATUS read, so its window is longer.
+`ifdef XCHECK_A1
+    localparam real CHECK_AFTER_RELEASE = 1150.0;
+    localparam [15:0] ID_LOW = 16'h5410 + STATION;
+    localparam integer STATUS_READS = 4;
+`else
+    localparam real CHECK_AFTER_RELEASE = 1000.0;
+    localparam [15:0] ID_LOW = 16'h5400 + STATION;
+    localparam integer STATUS_READS = 3;
+`endif
 
     reg          core_clk = 1'b0;
     reg          core_rst_n = 1'b1;
@@ -123,8 +134,10 @@ module tgc_xcheck_tb;
 
     // Sample traffic: a line during the reset, which must be ignored, and
     // one of SAMPLES samples from the third edge after the release. No patch
-    // is active, so every sum is zero.
+    // is active, so every sum is zero. In 1.4 that line sets no_patch_line,
+    // so it starts only after the first STATUS read has loaded its data.
     integer cycle;
+    reg     first_status_sent = 1'b0;
     integer seed = 7;
     initial begin
         @(negedge core_rst_n);
@@ -139,6 +152,9 @@ module tgc_xcheck_tb;
         sample_in_valid = 1'b0;
 
         wait (core_edges_after_release == 2);
+`ifdef XCHECK_A1
+        wait (first_status_sent);
+`endif
         @(negedge core_clk);
         sample_in_valid = 1'b1;
         sample_in_line_start = 1'b1;
@@ -184,6 +200,14 @@ module tgc_xcheck_tb;
         ring_in_valid = 1'b0;
         ring_in_data = 16'd0;
         @(negedge ring_clk);
+`ifdef XCHECK_A1
+        // STATUS before the first line, then ID and STATUS once the line
+        // without a patch has set bit 7
+        send_frame({2'd2, 11'd0, STATION}, 16'h8030, 32'h0000_0000);
+        first_status_sent = 1'b1;
+        wait (sample_in_valid === 1'b1);
+        repeat (4) @(negedge ring_clk);
+`endif
         send_frame({2'd2, 11'd0, STATION}, 16'h8032, 32'hdead_beef);
         send_frame({2'd2, 11'd0, STATION}, 16'h8030, 32'h0000_0000);
         send_frame({2'd1, 11'd0, STATION + 3'd1}, 16'h0012, 32'h1234_5678);
@@ -200,28 +224,54 @@ module tgc_xcheck_tb;
     end
 
     // STATUS reads answered by this station: beat 3 of a read of 0x8030
-    // must be known with bit 13 (sum_clipped) at 0.
+    // must be known with bit 13 (sum_clipped) at 0. In 1.4 bit 7 must be 0
+    // after each reset and 1 after the line without a patch, and the ID read
+    // must return exactly ID_LOW.
     integer out_beat = -1;
     reg     out_read = 1'b0;
     reg     out_status = 1'b0;
+    reg     out_id = 1'b0;
     integer status_reads = 0;
+    integer id_reads = 0;
     always @(negedge ring_clk) begin
         if (ring_out_valid === 1'b1) begin
             if (ring_out_start === 1'b1) begin
                 out_beat = 0;
                 out_read = (ring_out_data[15:14] === 2'd2) && (ring_out_data[2:0] === STATION);
                 out_status = 1'b0;
+                out_id = 1'b0;
             end else if (out_beat >= 0) begin
                 out_beat = out_beat + 1;
-                if (out_beat == 1)
+                if (out_beat == 1) begin
                     out_status = out_read && (ring_out_data === 16'h8030);
+                    out_id = out_read && (ring_out_data === 16'h8032);
+                end
                 if (out_beat == 3 && out_status) begin
                     status_reads = status_reads + 1;
                     if (^ring_out_data === 1'bx)
                         report_error("STATUS read has X or Z bits");
                     else if (ring_out_data[13] !== 1'b0)
                         report_error("STATUS bit 13 (sum_clipped) is not 0 after reset");
+`ifdef XCHECK_A1
+                    else if (status_reads == 1 && ring_out_data[7] !== 1'b0)
+                        report_error("STATUS bit 7 (no_patch_line) is not 0 after both resets");
+                    else if (status_reads == 2 && ring_out_data[7] !== 1'b1)
+                        report_error("STATUS bit 7 (no_patch_line) is not 1 after a line without a patch");
+                    else if (status_reads == 3 && ring_out_data[7] !== 1'b0)
+                        report_error("STATUS bit 7 (no_patch_line) is not 0 after the core reset alone");
+                    else if (status_reads == 4 && ring_out_data[7] !== 1'b0)
+                        report_error("STATUS bit 7 (no_patch_line) is not 0 after the ring reset alone");
+`endif
                 end
+`ifdef XCHECK_A1
+                if (out_beat == 2 && out_id && ring_out_data !== 16'h0000)
+                    report_error("ID read: bits [31:16] are not 0x0000");
+                if (out_beat == 3 && out_id) begin
+                    id_reads = id_reads + 1;
+                    if (ring_out_data !== ID_LOW)
+                        report_error("ID read: bits [15:0] are not 0x5410 + ring_station_id");
+                end
+`endif
             end
         end else begin
             out_beat = -1;
@@ -303,7 +353,7 @@ module tgc_xcheck_tb;
                 report_error("ring outputs are not zero in reset");
             if (ring_rst_n && ring_edges_after_release <= 5 && {ring_out_data, ring_out_valid, ring_out_start} !== 18'd0)
                 report_error("ring outputs are not zero before the first header");
-            if (ring_out_data === 16'h5400 + STATION)
+            if (ring_out_data === ID_LOW)
                 id_seen = 1'b1;
         end
     end
@@ -317,8 +367,12 @@ module tgc_xcheck_tb;
             report_error("the line after the release did not give one word per sample");
         if (!id_seen)
             report_error("the ID read after the release was not answered");
-        if (status_reads != 3)
+        if (status_reads != STATUS_READS)
             report_error("not every STATUS read after a reset was answered");
+`ifdef XCHECK_A1
+        if (id_reads != 1)
+            report_error("the ID read was not answered exactly once");
+`endif
         $display("XCHECK %0d core cycles and %0d ring cycles checked, %0d words, ID %0s, %0d STATUS reads",
                  core_checks, ring_checks, words_at_window_end, id_seen ? "read" : "not read", status_reads);
         if (errors == 0)
