@@ -65,8 +65,7 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=reset_sweep_core",
-      "+test=reset_sweep_ring",
-      "+test=no_patch_line"
+      "+test=reset_sweep_ring"
     ]
   },
   "spec": "doc/plan.rst",

@@ -844,6 +844,229 @@ unless bit 13 is a known 0 each time, and it requires
 cases set ``sum_clipped`` by reset and take the reset off
 ``transfer_tail``.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS`` bit 7, ``no_patch_line``, and the metal
+revision in ``ID`` bits [7:4] (*Geyserite-TGC engine specification*, Lines
+without a patch). As for release 1.1, the 1.3 bench, model and cases stay as
+they are. The 1.4 changes of bench and model are ``eco/tb.patch`` and
+``eco/model.patch``, which ``make a1-sources`` applies with the RTL patch to
+a copy in ``build/a1/src``. The patched generator writes its cases to
+``tests/cases/a1/`` (``python3 build/a1/src/model/gen_cases.py``), and
+``designs/tgc_engine_a1.json`` runs that bench on them.
+
+The model sets the flag at every line start that the line control accepts
+while no patch is active, clears it with a core reset or a ``STATUS`` write
+with bit 7, and reads ``ID`` as ``0x0000_5410`` plus the station. Every
+``STATUS`` read of the twelve 1.3 runs therefore expects bit 7, and a flag
+clear now writes ``0x3F80``. The bench adds two checks of its own:
+
+* Every ``ID`` read of the station must return ``0x0000_5410`` plus
+  ``ring_station_id``.
+* A monitor judges bit 7 of every ``STATUS`` read from the ports' timing.
+  The program marks each line start that sets the flag or may set it. The
+  flag is set at the core edge after the one that samples the start, and
+  the synchronizer holds it from the second or third ring edge after that.
+  Counting from the first ring edge after the set (r1), a read whose beat 2
+  is sampled at r1 + 3 or later must show the flag, and one sampled at
+  r1 + 1 or earlier must show it as it stood before the set. A clear must
+  show from 7 ring cycles after its beat 3, and a core reset from 5 ring
+  edges after it falls.
+
+Sign-off takes at most twelve bench runs and 1.3 uses all twelve, so the
+flag's own cases run at the end of ``core_reset`` (station 4), in the way
+that the clip flag's checks of release 1.1 run at the end of
+``saturation``. They follow that run's last core reset, which leaves the
+engine without a patch, so they open with the flag's main case: lines after
+a core reset and before the next commit. The engine runs without a patch
+until that commit, after the first two sweeps, and again after each of the
+later core resets. With them ``core_reset`` checks 542 sums and ends at
+422 us of simulated time (0.7 s in Verilator).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - What it checks
+   * - after the core reset, before the commit
+     - A line start without valid and 40 valid words outside a line leave
+       the flag clear. A line sets it, and it stays set through a second
+       line, a clear of every other flag and writes of bit 7 to
+       ``RING_STATUS``, to two unmapped aliases and to another station.
+       ``0x0000_0080`` clears it.
+   * - start inside a line
+     - The ring clears the flag that the line's own start set, and a second
+       start 60 samples into the line sets ``frame_error`` alone.
+   * - read sweep
+     - A start moved one core cycle a step across a read (27 steps). The
+       read must show the flag, or must not, wherever the timing above
+       decides it, and the read three ring cycles later must show it. In
+       the steps where the synchronizer changes at the edge that samples
+       beat 2, the bit leaves at beat 3 from ``read_data_low[7]``, which
+       must still hold the old value (DR-13).
+   * - clear sweep
+     - A clear of bits 7 and 12 against a line start moved one core cycle a
+       step (29 steps). Each line raises its start again in its second
+       cycle, which sets ``frame_error``. The clear lands on the same core
+       edge in every step, so the ``frame_error`` of one step must equal the
+       ``no_patch_line`` of the next. A flag on which a clear wins over a
+       set in the same cycle breaks that pairing.
+   * - arming
+     - The first commit swaps at once, and a line that starts while the
+       engine arms sets ``arm_overlap`` alone. So does a line that starts
+       one cycle after a line end.
+   * - core reset alone
+     - Lines at the first, second and third edge after a core reset. Only
+       the third is taken, and only it sets the flag. ``ID`` is read after
+       each.
+   * - ring reset alone
+     - With the flag set, the first read after the reset shows it, and with
+       the flag clear it reads clear. ``ID`` is read after the reset.
+   * - core reset at a start
+     - Core resets falling 0 to 3 cycles after a line start, each after a
+       line that set the flag. The flag reads clear afterwards.
+   * - both resets
+     - With the flag set, both resets together clear it. ``ID`` and
+       ``RING_STATUS`` are read after them.
+   * - commit sweep
+     - A commit with no patch against a line start moved one core cycle a
+       step (29 steps), each step after a core reset and a new zone table.
+       A read during the line must find either the swap at once with
+       ``arm_overlap`` or the commit waiting with ``no_patch_line``, a read
+       after the line must agree, the outcome switches once, and the next
+       line is weighted by the committed bank.
+   * - host sequence
+     - After a core reset alone a line sets the flag. The host writes the
+       zone table again, commits and writes ``0x0000_0080``, and a weighted
+       line leaves the flag clear.
+
+The sweeps step a whole number of core cycles, as those of release 1.1 do,
+and rest on the same 1 ps rounding of the core period. Which step meets the
+critical cycle depends on the phase between the two clocks, and that phase
+changed when the cases moved into ``core_reset``. We therefore bound a
+probe into the bench outside the repository (not committed) and ran the
+folded ``core_reset`` on the 1.4 RTL. Counting steps from 1, it found:
+
+* read sweep: in steps 15 to 20 the synchronizer output changes between
+  the ring edges that sample beat 2 and beat 3, so six reads take bit 7
+  from the read register (DR-13);
+* clear sweep: in step 10 the second start meets the clear of bit 12, and
+  in step 11 the line start is decoded in the cycle of the clear of bit 7;
+* commit sweep: in step 9 the commit is judged in the cycle of the line
+  start.
+
+In step 11 of the clear sweep and step 9 of the commit sweep the flag was
+set at the next edge.
+
+Results of the development run, at commit ``e0d1b5e`` with the 1.4 bench,
+model and cases not yet committed. Sign-off ran as ``signoff run
+signoff/tgc_engine_a1.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/a1_function -j 4`` and ended ``SIGNOFF PARTIAL``, since
+``--only`` leaves the other checks out. Every check that it ran passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Run
+     - Result
+   * - 1.4 bench and model patches on a copy of the 1.3 RTL, Verilator as
+       sign-off builds the bench
+     - all 12 runs fail. Each fails at its first ``ID`` read (``ID
+       00005404, expected 00005414`` in ``core_reset``), and
+       ``commit_rules`` and ``core_reset`` fail on bit 7 too (``STATUS
+       00000014: bit 7 clear, but a line started without a patch``)
+   * - the same on the 1.4 RTL
+     - all 12 runs pass. In ``core_reset`` the monitor judged bit 7 in
+       195 reads (51 set, 144 clear)
+   * - sign-off lock, design, bench
+     - pass, 12 of 12 runs, 3.8 s of simulation
+   * - sign-off coverage
+     - lines 100% (445 of 445), branches 99.4% (155 of 156, the
+       ``scan_mode`` arm of ``tgc_reset_sync``)
+   * - sign-off mutants, default draw
+     - 29 of 30 caught (1 proved equivalent), control 17 of 20 (1 set aside)
+   * - sign-off mutants, seeds 1, 2 and 3 (``--only mutants``)
+     - 28, 29 and 26 of 30, control 20, 17 and 18 of 20
+   * - sign-off gatesim (``--only gatesim``)
+     - 12 runs pass on ``build/a1/synth.v`` and on the netlist of
+       ``build/a1/final.odb``, each from three random starts and from all
+       ones. That database was the one in the build folder at the time,
+       made by the metal-only stage from the gate-level patch as it stood
+       uncommitted
+
+The default draw put no mutant in the 1.4 logic, and seed 2 put one there
+(``u_line_control.no_patch_line is never reset``), which ``core_reset``
+caught. The four survivors of the default draw are the mutants that 1.3's
+default draw left (``start_weighted`` stuck at 1, ``tile_clock_enable``
+stuck at 1, ``address_valid`` never reset and ``scan_mode`` stuck at 1 in
+``tgc_reset_sync``), and *Mutants* answers them. The fold changed neither
+them nor the figures of any draw. We ran their checks again on the 1.4 RTL
+(``PROOF_RTL=build/a1/src/rtl`` with the proof targets of
+``formal/mutants.mk``): ``line_rules``, ``reset_rules`` and
+``address_valid`` pass, and ``line_rules_word_zero``,
+``line_rules_clock_enable_on``, ``reset_rules_bypass`` and
+``address_valid_bad`` fail as they must. The seeds drew three survivors
+that *Mutants* does not list, all in the logic of the top clock gate:
+
+* ``'transfer_tail > 2'd1' inverted`` (seed 2). The lockstep of the top
+  clock gate, run by hand with the mutant as ``--patch`` on the 1.3 RTL,
+  whose gate logic the 1.4 change leaves as it is, fails in all 14 runs
+  (12 bench programs and two random runs of 300,000 cycles, ``A_MEN was
+  high at the core edge that the top gate stopped``).
+* ``u_line_control.transfer_tail is never reset`` (seed 3). The four-state
+  reset simulation has this mutant as a bad case (not run here).
+* ``u_line_control.top_clock_enable stuck at 1 at pin GATE of
+  u_top_gate.u_cell`` (seed 3). It holds the gate open and changes only
+  power, which the lockstep cannot see. It has no answer yet.
+
+We also made 19 mutants of the 1.4 change by hand, each an edit of the
+RTL copy outside the repository, and ran all 12 programs on each. Every one
+but the last is caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Runs that fail
+   * - every start sets the flag, or ``ID`` carries revision 0 or 2
+     - all 12
+   * - set by valid words outside a line
+     - ``saturation``, ``core_reset``, ``both_resets``
+   * - set by a start while arming as well
+     - ``line_errors``, ``core_reset``
+   * - not cleared by a core reset
+     - ``core_reset``
+   * - never cleared by a write of bit 7
+     - ``commit_rules``, ``core_reset``
+   * - bit 7 reads 0, or shows ``sum_clipped``
+     - ``commit_rules``, ``core_reset``, and ``saturation`` for the second
+   * - a clear wins over a set in the same cycle, a start inside a line
+       sets it, every line word sets it, it is cleared by bit 8 or by any
+       ``STATUS`` write, it is set one cycle late, a commit judged in the
+       start's cycle keeps it clear or swaps at once, bit 7 is taken at
+       beat 3 without the read register (DR-13)
+     - ``core_reset``
+   * - the status synchronizer is not cleared by a ring reset
+     - none
+
+The last one cannot show at the ports, because the first read after a ring
+reset comes after the synchronizer has sampled the flag again. The clear
+sweep's mutant fails on the pairing of steps 10 and 11, the two commit
+mutants in step 9 of the commit sweep, and the read register's in step 15
+of the read sweep.
+
+Not run: the lockstep and the four-state reset simulation on the 1.4 RTL,
+the other runs of ``make mutant-proofs`` on the 1.4 RTL, and every
+sign-off check beyond those above. The monitor takes from the program which
+starts set the flag, and so rests on the model there. The clear sweep
+assumes that ``frame_error`` is set one core edge after its start word and
+keeps a set against a clear in the same cycle, as the specification states
+for the sticky flags in general.
+
 What is not checked
 -------------------
 
