@@ -13,11 +13,11 @@
 # the top clock leaf of commit_pending and pending_bank (4 sinks), behind
 # the top clock gate, and joins their core chain between them.
 net npl_clear_n
-gate npl_clear_inv inv_1 A=transfer_data[7] Y=npl_clear_n
+gate npl_clear_inv inv_1 A=transfer_data[7] Y=npl_clear_n near=u_line_control/arm_overlap$_DFF_PN0_
 net npl_hold_n
-gate npl_hold o21ai_1 A1=npl_clear_n A2=u_line_control/_0792_ B1=npl_flag Y=npl_hold_n
+gate npl_hold o21ai_1 A1=npl_clear_n A2=u_line_control/_0792_ B1=npl_flag Y=npl_hold_n near=u_line_control/arm_overlap$_DFF_PN0_
 net npl_next
-gate npl_next o21ai_1 A1=core_status[0] A2=u_line_control/net4837 B1=npl_hold_n Y=npl_next
+gate npl_next o21ai_1 A1=core_status[0] A2=u_line_control/net4837 B1=npl_hold_n Y=npl_next near=u_line_control/arm_overlap$_DFF_PN0_
 net npl_flag
 gate npl_flag sdfrbpq_1 CLK=u_line_control/leaf_buffer_156_out6139 D=npl_next RESET_B=u_line_control/net5031 SCD=core_status[2] SCE=net5309 Q=npl_flag near=u_line_control/commit_command$_DFF_PN0_
 move u_line_control/pending_bank$_DFFE_PN0P_/SCD npl_flag
@@ -79,3 +79,10 @@ gate id4_old_inv inv_1 A=u_ring_station/_059_ Y=id4_old_n
 net id4_next
 gate id4_next nand2_1 A=id4_old_n B=u_ring_station/_201_ Y=id4_next
 move u_ring_station/read_data_low[4]$_SDFFCE_PN0P_/D id4_next
+
+# Two released neighbours block pin access of touched nets when held: the
+# status synchronizer's first_stage[6] beside the status synchronizer input
+# on core_status[0], and core_write_address[0] beside the output of the
+# station's status decode _149_. Each is routed again with the touched nets.
+reroute u_ring_bridge/u_status_sync/first_stage[6]
+reroute core_write_address[0]

@@ -49,16 +49,24 @@ foreach net [sta::find_all_clk_nets] {
 }
 
 # sinks of every signal net: input pins of instances and output ports
+# Antenna diodes, which routing adds, load a net but drive nothing, so they
+# are counted apart and not as sinks, as in sign-off's electrical check.
 set over {}
 set ideal {}
 set nets 0
 set largest 0
+set diodes 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   incr nets
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr sinks }
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+      continue
+    }
+    incr sinks
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} { incr sinks }
@@ -77,6 +85,7 @@ foreach net [$block getNets] {
 
 puts "fanout_check: $level, $database, $nets signal nets, limit $limit sinks, clock tree [expr {$tree_built ? "built" : "not built"}]"
 puts "fanout_check: largest fanout within the limit: $largest"
+puts "fanout_check: $diodes antenna diode pins not counted as sinks"
 foreach item [lsort -integer -decreasing -index 1 $over] {
   lassign $item name sinks kind
   puts [format "  over the limit: %-60s %5d sinks (%s net)" $name $sinks $kind]

@@ -61,6 +61,13 @@ reason = "toggle handshake of the ring bridge and one two-stage synchronizer per
 # The held write is stable from the request toggle until the acknowledge
 # returns, and the core captures it through a clock gate enabled by the
 # synchronized request.
+# Release 1.4's flag sits on a spare register, which keeps its spare's name,
+# and its two synchronizer stages are spares too.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_g08_sdfrbpq_1_0"]
+reason = "no_patch_line (STATUS bit 7) into its own two-stage synchronizer on spare_g02_sdfrbpq_1_0 and spare_g04_sdfrbpq_1_0, the thirteenth status bit"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge/held_*"]
@@ -95,3 +102,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# eco/a1_engine.patch makes 16 new nets, connects new pins to 24 released
+# nets, takes the only load off one (u_ring_station/_014_) and names two for
+# routing again. The stage also routes the low tie nets that the used
+# spares' inputs leave: both of groups 2, 3 and 8 and one of group 4, 7 in
+# all. Every other wire stays as released.
+[[goal]]
+figure = "nets_rerouted"
+max = 50
