@@ -18,10 +18,10 @@ A1_LAYOUT_NETLIST ?= $(A1_SIGNOFF)/layout/final.v
 
 .PHONY: check-a1 check-a1-cases a1-signoff-run
 .PHONY: check-flat-a1 check-scan-a1 check-tm2-a1 check-fanout-a1 check-idle-power-a1 check-insertion-a1
-.PHONY: check-spares-a1 handoff-a1 check-model-a1 check-pins-a1
+.PHONY: check-spares-a1 handoff-a1 check-model-a1 check-pins-a1 check-slack-a1
 
 check-a1: check-flat-a1 check-scan-a1 check-tm2-a1 check-fanout-a1 check-idle-power-a1 check-insertion-a1 \
-	check-spares-a1 check-masks
+	check-spares-a1 check-masks check-slack-a1
 
 # Parasitics and netlists of a sign-off run older than the database belong
 # to an earlier database, and the checks would read them without a word.
@@ -88,6 +88,21 @@ check-spares-a1:
 	! grep "^spare_reach: FAIL, " $(A1_CHECKS)/spares/tgc_engine_a1.log | grep -v "^spare_reach: FAIL, [0-9]* failures$$"
 	@echo "check-spares-a1: $$(grep -c '^spare_reach: FAIL ' $(A1_CHECKS)/spares/tgc_engine_a1.log) kinds beyond 150 um after the change"
 
+# Setup and hold at every pin whose paths the change made new (eco/a1_pins.txt),
+# in both modes at the slow and fast corners, with sign-off's parasitics
+pin_slack = TGC_LEVEL=tgc_engine TGC_DB=$(A1_SIGNOFF)/layout/final.odb TGC_MODE=$(1) TGC_CORNER=$(2) \
+	TGC_SPEF=$(A1_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef TGC_PINS=$(3) \
+	$(CHECK_OPENROAD) -log $(4) scripts/pin_slack.tcl > /dev/null
+
+check-slack-a1: a1-signoff-run
+	mkdir -p $(A1_CHECKS)/slack
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(call pin_slack,$$mode,$$corner,eco/a1_pins.txt,$(A1_CHECKS)/slack/$${mode}_$$corner.log) || status=1; \
+	  grep "^pin_slack: \(PASS\|FAIL\)" $(A1_CHECKS)/slack/$${mode}_$$corner.log || status=1; \
+	done; done; \
+	exit $$status
+
 # hand-off views of the A1 engine from its database and parasitics, and the
 # models against the layout
 handoff-a1: HANDOFF = $(A1_HANDOFF)
@@ -105,8 +120,8 @@ check-pins-a1:
 	grep -q "^integration_pins: [0-9]* pins, each in the abstract" $(A1_HANDOFF)/integration_pins.log
 
 # The sign-off run guard seen failing on a missing database and on one
-# written after the run, and the base fingerprint on a database that is not
-# S13's (the 1.3 tile's).
+# written after the run, the pin slack on a pin that the layout lacks, and
+# the base fingerprint on a database that is not S13's (the 1.3 tile's).
 check-a1-cases:
 	mkdir -p $(A1_CHECKS)/cases
 	rm -f $(A1_CHECKS)/cases/missing.odb
@@ -116,5 +131,7 @@ check-a1-cases:
 	! ( $(call a1_signoff_newer,$(A1_CHECKS)/cases/newer.odb,$(A1_SIGNOFF)) ) > $(A1_CHECKS)/cases/newer.log
 	grep -q "^a1: FAIL, .* is older than $(A1_CHECKS)/cases/newer.odb" $(A1_CHECKS)/cases/newer.log
 	rm $(A1_CHECKS)/cases/newer.odb
+	! $(call pin_slack,func,fast,tests/cases/a1_pins_missing.txt,$(A1_CHECKS)/cases/pin_missing.log)
+	grep -q "^pin_slack: FAIL, no pin spare_g08_sdfrbpq_1_0/D_missing" $(A1_CHECKS)/cases/pin_missing.log
 	! $(MAKE) --no-print-directory a1-base A1_BASE_DB=$(A1_TILE_DB) A1=$(A1_CHECKS)/cases/base > $(A1_CHECKS)/cases/base.log 2>&1
 	grep -q "^a1-base: FAIL, .* differs from run S13's engine" $(A1_CHECKS)/cases/base.log
