@@ -1099,10 +1099,12 @@ would fail. The next state of ``ring_out_data[7]`` only gains a term, since
 in 1.3 the read's beat 3 sends 0 in that bit, and likewise bit 4 of the
 read register gains the ``ID`` term.
 
-The flag sits in the line control and its first synchronizer stage beside
-the station, over 1 mm apart. A metal change cannot add an antenna diode,
-so that wire is cut by spare buffers about 250 um apart, which keeps each
-piece's antenna ratio and slew low.
+A metal change cannot add an antenna diode, so a long new wire is cut by
+spare buffers about 250 um apart, which keeps each piece's antenna ratio
+and slew low. The review expected the flag in the line control and its
+first synchronizer stage by the station over 1 mm apart. In the 1.3 layout
+both units sit at the west edge, and the flag's spare (group 8) and the
+first stage's (group 2) are 228 um apart, so that wire needs no repeater.
 
 Each new register takes a clock leaf with room under the clock fanout
 limit of 8, below a gate whose enable covers every cycle in which the
@@ -1111,8 +1113,21 @@ register can change. The flag changes only at a line start word or a
 both (``u_sample_in_valid`` and ``transfer_valid`` in *Top clock gate*),
 so it takes a leaf of the line control behind that gate. The lockstep of
 the top clock gate on the 1.4 RTL shows it. The ring registers take ring
-clock leaves, the read register a leaf whose gate, where one serves the
-read register, opens at the read's beat 2.
+clock leaves. In 1.3 the station's read register is a plain register with
+a load enable on free ring leaves, so bit 7 does the same:
+
+=====================  ==================================  =====  ==================================
+Register               Clock leaf                          Sinks  Scan chain, between
+=====================  ==================================  =====  ==================================
+flag                   ``u_line_control/leaf_buffer_156``  4 - 5  0: commit_pending, pending_bank
+first stage            ``clknet_4_5__leaf_ring_clk``       7 - 8  4: first_stage[4], first_stage[5]
+second stage           ``clknet_4_12__leaf_ring_clk``      7 - 8  4: frame_address[3], [5]
+read register, bit 7   ``clknet_4_3__leaf_ring_clk``       7 - 8  4: read_data_low[12], [1]
+=====================  ==================================  =====  ==================================
+
+Each takes the scan enable and reset nets of its neighbours with room
+under the fanout limit, and each joins its chain between two registers of
+its own leaf, so that no scan hop crosses a clock skew.
 
 No delay cell can be added, and the engine's worst hold slack in 1.3
 (+0.022 ns) starts at the register that drives the clear. Scan links and
@@ -1122,6 +1137,9 @@ routing. The flag joins a core chain and the three ring registers join
 chain 4, which grows from 150 to 153 registers, each with ``scan_enable``
 on its test enable. The read register's reset is held inactive by a spare
 inverter on its group's low tie, as the register it joins has no reset.
+On the routed A1 layout every path into or out of a new register, and
+every path to a moved pin, holds by +0.20 ns or more at the fast corner,
+so no spare went into a hold path.
 
 The spares keep their own names, so the revision's sign-off configuration
 names the flag's spare register in its crossing list. It freezes the 1.3
@@ -1130,6 +1148,14 @@ pin layers whole as trial M1 did, and requires no cell added, moved,
 removed or resized. A project check compares the 1.3 and 1.4 GDS layer by
 layer, lists the masks that change and fails if any layer below Metal1
 differs.
+
+The routing session holds the released wires at their drawn size. Held
+wider by the spacing of their clock rule, the transfer clock's trunk beside
+spare group 8 left seven conflicts that the router did not clear, so A1
+gives up the clock rule's double spacing where a new wire passes a trunk
+(13 places, 0.21 to 0.32 um against 0.42 um). The kit's own spacing holds
+everywhere. Two released nets whose wires blocked a touched net's pin are
+routed again with the touched nets (the patch's ``reroute`` statements).
 
 Release 1.1 engineering change
 ------------------------------

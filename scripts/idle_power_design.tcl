@@ -37,21 +37,32 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] $tile_spef
 }
 
-# Only driver pins with no net may lack parasitics (the tree builders'
-# dummy loads).
+# Only driver pins with no net (the tree builders' dummy loads) or on a net
+# with no load, which has no wire, may lack parasitics. A metal change
+# leaves such a net where it moves a gate's only load away.
 with_output_to_variable parasitic_report {
   report_parasitic_annotation -report_unannotated
 }
 set bare {}
+set unloaded {}
 foreach line [split $parasitic_report \n] {
   set line [string trim $line]
   if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
     continue
   }
   set pin [get_pins -quiet $line]
-  if {[llength $pin] != 1 || [$pin net] ne "NULL"} {
+  if {[llength $pin] != 1} {
     lappend bare $line
+  } elseif {[$pin net] ne "NULL"} {
+    if {[llength [get_pins -quiet -of_objects [$pin net]]] == 1 && [llength [get_ports -quiet -of_objects [$pin net]]] == 0} {
+      lappend unloaded $line
+    } else {
+      lappend bare $line
+    }
   }
+}
+if {[llength $unloaded] > 0} {
+  puts "idle_power: [llength $unloaded] drivers on nets with no load and no wire: $unloaded"
 }
 if {[llength $bare] > 0} {
   fail "[llength $bare] drivers without parasitics, first [lrange $bare 0 4]"
