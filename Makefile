@@ -122,9 +122,9 @@ $(BUILD)/tgc_engine/place_timing.rpt: $(BUILD)/tgc_engine/placed.odb flow/lib/re
 	mv $@.part $@
 
 # continuous integration
-# Function checks at both levels, the tile through global placement with its
-# flow checks, both levels placed for the floorplan and scan check, and the
-# early sign-off run of each level.
+# Function checks at both levels and of release 1.4, the tile through global
+# placement with its flow checks, both levels placed for the floorplan and
+# scan check, and the early sign-off run of each level.
 .PHONY: ci-function ci-early
 ci: ci-function ci-flow engine-place check-floorplan check-floorplan-cases check-flow-cases ci-early
 
@@ -133,6 +133,8 @@ SIGNOFF_CORES := 6
 ci-function:
 	signoff run signoff/tgc_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tile_function -j $(SIGNOFF_CORES)
 	signoff run signoff/tgc_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_engine_function -j $(SIGNOFF_CORES)
+	$(MAKE) a1-sources
+	signoff run signoff/tgc_engine_a1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_engine_a1_function -j $(SIGNOFF_CORES)
 
 ci-flow: $(BUILD)/tgc_tile/floorplan.odb
 	$(TILE_FLOW) 3_3_place_gp
@@ -141,6 +143,8 @@ ci-flow: $(BUILD)/tgc_tile/floorplan.odb
 ci-early: $(BUILD)/tgc_tile/placed.odb $(BUILD)/tgc_engine/synth.v
 	signoff run signoff/tgc_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ci_tile_early -j $(SIGNOFF_CORES)
 	signoff run signoff/tgc_engine.toml --early $(BUILD)/tgc_engine/synth.v --out $(BUILD)/signoff/ci_engine_early -j $(SIGNOFF_CORES)
+	$(MAKE) $(BUILD)/a1/synth.v
+	signoff run signoff/tgc_engine_a1.toml --early $(BUILD)/a1/synth.v --out $(BUILD)/signoff/ci_engine_a1_early -j $(SIGNOFF_CORES)
 
 # floorplan and scan targets of both levels, and the check seen failing on
 # a bad floorplan of each
