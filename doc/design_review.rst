@@ -356,9 +356,10 @@ never meet. Its five findings are all about the metal patch.
      - Four registers, the fourth a ring register on chain 4 whose reset is
        held inactive through a spare inverter, since the groups carry only
        tie-low cells.
-     - sign-off's equiv and rtl checks on ``tgc_engine_a1``, and the
-       ``no_patch_line`` run of the release 1.4 bench, whose reads have the
-       flag set between beat 2 and beat 3
+     - sign-off's equiv and rtl checks on ``tgc_engine_a1`` (pass in runs
+       M2 and S14), and the ``core_reset`` run of the release 1.4 bench,
+       whose read sweep sets the flag between beat 2 and beat 3 of six
+       reads
    * - DR-14
      - The wire from the flag in the line control to its synchronizer by
        the station is over 1 mm long and driven by one ``sdfrbpq_1``. A
@@ -367,8 +368,10 @@ never meet. Its five findings are all about the metal patch.
      - high
      - Spare buffers about 250 um apart on the long wire, each placed with
        ``near=``, and the synchronizer's spares beside a chosen ring leaf.
-     - the stage's report (no antenna net, DRC 0) and sign-off's electrical
-       and antenna checks on ``tgc_engine_a1``
+     - not needed in the 1.3 layout, where the flag's spare and the first
+       stage's are 228 um apart (run M2); the stage's report (no antenna
+       net, DRC 0) and sign-off's electrical and antenna checks on
+       ``tgc_engine_a1`` pass (M2, S14)
    * - DR-15
      - A named clock leaf may be full. Leaves are built to 8 sinks, and the
        1.1 change first put 10 and 9 sinks on two leaves.
@@ -377,9 +380,10 @@ never meet. Its five findings are all about the metal patch.
        leaf below a gate whose enable covers its set and clear, and a spare
        buffer as a tap on any reset, scan-enable or decode net already at
        its limit. The stage stops on a leaf over 8.
-     - sign-off's fanout check on ``tgc_engine_a1``, each touched leaf's
-       sink count in the stage's report, and the lockstep of the top clock
-       gate on the 1.4 RTL
+     - the stage's report (the flag's leaf 4 to 5 sinks, the three ring
+       leaves 7 to 8), sign-off's electrical check on ``tgc_engine_a1``, and
+       the lockstep of the top clock gate on the 1.4 RTL (23 of 23 runs,
+       the flag among the registers behind the gate)
    * - DR-16
      - The new short paths have no hold budget. The engine's worst hold
        (+0.022 ns) runs from ``u_ring_bridge/transfer_valid`` into the line
@@ -391,8 +395,10 @@ never meet. Its five findings are all about the metal patch.
        stage from the first, the clear taken after the existing hold cells,
        and spare ``buf_2`` or inverter pairs for paths under 50 ps, judged
        on the placed patch before routing.
-     - sign-off's hold check at the fast corner in both modes on
-       ``tgc_engine_a1``, and the scan shift through every chain
+     - sign-off's hold check in both modes on ``tgc_engine_a1`` (+0.023
+       ns, as in 1.3), ``make check-slack-a1`` (every new path holds by
+       +0.204 ns or more at the fast corner, so no spare went into a hold
+       path), and the scan shift through every chain
    * - DR-17
      - The new crossing is not in the crossing list. The spares keep their
        names (``spare_g<NN>_sdfrbpq_1_<k>``), and the engine's entries match
@@ -400,8 +406,8 @@ never meet. Its five findings are all about the metal patch.
      - medium
      - The configuration of ``tgc_engine_a1`` names the flag's spare
        register under the synchronizer scheme, with its reason.
-     - sign-off's crossings check on ``tgc_engine_a1``, with no unlisted
-       crossing
+     - sign-off's crossings check on ``tgc_engine_a1``, with
+       ``spare_g08_sdfrbpq_1_0`` named and no unlisted crossing
 
 Changes to the plan
 -------------------

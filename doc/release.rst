@@ -1,19 +1,46 @@
 Releases
 ========
 
-The Geyserite-TGC engine has four releases. Release 1.0 is the engine as
+The Geyserite-TGC engine has five releases. Release 1.0 is the engine as
 signed off in run S2. Release 1.1 adds the sticky flag ``sum_clipped``
 (``STATUS`` bit 13, *Geyserite-TGC engine specification*, Clipped output
 words) as an engineering change on 1.0's final engine database. Release 1.2
 is a respin that carries 1.1 in its RTL and cuts the engine's
 standard-cell power, with 1.1's function and interface unchanged. Release
 1.3 is a base respin of 1.2 that adds spare cells to both levels, so that
-later fixes can be made in the metal and via layers alone.
+later fixes can be made in the metal and via layers alone. Release 1.4 is
+the first such fix: metal revision A1 of 1.3's engine, which adds the
+sticky flag ``no_patch_line`` and the revision field of ``ID``.
+
+Release 1.4
+-----------
+
+Release 1.4 is the commit that carries this section. Its layouts come from
+run S14, one ``make signoff`` from a clean checkout of commit ``922687f``
+(``runs/S14_clean_signoff.rst``), which rebuilt both 1.3 levels equal to
+S13's (the engine's DEF fingerprint is S13's) and then made the metal
+change on the 1.3 engine. The tile is 1.3's, unchanged.
+
+The change (*Metal revision A1* in the specification) is a gate-level
+patch, ``eco/a1_engine.patch``, of four spare registers and twelve spare
+gates, with six released input pins moved. ``STATUS`` bit 7,
+``no_patch_line``, is set when a line starts while no patch is active and
+cleared by a core reset or by writing ``0x0000_0080`` to ``STATUS``, and
+``ID`` reads ``0x0000_5410 + ring_station_id`` (*Geyserite-TGC
+interface*, ``STATUS`` and ``ID``). Nothing else changes in the function,
+and the latency stays at 13 cycles.
+
+The masks that change are the nine metal and via layers from Metal1 to
+Metal5 (``Metal1.drawing`` 8/0, ``Via1`` 19/0, ``Metal2`` 10/0, ``Via2``
+29/0, ``Metal3`` 30/0, ``Via3`` 49/0, ``Metal4`` 50/0, ``Via4`` 66/0,
+``Metal5`` 67/0). Every layer below Metal1, and TopVia1, TopMetal1,
+TopVia2 and TopMetal2, is the same as in 1.3 (``make check-masks``).
+Metal1 changes only in the pins' access shapes.
 
 Release 1.3
 -----------
 
-Release 1.3 is the commit that carries this section. Its layouts come from
+Release 1.3 is commit ``8ecf4ba``. Its layouts come from
 run S13, one ``make signoff`` from a clean checkout of commit ``9c6f509``
 (``runs/S13_clean_signoff.rst``); the commits after it change the
 metal-only stage and its configurations, documents, run records and the
@@ -128,8 +155,12 @@ Release  Commit       Commands, from the root of the clone
                       views), as run S8 did; the release commit adds
                       documents, records and bad cases of checks
 1.3      ``9c6f509``  ``git checkout 9c6f509``, ``make signoff`` (which writes the
-                      views), as run S13 did; the release commit adds the
-                      metal-only stage, documents and records
+                      views), as run S13 did; the release commit ``8ecf4ba``
+                      adds the metal-only stage, documents and records
+1.4      ``922687f``  ``git checkout 922687f``, ``make signoff``, which builds
+                      1.3 as S13 did and then A1 on its engine, with the A1
+                      views, as run S14 did; the release commit adds
+                      documents and records
 =======  ===========  ==========================================================
 
 At ``77364ce``, ``make signoff`` builds both 1.0 levels as run S2 did, and

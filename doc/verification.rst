@@ -1020,7 +1020,11 @@ that *Mutants* does not list, all in the logic of the top clock gate:
   reset simulation has this mutant as a bad case (not run here).
 * ``u_line_control.top_clock_enable stuck at 1 at pin GATE of
   u_top_gate.u_cell`` (seed 3). It holds the gate open and changes only
-  power, which the lockstep cannot see. It has no answer yet.
+  power, which the lockstep cannot see. The power check answers it: with
+  the gate's enable held high on the routed A1 netlist
+  (``tests/cases/idle_power_top_gate_open.sed``, ``make
+  check-idle-power-a1-cases``), the engine draws 5.745 mW between lines
+  against the limit of 4.3 mW, and the check fails (run M2).
 
 We also made 19 mutants of the 1.4 change by hand, each an edit of the
 RTL copy outside the repository, and ran all 12 programs on each. Every one

@@ -18,7 +18,7 @@ A1_LAYOUT_NETLIST ?= $(A1_SIGNOFF)/layout/final.v
 
 .PHONY: check-a1 check-a1-cases a1-signoff-run
 .PHONY: check-flat-a1 check-scan-a1 check-tm2-a1 check-fanout-a1 check-idle-power-a1 check-insertion-a1
-.PHONY: check-spares-a1 handoff-a1 check-model-a1 check-pins-a1 check-slack-a1
+.PHONY: check-spares-a1 handoff-a1 check-model-a1 check-pins-a1 check-slack-a1 check-idle-power-a1-cases
 
 check-a1: check-flat-a1 check-scan-a1 check-tm2-a1 check-fanout-a1 check-idle-power-a1 check-insertion-a1 \
 	check-spares-a1 check-masks check-slack-a1
@@ -67,6 +67,16 @@ check-idle-power-a1: $(A1_SOURCES) a1-signoff-run
 	$(MAKE) --no-print-directory check-idle-power POWER_WORK=$(A1_CHECKS)/power POWER_DESIGN=$(A1_DESIGN) \
 	  POWER_ENGINE_ODB=$(A1_DB) POWER_ENGINE_PARASITICS=$(A1_SIGNOFF)/parasitics \
 	  POWER_TILE_ODB=$(A1_TILE_DB) POWER_TILE_PARASITICS=$(A1_TILE_SIGNOFF)/parasitics
+
+# The top clock gate held open (the enable stuck at 1, a mutant that the
+# bench cannot see) must fail the between-lines target on the A1 layout.
+check-idle-power-a1-cases: $(A1_SOURCES) a1-signoff-run
+	mkdir -p $(A1_CHECKS)/power
+	! $(CHECK_PYTHON) scripts/idle_power.py --tile-odb $(A1_TILE_DB) --engine-odb $(A1_DB) \
+	  --tile-parasitics $(A1_TILE_SIGNOFF)/parasitics --engine-parasitics $(A1_SIGNOFF)/parasitics \
+	  --design $(A1_DESIGN) --work $(A1_CHECKS)/power/top_gate_open --edit tests/cases/idle_power_top_gate_open.sed \
+	  > $(A1_CHECKS)/power/top_gate_open.log
+	grep -q "^idle_power: FAIL, .*between lines is .* mW, above 4.3 mW" $(A1_CHECKS)/power/top_gate_open.log
 
 # Clock insertion through the hierarchy. The new registers hang on leaves of
 # the 1.3 tree, so the A1 database is timed with its own parasitics.
