@@ -218,7 +218,8 @@ signoff:
 	  flag-proofs handoff check-model check-model-tile power-breakdown integration-tables tile-picture engine-picture || status=1; \
 	$(MAKE) $(A1)/synth.v a1-final && $(MAKE) a1-signoff || status=1; \
 	$(MAKE) -k check-a1 a1-proofs check-xprop-a1 check-xprop-a1-layout check-lockstep-a1 handoff-a1 check-model-a1 \
-	  check-pins-a1 check-a1-cases check-xprop-a1-cases check-lockstep-a1-cases check-masks-cases a1-picture || status=1; \
+	  check-pins-a1 check-a1-cases check-xprop-a1-cases check-lockstep-a1-cases check-idle-power-a1-cases \
+	  check-masks-cases a1-picture || status=1; \
 	exit $$status
 
 # flat timing of the engine with the tiles' routed netlists in place, from
