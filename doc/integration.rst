@@ -290,6 +290,51 @@ Level           Groups  Spares  Free
 Every spare with its kind and place is listed in *Spare cell tables* at the
 end of this document.
 
+Release 1.4
+-----------
+
+Release 1.4 is metal revision A1 of the 1.3 engine (*Geyserite-TGC engine
+specification*, Metal revision A1). It changes the metal and via layers
+from Metal1 to Metal5 and nothing else: the base layers, the ports, pins
+and their order, the outline, the supply pins, the port budgets, the LEF
+abstract (the same file, byte for byte) and the tile are 1.3's. The chip
+takes a new mask set only for those nine layers. What changes:
+
+* ``STATUS`` bit 7, ``no_patch_line``, and ``ID`` bits [7:4], which read 1,
+  so that ``ID`` is ``0x0000_5410 + ring_station_id`` and software can tell
+  A1 from A0 (*Geyserite-TGC interface*, ``STATUS`` and ``ID``).
+* Scan chain 0 grows by one register and chain 4 from 150 to 153, so the
+  chip's scan patterns are regenerated for A1.
+* The timing models, parasitics and netlist, from the A1 database. Three
+  ring clock leaves carry one more register each, so the ring clock's mean
+  arrival at the port registers moves by up to 21 ps.
+* The spares that A1 used are no longer free (*Spare cells* above lists
+  1.3). Four groups at the west edge gave up their registers and some
+  gates, so a later fix there has fewer spares within reach.
+
+``make signoff`` writes the A1 views to ``build/a1/handoff/tgc_engine/``
+with the same file names as above, and ``make check-model-a1`` compares
+the A1 models with the A1 layout.
+
+=====================================  ================  ================
+Figure                                 1.3 (S13)         1.4 (S14)
+=====================================  ================  ================
+``core_clk`` mean arrival, slow        3.149 ns          3.150 ns
+``core_clk`` mean arrival, fast        1.316 ns          1.316 ns
+``ring_clk`` mean arrival, slow        0.632 ns          0.653 ns
+``ring_clk`` mean arrival, fast        0.260 ns          0.266 ns
+port skew at sign-off                  353 ps            365 ps
+static drop, engine                    0.055%            0.055%
+standard cells, full load, typical     76.249 mW         76.265 mW
+standard cells, between lines          2.267 mW          2.275 mW
+registers of the top                   2,332             2,336
+scan chain 0 / 4 (top registers)       545 / 150         546 / 153
+free spares at the engine              637               621
+model check                            104 within 20 ps  104 within 20 ps
+=====================================  ================  ================
+
+The chip takes either release's views as a set and does not mix them.
+
 Release 1.3
 -----------
 

@@ -37,6 +37,43 @@ Metal5 (``Metal1.drawing`` 8/0, ``Via1`` 19/0, ``Metal2`` 10/0, ``Via2``
 TopVia2 and TopMetal2, is the same as in 1.3 (``make check-masks``).
 Metal1 changes only in the pins' access shapes.
 
+==================================  ======================  ======================
+Figure                              1.3 (S13)               1.4 (S14)
+==================================  ======================  ======================
+sign-off                            tgc_engine PASS         tgc_engine_a1 PASS
+cells added, moved, removed,        none                    0, 0, 0, 0; 50 (at most
+resized; nets rerouted                                      50, from the patch)
+standard cells, full load, typical  76.249 mW               76.265 mW
+standard cells, between lines       2.267 mW                2.275 mW
+setup, slow, func (engine)          +0.335 ns               +0.327 ns
+setup, slow, shift (engine)         +1.300 ns               +1.292 ns
+hold, fast (engine)                 +0.022 ns               +0.023 ns
+paths that A1 made new              none                    setup +3.254 ns, hold
+                                                            +0.204 ns or more
+clock insertion, slow and fast      3.822 and 1.568 ns      3.822 and 1.568 ns
+``ring_clk`` mean arrival, slow     0.632 ns                0.653 ns
+scan chain 0 / 4, top registers     545 / 150               546 / 153
+free spares, engine                 637                     621
+model check (engine)                104 within 20 ps        104 within 20 ps
+wire length, engine                 1,028,441 um            1,032,663 um
+==================================  ======================  ======================
+
+What changes for integration:
+
+* Nothing at the ports or in the LEF abstract, which is 1.3's, byte for
+  byte. The outline, pins, pin order, supply pins and port budgets stay.
+* The nine mask layers above. The base masks of 1.3 are used as they are.
+* ``STATUS`` bit 7 and ``ID``, which software reads to tell A1 from A0.
+* The scan chains: chain 0 (core domain) gains the flag and chain 4 (ring
+  domain) the two synchronizer stages and bit 7 of the read register, so
+  the scan patterns are regenerated.
+* The timing models, parasitics and netlist, written from the A1 database
+  (``build/a1/handoff/tgc_engine/``). The ring clock's mean arrival at the
+  port registers moves by 21 ps at the slow corner, so the chip takes the
+  1.4 views as a set and does not mix them with 1.3's.
+* The spares: A1 used 16 of the engine's 637 (four registers, twelve
+  gates) in groups 2, 3, 4 and 8 at the west edge.
+
 Release 1.3
 -----------
 
@@ -159,8 +196,9 @@ Release  Commit       Commands, from the root of the clone
                       adds the metal-only stage, documents and records
 1.4      ``922687f``  ``git checkout 922687f``, ``make signoff``, which builds
                       1.3 as S13 did and then A1 on its engine, with the A1
-                      views, as run S14 did; the release commit adds
-                      documents and records
+                      views, as run S14 did; the release commit adds a bad
+                      case of the power check, CI targets, documents and
+                      records
 =======  ===========  ==========================================================
 
 At ``77364ce``, ``make signoff`` builds both 1.0 levels as run S2 did, and
@@ -174,7 +212,10 @@ the ECO's layout to ``build/eco1/``. ``make handoff-eco1`` then writes the
 views to ``build/handoff/``. At ``9c6f509`` it does the same for 1.3 (2
 hours in run S13), and ``make metal-eco`` with ``signoff run
 signoff/tgc_engine_metal.toml --record`` then repeats the metal-only trial
-M1 on the 1.3 engine.
+M1 on the 1.3 engine. At ``922687f``, ``make signoff`` builds 1.3 as S13
+did, checks that the engine's DEF fingerprint is S13's, makes A1 on it,
+signs off the three levels and runs the project's checks on both layouts,
+with the A1 views in ``build/a1/handoff/`` (2 hours 35 minutes in run S14).
 
 Release 1.1
 -----------

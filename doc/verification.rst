@@ -1063,9 +1063,14 @@ sweep's mutant fails on the pairing of steps 10 and 11, the two commit
 mutants in step 9 of the commit sweep, and the read register's in step 15
 of the read sweep.
 
-Not run: the lockstep and the four-state reset simulation on the 1.4 RTL,
-the other runs of ``make mutant-proofs`` on the 1.4 RTL, and every
-sign-off check beyond those above. The monitor takes from the program which
+In the clean run S14 sign-off's bench (12 of 12 runs), coverage, mutants
+(29 of 30 and 17 of 20, the same survivors) and gatesim on the A1 netlist
+passed at ``tgc_engine_a1``, and so did the rule check of the flag (``make
+a1-proofs``), the four-state check on the 1.4 RTL, its synthesis and the
+routed A1 netlist (``make check-xprop-a1``, ``check-xprop-a1-layout``), and
+the lockstep of the top clock gate on the 1.4 RTL with the 1.4 bench (23 of
+23 runs, ``make check-lockstep-a1``), each with its bad case failing. Not
+run: the other runs of ``make mutant-proofs`` on the 1.4 RTL. The monitor takes from the program which
 starts set the flag, and so rests on the model there. The clear sweep
 assumes that ``frame_error`` is set one core edge after its start word and
 keeps a set against a clear in the same cycle, as the specification states

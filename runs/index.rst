@@ -59,6 +59,10 @@ E29    tgc_engine  sign-off       +0.335                  +0.022     0         0
 T17    tgc_tile    sign-off       +1.040       0.000      +0.051     0         0    63.9%       `S13 <S13_clean_signoff.rst>`_
 E30    tgc_engine  sign-off       +0.335                  +0.022     0         0    84.9% all   `S13 <S13_clean_signoff.rst>`_
 M1     tgc_engine  metal ECO      +0.546                  +0.022     0         0    84.9% all   `M1 <M1_engine_metal_trial.rst>`_
+M2     tgc_engine  metal rev. A1  +0.327                  +0.023     0         0    84.9% all   `M2 <M2_engine_a1_development.rst>`_
+T18    tgc_tile    sign-off       +1.040       0.000      +0.051     0         0    63.9%       `S14 <S14_clean_signoff.rst>`_
+E31    tgc_engine  sign-off       +0.335                  +0.022     0         0    84.9% all   `S14 <S14_clean_signoff.rst>`_
+E32    tgc_engine  metal rev. A1  +0.327                  +0.023     0         0    84.9% all   `S14 <S14_clean_signoff.rst>`_
 =====  ==========  =============  ===========  =========  =========  ========  ===  ==========  =========================================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
@@ -111,3 +115,9 @@ E30 are the levels of the clean run S13 of release 1.3, and both gave
 SIGNOFF PASS. The tile is the same to the bit in S9, S11 and S13. M1 is the
 metal-only trial on E30, with sign-off's figures of its own configuration.
 
+The runs of release 1.4 are M2, T18, E31 and E32. M2 developed the metal
+revision A1 on S13's engine, whose sign-off without the bench passed every
+check it ran but the goals and the record. T18 and E31 are the 1.3 levels
+rebuilt in the clean run S14, equal to T17 and E30, and E32 is A1 on E31
+(``tgc_engine_a1``); all three gave SIGNOFF PASS, with ``--record`` and
+with ``--release``.

@@ -20,6 +20,27 @@ tgc_engine,setup_slack_ns,0.335337
 tgc_engine,synth_cells,7159
 tgc_engine,timed_endpoints,12708
 tgc_engine,wire_length_um,1.02844e+06
+tgc_engine_a1,bench_element_samples_per_cycle,16
+tgc_engine_a1,bench_idle_end_ns,231264
+tgc_engine_a1,bench_idle_start_ns,210902
+tgc_engine_a1,bench_latency_cycles,13
+tgc_engine_a1,bench_load_end_ns,185974
+tgc_engine_a1,bench_load_start_ns,171430
+tgc_engine_a1,cell_area_um2,273709
+tgc_engine_a1,core_area_um2,3.10861e+06
+tgc_engine_a1,die_area_um2,3.19274e+06
+tgc_engine_a1,die_aspect,2.22362
+tgc_engine_a1,excepted_endpoints,294
+tgc_engine_a1,exceptions,16
+tgc_engine_a1,hold_slack_ns,0.023481
+tgc_engine_a1,latency_spread_cycles,0
+tgc_engine_a1,max_delays_ns,57.9908
+tgc_engine_a1,period_ns,7.2727
+tgc_engine_a1,power_mw,27.9345
+tgc_engine_a1,setup_slack_ns,0.326655
+tgc_engine_a1,synth_cells,7220
+tgc_engine_a1,timed_endpoints,12730
+tgc_engine_a1,wire_length_um,1.03266e+06
 tgc_engine_eco1,bench_element_samples_per_cycle,16
 tgc_engine_eco1,bench_idle_end_ns,231264
 tgc_engine_eco1,bench_idle_start_ns,210902

@@ -8,45 +8,55 @@ lanes of four elements each) and a top level (`tgc_engine`) with the input
 registers, the line control, eight 256x32 SRAMs that hold the slope patches,
 the output registers and a 25 MHz register ring.
 
-![Routed engine](runs/pictures/tgc_engine_routed.png)
+![Routed engine, metal revision A1](runs/pictures/tgc_engine_a1_routed.png)
 
-The release 1.3 engine of run S13 after routing and its two ECO rounds: four
-tiles in one row at the bottom, drawn as their abstracts, each with its two
-SRAMs above it, and the top's cells and wires in the bands around them. The
-routed 1.3 tile is in `runs/pictures/tgc_tile_routed.png`, and both levels
-with their spare groups marked in `runs/pictures/tgc_tile_spares.png` and
+The release 1.4 engine of run S14, metal revision A1 of the 1.3 engine,
+after routing: four tiles in one row at the bottom, drawn as their
+abstracts, each with its two SRAMs above it, and the top's cells and wires
+in the bands around them. The green squares mark the spare groups whose
+cells A1 used, at the west edge beside the line control and the ring
+station. The 1.3 engine and tile are in `runs/pictures/tgc_engine_routed.png`
+and `runs/pictures/tgc_tile_routed.png`, and both levels with all their
+spare groups in `runs/pictures/tgc_tile_spares.png` and
 `runs/pictures/tgc_engine_spares.png`.
 
-**Status: release 1.3 signed off at both levels.** In run S13, one
-uninterrupted `make signoff` from a clean checkout of commit `9c6f509`
-(`runs/S13_clean_signoff.rst`), the tile (`tgc_tile`) and the engine
-(`tgc_engine`) gave SIGNOFF PASS, every check of the project's own passed
-on the same layouts, and `signoff run --release` gave SIGNOFF PASS at both
-levels. `signoff/pending` is empty. The commits after `9c6f509` change the
-metal-only stage and its sign-off configuration, documents, run records and
-the default run named in the integration tables; no flow step, RTL or check
-that `make signoff` runs changed.
+**Status: release 1.4 signed off (`tgc_engine_a1`), with release 1.3 at
+both levels.** In run S14, one uninterrupted `make signoff` from a clean
+checkout of commit `922687f` (`runs/S14_clean_signoff.rst`), the 1.3 tile
+(`tgc_tile`) and engine (`tgc_engine`) were rebuilt equal to run S13's and
+gave SIGNOFF PASS, the metal revision A1 was made on the 1.3 engine and
+gave SIGNOFF PASS at `tgc_engine_a1`, and every check of the project's own
+passed on both layouts. `signoff run --release` gave SIGNOFF PASS at all
+three. `signoff/pending` is empty. The commits after `922687f` add a bad
+case of the power check, CI targets, documents and run records; no flow
+step, RTL or check that the S14 run ran changed.
 
-Release 1.3 is a base respin of release 1.2 that adds spare cells to both
-levels, so that later fixes can be made in the metal and via layers alone
-(*Geyserite-TGC engine specification*, Spare cells). Its function,
-interface, latency, bench and every 1.2 target stay as they were. It adds:
+Release 1.4 is metal revision A1 of release 1.3's engine (*Geyserite-TGC
+engine specification*, Metal revision A1): a change of function made in
+the metal and via layers alone, on the spares that 1.3 placed. The tile,
+both levels' base layers, the engine's ports, pins, pin order and outline,
+the latency and every target stay as in 1.3. It adds:
 
-* spare groups (two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2,
-  XNOR2, two buffers, the design's scan flip-flop and clock gate, two tie
-  cells), 21 in the tile on a 130 um staggered grid and 49 at the engine
-  placed by a cover of its bands, 1.02% and 1.00% of the cores, every cell
-  of either level within 150 um of a free spare of each kind (`make
-  check-spares`),
-* a metal-only change stage (`make metal-eco`) that maps a gate-level patch
-  onto the nearest free spares, frees their ties and routes only the nets
-  it touched with every other wire held, and its sign-off configurations
-  (`signoff/tgc_engine_metal.toml`, `signoff/tgc_tile_metal.toml`), tried on
-  the 1.3 engine in `runs/M1_engine_metal_trial.rst`,
-* a targeted mend of SRAM pins within 3% of their slew and load limits in
-  the engine's last ECO round, since run S11 missed them by 1.2 ps and
-  0.28 fF.
+* `STATUS` bit 7, `no_patch_line`, a sticky flag set when a line starts
+  while no patch is active (after a core reset alone every line until the
+  next commit is weighted by zero), and `ID` bits [7:4] as the metal
+  revision, so that `ID` reads `0x0000_5410 + ring_station_id` (*Geyserite-TGC
+  interface*),
+* the RTL, bench and model changes as patches in `eco/`, applied to a copy
+  in `build/a1/src`, so that `make` still builds 1.3, with the design
+  review's rows DR-13 to DR-17, a rule check of the flag, the four-state
+  check and the lockstep of the top clock gate on the 1.4 RTL,
+* a gate-level patch against S13's engine (`eco/a1_engine.patch`: four
+  spare registers, twelve spare gates, six moved pins), applied only to a
+  1.3 engine whose DEF fingerprint is S13's, by the metal-only stage,
+  which now gives a register a clock leaf, a reset and a scan link, and its
+  own sign-off configuration (`signoff/tgc_engine_a1.toml`) with the base
+  layers frozen,
+* a check of the masks that change (`make check-masks`): Metal1 to Metal5
+  and their vias, no layer below Metal1.
 
+Release 1.3's layouts were built at commit `9c6f509` (release commit
+`8ecf4ba`).
 Release 1.2's layouts were built at commit `dd2e636` (release commit
 `d005f64`), 1.1 is at `24eaf2e` and 1.0 at `77364ce`. Each is rebuilt from
 a clean clone of its build commit (`doc/release.rst`,
@@ -58,42 +68,45 @@ Release 1.0 figures are from run S2, the build from an empty `build/` at
 commit `da0e27e`; run S4 rebuilt both 1.0 levels to the bit and gave the
 same figures. Release 1.1 figures are from run S4 at commit `d542999`, and
 its check targets ending in `-eco1` are those of the 1.1 commit. Release
-1.2 figures are from run S8 at commit `dd2e636`, and release 1.3 figures
+1.2 figures are from run S8 at commit `dd2e636`, release 1.3 figures
 from run S13 at commit `9c6f509` (the metal-only trial M1 on S13's engine
-with the stage of the release commit). The bench figures hold at
+with the stage of the release commit), and release 1.4 figures from run
+S14 at commit `922687f`, on the A1 layout with the 1.3 tile. The bench figures hold at
 every commit since `9a41eca`, with the 1.1 patches, and on the sources of
 the main line. RTL freeze of 1.0 was declared at commit `9a41eca`; the RTL
 changed after it for the released 1.1 change and for the 1.2 top clock
 gate.
 
-| Target | Limit | 1.0 (S2) | 1.1 (S4) | 1.2 (S8) | 1.3 (S13) | Source |
-|---|---|---|---|---|---|---|
-| Throughput | 16 element-samples a cycle | 16.0 | 16.0 | 16.0 | 16.0 | bench `workload` |
-| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs, RTL and both netlists | bench; gatesim |
-| Standard-cell power at full load, typical | at most 82.0 mW (from 1.2) | 87.14 mW | 87.19 mW | 76.30 mW (63.13 slow, 93.33 fast) | 76.25 mW (63.07 slow, 93.30 fast) | `make check-idle-power` |
-| Standard-cell power between lines, typical | at most 4.3 mW (from 1.2) | 8.59 mW | 8.62 mW | 2.31 mW (1.99 slow, 2.79 fast) | 2.27 mW (1.95 slow, 2.74 fast) | `make check-idle-power` |
-| Idle power against full load | at most 15% | 9.9% (typical; 9.8% slow, 9.9% fast) | 9.9% (typical; 9.8% slow, 9.9% fast) | 3.0% (typical; 3.2% slow, 3.0% fast) | 3.0% (typical; 3.1% slow, 2.9% fast) | `make check-idle-power` |
-| Core clock, slow corner with OCV, tile | 7.2727 ns | +0.900 ns setup, +0.045 ns hold (fast) | the 1.0 tile | +0.992 ns setup, +0.053 ns hold (fast) | +1.040 ns setup, +0.051 ns hold (fast) | sign-off |
-| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.109 ns setup, +0.028 ns hold (fast); shift +0.467 ns | +0.059 ns setup, +0.014 ns hold (fast); shift +0.470 ns; the new flag's path +0.783 ns | +0.155 ns setup, +0.044 ns hold (fast); shift +1.878 ns | +0.335 ns setup, +0.022 ns hold (fast); shift +1.300 ns | sign-off |
-| Flat timing across the hierarchy | no negative slack | setup +0.109 ns (func), +0.202 ns (shift), hold +0.028 ns | setup +0.059 ns (func), +0.202 ns (shift), hold +0.014 ns | setup +0.155 ns (func), +1.641 ns (shift), hold +0.044 ns | setup +0.335 ns (func), +1.075 ns (shift), hold +0.022 ns | `make check-flat` |
-| Stage balance | spread at most 1.5 ns | 1.261 ns on the routed tile | the 1.0 tile | 1.359 ns on the routed tile | 0.937 ns on the routed tile | `make tile-stage-balance` |
-| Fanout after placement | at most 24 | 24 (tile), 16 (engine); no clone kept, every candidate listed | 20 on the ECO database | 24 (tile), 24 (engine); no clone kept | 24 (tile), 24 (engine); no clone kept | `make check-fanout`, `doc/clones.rst` |
-| Clock insertion through the hierarchy | at most 4.6 ns | 4.335 ns slow, 1.969 ns fast | 4.346 ns slow, 1.973 ns fast | 3.581 ns slow, 1.480 ns fast | 3.822 ns slow, 1.568 ns fast | `make check-insertion` |
-| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um (3,192,740 um2), 2.22, one row | the same, frozen | the same | the same | goals |
-| Tile outline | at most 493,300 um2 | 629.76 x 782.46 um (492,762 um2) | the 1.0 tile | the same | the same | goals |
-| Utilization | tile 59%, top 53% | 58.8% and 52.7% at the floorplan | 59.4% of the top on the final database | 58.8% and 52.9% at the floorplan | 59.8% and 53.9% at the floorplan, spares included | `make check-floorplan` |
-| Channels between tiles | at most 25 um | 24.96 um, no rows | the same | the same | the same | `make check-floorplan` |
-| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check | the same | the same | the same | sign-off |
-| Static IR drop | 1.5% a level | tile 0.018%, engine 0.132% | engine 0.132% | tile 0.015%, engine 0.052% | tile 0.016%, engine 0.055% | sign-off |
-| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um | widest 4.0 um | widest 4.0 um | widest 4.0 um | `make check-tm2` |
-| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells, top 6,486 | top 6,655 in the patched synthesis | tile 15,405 logic cells, top 6,701 | tile 15,405 logic cells, top 6,701, and the spares | sign-off |
-| ECO: cells moved, removed, resized | 0 (release 1.1 only) |  | 0, 0, 0 |  |  | frozen figures |
-| ECO: cells added | at most 101, from the patch (1.1) |  | 98 |  |  | frozen figures |
-| ECO: nets rerouted | at most 408, from the patch (1.1) |  | 334 |  |  | frozen figures |
-| Spare reach | every cell within 150 um of a free spare of each kind (from 1.3) |  |  |  | tile 136.9 um, engine 146.4 um, placed and final | `make check-spares` |
-| Spare area | about 1% of each core (from 1.3) |  |  |  | 1.02% (21 groups), 1.00% (49 groups) | floorplan hook |
-| Metal-only trial: cells added, moved, removed, resized; nets rerouted | 0; from the patch (1.3 trial, not released) |  |  |  | 0, 0, 0, 0; 3 of 3, SIGNOFF PASS (M1) | frozen figures |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, engine PASS | tile, engine and ECO PASS | tile PASS, engine PASS; both PASS with `--release` | tile PASS, engine PASS; both PASS with `--release` | S2, S4, S8, S13 |
+| Target | Limit | 1.0 (S2) | 1.1 (S4) | 1.2 (S8) | 1.3 (S13) | 1.4 (S14) | Source |
+|---|---|---|---|---|---|---|---|
+| Throughput | 16 element-samples a cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench `workload` |
+| Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs, RTL and both netlists | bench; gatesim |
+| Standard-cell power at full load, typical | at most 82.0 mW (from 1.2) | 87.14 mW | 87.19 mW | 76.30 mW (63.13 slow, 93.33 fast) | 76.25 mW (63.07 slow, 93.30 fast) | 76.265 mW (63.084 slow, 93.319 fast) | `make check-idle-power` |
+| Standard-cell power between lines, typical | at most 4.3 mW (from 1.2) | 8.59 mW | 8.62 mW | 2.31 mW (1.99 slow, 2.79 fast) | 2.27 mW (1.95 slow, 2.74 fast) | 2.275 mW (1.957 slow, 2.746 fast) | `make check-idle-power` |
+| Idle power against full load | at most 15% | 9.9% (typical; 9.8% slow, 9.9% fast) | 9.9% (typical; 9.8% slow, 9.9% fast) | 3.0% (typical; 3.2% slow, 3.0% fast) | 3.0% (typical; 3.1% slow, 2.9% fast) | 3.0% (typical; 3.1% slow, 2.9% fast) | `make check-idle-power` |
+| Core clock, slow corner with OCV, tile | 7.2727 ns | +0.900 ns setup, +0.045 ns hold (fast) | the 1.0 tile | +0.992 ns setup, +0.053 ns hold (fast) | +1.040 ns setup, +0.051 ns hold (fast) | the 1.3 tile | sign-off |
+| Core clock, slow corner with OCV, engine | 7.2727 ns | +0.109 ns setup, +0.028 ns hold (fast); shift +0.467 ns | +0.059 ns setup, +0.014 ns hold (fast); shift +0.470 ns; the new flag's path +0.783 ns | +0.155 ns setup, +0.044 ns hold (fast); shift +1.878 ns | +0.335 ns setup, +0.022 ns hold (fast); shift +1.300 ns | +0.327 ns setup, +0.023 ns hold (fast); shift +1.292 ns; the change's own paths +3.254 ns setup, +0.204 ns hold | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +0.109 ns (func), +0.202 ns (shift), hold +0.028 ns | setup +0.059 ns (func), +0.202 ns (shift), hold +0.014 ns | setup +0.155 ns (func), +1.641 ns (shift), hold +0.044 ns | setup +0.335 ns (func), +1.075 ns (shift), hold +0.022 ns | setup +0.327 ns (func), +1.068 ns (shift), hold +0.023 ns | `make check-flat` |
+| Stage balance | spread at most 1.5 ns | 1.261 ns on the routed tile | the 1.0 tile | 1.359 ns on the routed tile | 0.937 ns on the routed tile | the 1.3 tile | `make tile-stage-balance` |
+| Fanout after placement | at most 24 | 24 (tile), 16 (engine); no clone kept, every candidate listed | 20 on the ECO database | 24 (tile), 24 (engine); no clone kept | 24 (tile), 24 (engine); no clone kept | the 1.3 placement; 16 on the A1 database, antenna diodes apart | `make check-fanout`, `doc/clones.rst` |
+| Clock insertion through the hierarchy | at most 4.6 ns | 4.335 ns slow, 1.969 ns fast | 4.346 ns slow, 1.973 ns fast | 3.581 ns slow, 1.480 ns fast | 3.822 ns slow, 1.568 ns fast | 3.822 ns slow, 1.568 ns fast | `make check-insertion` |
+| Outline | about 2.2:1, tiles in one row | 2,664.48 x 1,198.26 um (3,192,740 um2), 2.22, one row | the same, frozen | the same | the same | the same, frozen | goals |
+| Tile outline | at most 493,300 um2 | 629.76 x 782.46 um (492,762 um2) | the 1.0 tile | the same | the same | the 1.3 tile | goals |
+| Utilization | tile 59%, top 53% | 58.8% and 52.7% at the floorplan | 59.4% of the top on the final database | 58.8% and 52.9% at the floorplan | 59.8% and 53.9% at the floorplan, spares included | the 1.3 floorplan | `make check-floorplan` |
+| Channels between tiles | at most 25 um | 24.96 um, no rows | the same | the same | the same | the same | `make check-floorplan` |
+| Layers | tile Metal5, top TopMetal2 | held by the flow and the floorplan check | the same | the same | the same | the same; A1 changes Metal1 to Metal5 | sign-off |
+| Static IR drop | 1.5% a level | tile 0.018%, engine 0.132% | engine 0.132% | tile 0.015%, engine 0.052% | tile 0.016%, engine 0.055% | engine 0.055% | sign-off |
+| TM2.bR on the engine's GDS | no violation | widest TopMetal2 line 4.0 um | widest 4.0 um | widest 4.0 um | widest 4.0 um | no violation, TopMetal2 frozen | `make check-tm2` |
+| Cells | tile 34,000, top 20,000 (ceilings) | tile 15,405 logic cells, top 6,486 | top 6,655 in the patched synthesis | tile 15,405 logic cells, top 6,701 | tile 15,405 logic cells, top 6,701, and the spares | top 6,740 in the 1.4 synthesis, and the spares | sign-off |
+| ECO: cells moved, removed, resized | 0 (release 1.1 only) |  | 0, 0, 0 |  |  | | frozen figures |
+| ECO: cells added | at most 101, from the patch (1.1) |  | 98 |  |  | | frozen figures |
+| ECO: nets rerouted | at most 408, from the patch (1.1) |  | 334 |  |  | | frozen figures |
+| Spare reach | every cell within 150 um of a free spare of each kind (from 1.3) |  |  |  | tile 136.9 um, engine 146.4 um, placed and final | five kinds beyond 150 um after the change, up to 319.2 um at the west edge (not a bar for A1) | `make check-spares` |
+| Spare area | about 1% of each core (from 1.3) |  |  |  | 1.02% (21 groups), 1.00% (49 groups) | the 1.3 groups, 16 of 637 engine spares used | floorplan hook |
+| Metal-only trial: cells added, moved, removed, resized; nets rerouted | 0; from the patch (1.3 trial, not released) |  |  |  | 0, 0, 0, 0; 3 of 3, SIGNOFF PASS (M1) | | frozen figures |
+| Metal revision: cells added, moved, removed, resized; nets rerouted | 0; from the patch (1.4) |  |  |  |  | 0, 0, 0, 0; 50 of at most 50 | frozen figures |
+| Metal revision: masks that change | metal and via layers only (1.4) |  |  |  |  | Metal1 to Metal5 and Via1 to Via4; no layer below Metal1 | `make check-masks` |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, engine PASS | tile, engine and ECO PASS | tile PASS, engine PASS; both PASS with `--release` | tile PASS, engine PASS; both PASS with `--release` | tile and engine PASS (1.3), `tgc_engine_a1` PASS; all three PASS with `--release` | S2, S4, S8, S13 |
 
 ## Closed and open
 
@@ -164,24 +177,70 @@ two SRAM pins just over their limits after the last ECO round, and three
 faults of the project's own scripts; each was fixed before S13
 (`runs/S13_clean_signoff.rst`).
 
+Release 1.4 closed: the specification change (`STATUS` bit 7, `ID`
+bits [7:4], the requests that meet) and the design review's rows DR-13 to
+DR-17 before the RTL; the RTL, bench and model patches in `eco/` (the
+patched bench fails on the 1.3 RTL and passes on the 1.4 RTL, the flag's
+own cases with sweeps across a clear, a commit and a read between beat 2
+and beat 3; coverage 100% of lines and 99.4% of branches; mutants 29 of 30
+and 17 of 20 with 1.3's survivors, and a seed's survivor on the top clock
+gate answered by the power check); the rule check of the flag
+(`make a1-proofs`, the copy in which the clear wins fails), the four-state
+check on the 1.4 RTL, synthesis and routed netlist (bit 7 a known 0 after
+each reset, `ID` 0x5410 + station), the lockstep of the top clock gate on
+the 1.4 RTL (23 of 23, the flag behind the gate); the metal-only stage for
+registers (clock leaf within the fanout limit, scan enable traced to its
+port, reset from a net or a spare inverter on the low tie, spares chosen to
+keep the reach where a choice exists, the clock rule of a touched net
+kept and checked, `reroute` for a blocking neighbour, eight more bad
+patches); the gate-level patch with a note for each gate; the check that
+the rebuilt 1.3 engine equals S13's; the revision's sign-off configuration
+with the base layers frozen and goals from the patch; the masks check with
+its bad cases; slack at every new path (`make check-slack-a1`); the
+development run M2 and one clean run (S14) in which the 1.3 levels and A1
+gave SIGNOFF PASS, every project check passed on both layouts, and
+`signoff run --release` passed at all three levels.
+
 Open, and known weaknesses:
 
-* (Release 1.3) The metal-only stage maps and routes a given gate-level
-  patch; it computes no patch from changed RTL. The trial changed no
-  function, and the project's own checks (flat timing, model check, power,
-  scan shift) were not run on its layout. A spare register that a fix uses
-  must also get a clock leaf, a reset and a scan connection in the same
-  change.
-* (Release 1.3) The tile's configuration for a metal-only change
-  (`signoff/tgc_tile_metal.toml`) was run only while the stage was built,
-  on trial T14's tile and before its held layers were set, not on the 1.3
-  tile. A patch's cell and net names hold for one build of a level only.
+* (Release 1.4) The routing session holds the released wires at their
+  drawn size, so A1 gives up the clock trunks' double spacing in 13 places
+  (new wires 0.21 to 0.32 um from a trunk against the rule's 0.42 um; the
+  kit's 0.21 um holds). Held wider by the rule, the transfer clock's trunk
+  beside spare group 8 left seven conflicts that 64 router iterations did
+  not clear (`runs/M2_engine_a1_development.rst`). Timing with the
+  extracted coupling passes; crosstalk noise is not analysed.
+* (Release 1.4) A1 used the register and some gates of four west-edge
+  groups, so five spare kinds no longer reach every cell within 150 um
+  (inverter 230.7 um, NAND2 182.9, OAI21 234.3, MUX2 183.2, register 319.2,
+  `make check-spares-a1`). A next fix near the line control or the ring
+  station has fewer spares in reach. The 150 um bar stays the base
+  layers'.
+* (Release 1.4) The gate-level patch was written by hand from the RTL
+  difference; the stage computes no patch. Equivalence with the resynthesized
+  1.4 RTL and the RTL check prove it. The stage judges no timing before
+  routing; the hold of every new path was judged on the routed layout
+  (+0.204 ns or more at the fast corner), not on the placed patch.
+* (Release 1.4) Two released nets are routed again for pin access (the
+  patch's `reroute` statements), so 50 nets carry new wires.
+* (Release 1.4) One hand-made mutant of the change survives the bench: a
+  status synchronizer that a ring reset does not clear, which no port can
+  show, since the first read after the reset follows the synchronizer's
+  next sample of the flag. The rule check proves the flag on the line
+  control alone, with transfers free in every cycle.
+* (Release 1.4) The tile's metal-only configuration
+  (`signoff/tgc_tile_metal.toml`) has still not been run on the 1.3 tile,
+  which A1 does not change.
+
+
+* (Release 1.3) The trial M1 changed no function, and the project's own
+  checks were not run on its layout. Its new wire runs 0.275 um from a
+  clock trunk whose rule asks for 0.42 um, which the stage of 1.3 did not
+  report. A patch's cell and net names hold for one build of a level only.
 * (Release 1.3) Reach is measured centre to centre, not along the wire. In
   the trial the spare nearest the loads' centroid gave a 330 um branch that
   broke the Metal3 antenna ratio, which jumpers did not mend and diodes,
   being cells, cannot; the patch had to name a spare next to the driver.
-  Held clock wires lose their non-default rule in the stage's routing
-  session, so a new wire keeps only the normal spacing from them.
 * (Release 1.3) `[frozen] layers` holds the layers it names, so the
   configurations hold the supply pin layers (TopMetal2 at the engine,
   Metal5 in the tile), and a change to a net that the released engine
@@ -252,19 +311,25 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants` on the tile and
-`--only lock,design,bench,coverage,mutants` on the engine, takes the tile
-through global placement with the flow's checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies), places
-both levels, runs the floorplan and scan check with its bad cases, and runs
-`signoff run --early` on the tile's placed database and the engine's
-synthesized netlist.
+`--only lock,design,bench,coverage,mutants` on the engine and on release
+1.4 (`tgc_engine_a1`), takes the tile through global placement with the
+flow's checks (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies), places both levels, runs the
+floorplan and scan check with its bad cases, and runs `signoff run
+--early` on the tile's placed database and on the synthesized netlists of
+the engine and of release 1.4.
 
 Other targets: `make signoff` (both levels from a clean checkout to GDS,
 the `signoff` command at each level with `--record`, the project's own
 checks including the lockstep of the top clock gate and the power targets,
 the rule check of the clip flag, the hand-off views and the model check of
-both levels, the power by unit and class, the spares' reach; 1 hour 41
-minutes in run S13), `make check-spares`, `make spare-pictures`, `make
+both levels, the power by unit and class, the spares' reach, then release
+1.4: the metal revision A1 on the 1.3 engine, its sign-off with
+`--record`, and the project's checks on its layout with their bad cases;
+2 hours 35 minutes in run S14), `make a1-final` (A1 on a built 1.3 engine),
+`make a1-signoff`, `make check-a1` (the project's checks on A1),
+`make check-masks`, `make a1-proofs`, `make check-xprop-a1`,
+`make check-lockstep-a1`, `make check-spares`, `make spare-pictures`, `make
 metal-eco` (the metal-only stage, with `METAL_ECO_LEVEL`, `METAL_ECO_PATCH`)
 and `make metal-eco-case`,
 `make check-lockstep`, `make power-breakdown`, `make check-model-tile`,
@@ -283,7 +348,8 @@ the committed files.
 |---|---|
 | `doc/` | specification, interface, design review, verification, clones, integration notes |
 | `rtl/` | Verilog, one module per file |
-| `tb/`, `model/`, `tests/cases/` | engine testbench, reference model, its generated cases (`tests/cases/eco1/`) and the checks' bad cases |
+| `tb/`, `model/`, `tests/cases/` | engine testbench, reference model, its generated cases (`tests/cases/eco1/`, and `tests/cases/a1/` for release 1.4) and the checks' bad cases |
+| `eco/` | release 1.4: the RTL, bench and model patches, the gate-level patch of A1, its make rules and the fingerprint of the 1.3 engine it applies to |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl by level, shared Tcl in `flow/lib/` |
 | `signoff/` | sign-off configurations and the locked limits |
