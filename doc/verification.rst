@@ -1024,7 +1024,7 @@ that *Mutants* does not list, all in the logic of the top clock gate:
   the gate's enable held high on the routed A1 netlist
   (``tests/cases/idle_power_top_gate_open.sed``, ``make
   check-idle-power-a1-cases``), the engine draws 5.745 mW between lines
-  against the limit of 4.3 mW, and the check fails (run M2).
+  against the limit of 4.3 mW, and the check fails (runs M2 and S14).
 
 We also made 19 mutants of the 1.4 change by hand, each an edit of the
 RTL copy outside the repository, and ran all 12 programs on each. Every one
