@@ -13,6 +13,9 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 FLOW_GRADE := 160
 export TGC_GRADE ?= $(FLOW_GRADE)
 GRADE_SDC := constraints/grade_$(FLOW_GRADE).sdc
+# OpenROAD sessions of the flow's own stages (databases, views and the flow's
+# reports) are timed at FLOW_GRADE, as the ORFS stages are.
+FLOW_ENV := TGC_GRADE=$(FLOW_GRADE)
 TILE_SDC := $(BUILD)/constraints/tgc_tile_func_$(FLOW_GRADE).sdc
 ENGINE_SDC := $(BUILD)/constraints/tgc_engine_func_$(FLOW_GRADE).sdc
 
@@ -33,12 +36,12 @@ ENGINE_RTL := $(call rtl_files,tgc_engine)
 # flow checks in both modes: level, database, stage
 check_flow = for mode in func shift; do \
 	  TGC_LEVEL=$(1) TGC_DB=$(2) TGC_MODE=$$mode TGC_STAGE=$(3) \
-	    $(OPENROAD) -log $(BUILD)/$(1)/check_$(3)_$$mode.log flow/lib/check_flow.tcl || exit 1; \
+	    $(FLOW_ENV) $(OPENROAD) -log $(BUILD)/$(1)/check_$(3)_$$mode.log flow/lib/check_flow.tcl || exit 1; \
 	done
 FLOW_SETUP = flow/lib/common.mk flow/lib/flow_sdc.tcl $(GRADE_SDC)
 FLOORPLAN_LIB = flow/lib/outline.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/pins.tcl flow/lib/check_grid.tcl \
 	flow/lib/spares.tcl
-CHECK_LIB = flow/lib/check_flow.tcl flow/lib/check_grid.tcl flow/lib/session.tcl
+CHECK_LIB = flow/lib/check_flow.tcl flow/lib/check_grid.tcl flow/lib/session.tcl $(GRADE_SDC)
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-abstract engine-synth engine-floorplan engine-place
 .PHONY: ci ci-flow check-flow-cases check-floorplan check-floorplan-cases clean-flow
@@ -77,9 +80,9 @@ $(BUILD)/tgc_tile/floorplan.odb: $(BUILD)/tgc_tile/synth.v flow/tgc_tile/floorpl
 # Placement ends with the clone stage, which writes the database that the
 # clock tree reads and the list of its decisions.
 clone_stage = TGC_LEVEL=$(1) TGC_DB=$(2)/3_5_place_dp.odb TGC_OUT=$(2)/3_place.odb TGC_REPORT=$(BUILD)/$(1)/clones.rst \
-	$(OPENROAD) -log $(BUILD)/$(1)/clone.log flow/lib/clone.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(BUILD)/$(1)/clone.log flow/lib/clone.tcl
 
-$(BUILD)/tgc_tile/placed.odb: $(BUILD)/tgc_tile/floorplan.odb flow/lib/scan_stitch.tcl flow/lib/clone.tcl
+$(BUILD)/tgc_tile/placed.odb: $(BUILD)/tgc_tile/floorplan.odb flow/lib/scan_stitch.tcl flow/lib/clone.tcl $(GRADE_SDC)
 	$(TILE_FLOW) clean_place
 	$(TILE_FLOW) place
 	$(call clone_stage,tgc_tile,$(TILE_RESULTS))
@@ -89,15 +92,15 @@ $(BUILD)/tgc_tile/placed.checked: $(BUILD)/tgc_tile/placed.odb $(CHECK_LIB) $(wi
 	$(call check_flow,tgc_tile,$(TILE_RESULTS)/3_place.odb,placed)
 	touch $@
 
-$(BUILD)/tgc_tile/place_timing.rpt: $(BUILD)/tgc_tile/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl
-	TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb $(OPENROAD) -log $@.part flow/lib/report_place.tcl
+$(BUILD)/tgc_tile/place_timing.rpt: $(BUILD)/tgc_tile/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl $(GRADE_SDC)
+	TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb $(FLOW_ENV) $(OPENROAD) -log $@.part flow/lib/report_place.tcl
 	mv $@.part $@
 
-$(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.checked flow/lib/abstract.tcl $(TILE_SDC)
+$(BUILD)/tgc_tile/tgc_tile.lef: $(BUILD)/tgc_tile/placed.checked flow/lib/abstract.tcl $(TILE_SDC) $(GRADE_SDC)
 	rm -f $@
 	for corner in typ fast slow; do \
 	  TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/3_place.odb TGC_CORNER=$$corner \
-	    $(OPENROAD) -log $(BUILD)/tgc_tile/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	    $(FLOW_ENV) $(OPENROAD) -log $(BUILD)/tgc_tile/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 
 # engine
@@ -120,7 +123,7 @@ $(BUILD)/tgc_engine/floorplan.odb: $(BUILD)/tgc_engine/synth.v $(ENGINE_TILE_SOU
 	ln -sf $(ENGINE_RESULTS)/2_floorplan.odb $@
 
 $(BUILD)/tgc_engine/placed.odb: $(BUILD)/tgc_engine/floorplan.odb flow/lib/scan_stitch.tcl flow/tgc_engine/global_place.tcl \
-		flow/lib/clone.tcl
+		flow/lib/clone.tcl $(GRADE_SDC)
 	$(ENGINE_FLOW) clean_place
 	$(ENGINE_FLOW) place
 	$(call clone_stage,tgc_engine,$(ENGINE_RESULTS))
@@ -130,8 +133,8 @@ $(BUILD)/tgc_engine/placed.checked: $(BUILD)/tgc_engine/placed.odb $(CHECK_LIB) 
 	$(call check_flow,tgc_engine,$(ENGINE_RESULTS)/3_place.odb,placed)
 	touch $@
 
-$(BUILD)/tgc_engine/place_timing.rpt: $(BUILD)/tgc_engine/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl
-	TGC_LEVEL=tgc_engine TGC_DB=$(ENGINE_RESULTS)/3_place.odb $(OPENROAD) -log $@.part flow/lib/report_place.tcl
+$(BUILD)/tgc_engine/place_timing.rpt: $(BUILD)/tgc_engine/placed.odb flow/lib/report_place.tcl flow/lib/session.tcl $(GRADE_SDC)
+	TGC_LEVEL=tgc_engine TGC_DB=$(ENGINE_RESULTS)/3_place.odb $(FLOW_ENV) $(OPENROAD) -log $@.part flow/lib/report_place.tcl
 	mv $@.part $@
 
 # continuous integration

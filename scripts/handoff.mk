@@ -113,8 +113,8 @@ check-model-tile-case: tests/cases/model_check_bad_tile_model.tcl
 .PHONY: integration-tables
 HANDOFF_ENGINE_REPORT ?= $(BUILD)/signoff/tgc_engine/report.json
 HANDOFF_TILE_REPORT ?= $(BUILD)/signoff/tgc_tile/report.json
-INTEGRATION_RUN ?= S15
-INTEGRATION_COMMIT ?= 7dc82b3
+INTEGRATION_RUN ?= S16
+INTEGRATION_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 
 integration-tables: scripts/integration_pins.tcl scripts/integration_tables.py
 	TGC_DB=$(HANDOFF_ENGINE_DB) TGC_LEF=$(HANDOFF)/tgc_engine/tgc_engine.lef TGC_OUT=$(HANDOFF)/tgc_engine_pins.tsv \

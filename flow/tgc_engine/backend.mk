@@ -29,9 +29,9 @@ $(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.checked flow/tgc_engine/clock_si
 	$(ENGINE_FLOW) do-cts
 	ln -sf $(ENGINE_RESULTS)/4_cts.odb $@
 
-$(ENGINE_BUILD)/insertion_%.rpt: $(ENGINE_BUILD)/cts.odb flow/lib/engine_insertion.tcl flow/lib/engine_clock.tcl
+$(ENGINE_BUILD)/insertion_%.rpt: $(ENGINE_BUILD)/cts.odb flow/lib/engine_insertion.tcl flow/lib/engine_clock.tcl $(GRADE_SDC)
 	TGC_DB=$(ENGINE_RESULTS)/4_cts.odb TGC_CORNER=$* TGC_PARASITICS=placement \
-	  $(ENGINE_OPENROAD) -log $@.part flow/lib/engine_insertion.tcl
+	  $(FLOW_ENV) $(ENGINE_OPENROAD) -log $@.part flow/lib/engine_insertion.tcl
 	mv $@.part $@
 
 # global routing with the tile-edge antenna cells, repair and antenna repair
@@ -62,9 +62,10 @@ $(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/route.odb
 # the misses that sign-off's parasitics show, sizing first, and routes only
 # the nets of the cells that it changed. The final database and the GDS,
 # with the tile and SRAMs merged, come from that round's flow variant.
-ENGINE_ECO_SCRIPTS = flow/tgc_engine/eco.tcl flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl
+ENGINE_ECO_SCRIPTS = flow/tgc_engine/eco.tcl flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl \
+	flow/lib/flow_sdc.tcl $(GRADE_SDC) constraints/tgc_engine/func.sdc
 ENGINE_FIX_SCRIPTS = flow/tgc_engine/eco_fix.tcl flow/tgc_engine/flow_exceptions.tcl flow/lib/engine_clock.tcl \
-	flow/lib/flow_sdc.tcl $(ENGINE_SDC) constraints/tgc_engine/shift.sdc
+	flow/lib/flow_sdc.tcl $(GRADE_SDC) constraints/tgc_engine/func.sdc constraints/tgc_engine/shift.sdc
 eco_parasitics = ln -sf $(1)/6_final.odb $(ENGINE_BUILD)/final.odb && \
 	signoff run signoff/tgc_engine.toml --only parasitics --out $(BUILD)/signoff/tgc_engine_$(2) -j 5
 
@@ -72,7 +73,7 @@ $(ENGINE_ECO1)/6_final.odb: $(ENGINE_BUILD)/routed.odb $(ENGINE_ECO_SCRIPTS)
 	mkdir -p $(ENGINE_ECO1)
 	$(call eco_parasitics,$(ENGINE_RESULTS),routed)
 	TGC_DB=$(ENGINE_RESULTS)/6_final.odb TGC_SPEF_DIR=$(BUILD)/signoff/tgc_engine_routed/parasitics TGC_OUT=$(ENGINE_ECO1) \
-	  TGC_REPAIR_MARGIN=20 $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco_routed.log flow/tgc_engine/eco.tcl
+	  TGC_REPAIR_MARGIN=20 $(FLOW_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco_routed.log flow/tgc_engine/eco.tcl
 	cp $(ENGINE_ECO1)/6_1_fill.sdc $(ENGINE_ECO1)/6_final.sdc
 	$(ENGINE_FLOW) FLOW_VARIANT=eco do-6_report
 
@@ -81,9 +82,9 @@ $(ENGINE_FIX)/6_final.odb: $(ENGINE_ECO1)/6_final.odb $(ENGINE_FIX_SCRIPTS)
 	mkdir -p $(ENGINE_FIX)
 	$(call eco_parasitics,$(ENGINE_ECO1),eco)
 	TGC_ECO_STEP=shift TGC_DB=$(ENGINE_ECO1)/6_final.odb TGC_SPEF_DIR=$(BUILD)/signoff/tgc_engine_eco/parasitics TGC_OUT=$(ENGINE_FIX) \
-	  $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco_fix_shift.log flow/tgc_engine/eco_fix.tcl
+	  $(FLOW_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco_fix_shift.log flow/tgc_engine/eco_fix.tcl
 	TGC_ECO_STEP=func TGC_DB=$(ENGINE_FIX)/eco_fix_shift.odb TGC_SPEF_DIR=$(BUILD)/signoff/tgc_engine_eco/parasitics TGC_OUT=$(ENGINE_FIX) \
-	  $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco_fix_func.log flow/tgc_engine/eco_fix.tcl
+	  $(FLOW_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/eco_fix_func.log flow/tgc_engine/eco_fix.tcl
 	cp $(ENGINE_FIX)/6_1_fill.sdc $(ENGINE_FIX)/6_final.sdc
 	$(ENGINE_FLOW) FLOW_VARIANT=eco_fix do-6_report
 

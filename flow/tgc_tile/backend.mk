@@ -2,7 +2,7 @@
 
 # The back end runs at six threads whatever NUM_CORES the caller gives.
 TILE_CORES := 6
-TILE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) NUM_CORES=$(TILE_CORES) \
+TILE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK) NUM_CORES=$(TILE_CORES) TGC_GRADE=$(FLOW_GRADE) \
 	DESIGN_CONFIG=$(PROJECT)/flow/tgc_tile/config.mk
 TILE_OPENROAD = openroad -no_init -threads $(TILE_CORES) -exit
 TILE_BUILD = $(BUILD)/tgc_tile
@@ -22,8 +22,8 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/placed.odb flow/tgc_tile/clock.tcl flow/lib
 	$(TILE_BACKEND) cts
 	ln -sf $(TILE_RESULTS)/4_cts.odb $@
 
-$(TILE_BUILD)/insertion_%.rpt: $(TILE_BUILD)/cts.odb flow/lib/tile_insertion.tcl flow/lib/session.tcl
-	TGC_DB=$(TILE_RESULTS)/4_cts.odb TGC_CORNER=$* $(TILE_OPENROAD) -log $@.part flow/lib/tile_insertion.tcl
+$(TILE_BUILD)/insertion_%.rpt: $(TILE_BUILD)/cts.odb flow/lib/tile_insertion.tcl flow/lib/session.tcl $(GRADE_SDC)
+	TGC_DB=$(TILE_RESULTS)/4_cts.odb TGC_CORNER=$* $(FLOW_ENV) $(TILE_OPENROAD) -log $@.part flow/lib/tile_insertion.tcl
 	mv $@.part $@
 
 # global route with its repairs and antenna diodes
@@ -80,11 +80,11 @@ TILE_VIEW_CORNERS = typ fast slow
 tile-views: $(TILE_BUILD)/views.done
 
 $(TILE_BUILD)/views.done: $(TILE_BUILD)/final.odb flow/lib/abstract.tcl flow/lib/abstract_access.tcl \
-		flow/lib/session.tcl flow/lib/flow_sdc.tcl $(TILE_SDC)
+		flow/lib/session.tcl flow/lib/flow_sdc.tcl $(TILE_SDC) $(GRADE_SDC)
 	rm -f $@ $(TILE_BUILD)/tgc_tile.lef
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  TGC_LEVEL=tgc_tile TGC_DB=$(TILE_RESULTS)/6_final.odb TGC_SPEF=$(TILE_RESULTS)/6_final.spef TGC_CORNER=$$corner \
-	    $(TILE_OPENROAD) -log $(TILE_BUILD)/views_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	    $(FLOW_ENV) $(TILE_OPENROAD) -log $(TILE_BUILD)/views_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 	touch $@
 
