@@ -118,10 +118,11 @@ outputs. The exceptions are:
 
 The station counts beats from each marked beat. A frame is cut when a cycle
 without valid, or a new marked beat, comes before beat 3. A cut frame does
-nothing in this station, sets ``frame_cut`` if its header named this station,
-and is forwarded as it came. An unmarked valid beat outside a frame is
-forwarded and ignored. A write acts when its beat 3 is sampled. Frames may
-run back to back.
+nothing in this station, sets ``frame_cut`` if it was a read or write that
+named this station, and is forwarded as it came, except that a read of this
+station cut after beat 2 has already sent its read data in beat 2. An unmarked
+valid beat outside a frame is forwarded and ignored. A write acts when its
+beat 3 is sampled. Frames may run back to back.
 
 Address map
 -----------
@@ -136,8 +137,9 @@ Address                     Acc.   Content
 ``+ 256 t + w``                    tile ``t``: data ``[31:16]`` gain slope, ``[15:0]``
                                    apodization slope
 ``0x8000 + 16 b + z``       W      zone end ``E[z]`` of bank ``b`` (``z`` 0 to 14), data
-                                   ``[15:0]``
-``0x8020``                  W      ``COMMIT``: data ``[0]`` is the bank to activate
+                                   ``[15:0]``; the other bits are ignored
+``0x8020``                  W      ``COMMIT``: data ``[0]`` is the bank to activate; the other
+                                   bits are ignored
 ``0x8030``                  R/W1C  ``STATUS`` (core state, through synchronizers); a write
                                    clears the core flags whose bits are 1
 ``0x8031``                  R/W1C  ``RING_STATUS`` (ring side); a write clears the flags
@@ -161,7 +163,7 @@ Bit    Name                 Meaning
 0      ``has_patch``        a bank is active
 1      ``active_bank``      the active bank
 2      ``commit_pending``   a committed bank waits for a line end
-3      ``pending_bank``     that bank
+3      ``pending_bank``     that bank (0 while ``commit_pending`` is 0)
 4      ``line_active``      a line is running
 5      ``arming``           the engine is arming
 6      ``core_in_reset``    the core domain is in reset (from the ring side's synchronizer)
@@ -190,7 +192,7 @@ Bit    Name                  Meaning
 0      ``bridge_busy``       a transfer is crossing to the core
 1      ``transfer_lost``     sticky: a write for the core was dropped because the bridge was
                              busy or the core in reset, or a core reset cut a transfer
-2      ``frame_cut``         sticky: a frame that named this station was cut
+2      ``frame_cut``         sticky: a read or write frame that named this station was cut
 3      ``ring_reset_seen``   sticky: set by every ring reset
 =====  ====================  ============================================================
 
@@ -219,7 +221,9 @@ that arrives while the bridge is idle and the core is out of reset is held
 and handed to the core by a toggle request. The core performs it and
 toggles an acknowledge back. The transfer takes at most three ``ring_clk``
 cycles, so one write frame every four cycles never finds the bridge busy.
-Transfers reach the core in the order of their frames.
+The core edge at which a transfer acts within those three cycles is free, so
+a request that meets a core event inside that window may take either
+outcome. Transfers reach the core in the order of their frames.
 
 Where requests meet
 -------------------
@@ -234,8 +238,10 @@ write and swap in the same core cycle           the write is judged against the 
 commit while a commit is pending                ignored, ``commit_ignored``
 commit of the active bank                       ignored, ``commit_ignored``
 commit of a bank with an invalid zone table     rejected, ``commit_rejected``
-commit and line end in the same core cycle      the commit waits for the next line end (or swaps
-                                                at once if no patch is active)
+commit and line end in the same core cycle      the commit is judged against the state before
+                                                that line end's swap; if taken, it waits for the
+                                                next line end (or swaps at once if no patch is
+                                                active)
 commit with no patch active, no line running    swap and arming at once
 commit with no patch active, line running       swap at the line end
 line start while arming                         line weighted by zero, ``arm_overlap``; arming
@@ -257,8 +263,8 @@ core reset or ring reset during a transfer      the transfer may or may not take
 read and write of the same register in one      a read returns the value before the write; the
 frame stream                                    frames are served in order
 flag set and flag clear in the same cycle       the flag stays set
-clipped output word and ``STATUS`` write with   ``sum_clipped`` stays set (release 1.1)
-bit 13 in the same core cycle
+clipped word loaded at the edge where a         ``sum_clipped`` stays set (release 1.1)
+``STATUS`` write with bit 13 reaches the core
 clipped output word and core reset              a core reset clears ``sum_clipped`` and wins over
                                                 a set; a word loaded in the two edges before the
                                                 reset takes hold still leaves on the port and may
@@ -268,9 +274,9 @@ ring reset while ``sum_clipped`` is set         the flag stays set in the core; 
                                                 (release 1.1)
 read of ``STATUS`` while ``sum_clipped``        the read shows the old or the new value
 changes                                         (release 1.1)
-line start with no patch active and a           ``no_patch_line`` stays set (release 1.4)
-``STATUS`` write with bit 7 in the same core
-cycle
+line start with no patch active sampled at      ``no_patch_line`` stays set (release 1.4)
+the edge where a ``STATUS`` write with bit 7
+reaches the core
 line start with no patch active and a core      the core reset wins: the start is ignored and the
 reset                                           flag is cleared (release 1.4)
 ring reset while ``no_patch_line`` is set       the flag stays set in the core; ``STATUS`` shows it
@@ -290,12 +296,14 @@ Host sequence
 1. Read ``STATUS`` and pick the bank that is neither active nor pending
    (either bank when ``has_patch`` is 0).
 2. Write its 1,024 slope words (256 per tile) and its 15 zone ends.
-3. Write ``COMMIT`` with that bank.
-4. Read ``STATUS`` until ``active_bank`` shows it, or check
-   ``commit_rejected``.
+3. Read ``RING_STATUS``. If ``transfer_lost`` or ``ring_reset_seen`` is set,
+   clear them and repeat step 2.
+4. Write ``COMMIT`` with that bank.
+5. Read ``STATUS`` until ``has_patch`` is 1 and ``active_bank`` shows the
+   bank, or check ``commit_rejected``.
 
 During lines the host reads ``STATUS``. From release 1.1, when
-``sum_clipped`` is set, it writes a patch with a lower gain (steps 1 to 4)
+``sum_clipped`` is set, it writes a patch with a lower gain (steps 1 to 5)
 and, once ``STATUS`` shows the new bank active, clears the flag by writing
 ``0x0000_2000`` to ``STATUS``. Until then the old patch's lines may set the
 flag again. Seen at the ports, words that leave more than 3 ``ring_clk``
@@ -307,7 +315,7 @@ From release 1.4, ``no_patch_line`` shows that lines ran while no patch
 was active, so that their sums were zero. This is the normal case after a
 core reset alone, since the patch state is cleared and every line until the
 next swap is weighted by zero. The host learns it from the flag, writes the
-patch again (steps 1 to 4) and, once ``STATUS`` shows ``has_patch``, clears
+patch again (steps 1 to 5) and, once ``STATUS`` shows ``has_patch``, clears
 the flag by writing ``0x0000_0080``.
 
 After any reset, or when ``transfer_lost`` or ``ring_reset_seen`` is set,

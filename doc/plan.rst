@@ -174,7 +174,8 @@ reaches the core:
 
 A swap makes the pending bank active, sets ``has_patch`` and clears
 ``commit_pending``. A commit that reaches the core in the cycle of a line end
-waits for the next line end (or swaps at once if it may).
+is judged against the state before that line end's swap; if taken, it waits
+for the next line end (or swaps at once if no patch is active).
 
 Writes of slope words or zone ends into the active or the pending bank are
 dropped and set ``write_dropped``. A write that reaches the core in the
@@ -205,16 +206,18 @@ Lines without a patch
 ~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.4 the engine records lines that ran unweighted for want of a
-patch, which after a core reset alone is otherwise invisible to the host.
-The sticky core flag ``no_patch_line`` is set when the line control accepts
-a line start (a valid word with ``sample_in_line_start`` outside a line)
-while ``has_patch`` is 0. It is set at the edge that starts the line, the
-same edge at which ``line_active`` rises. A start inside a line, which only
-sets ``frame_error``, and valid words outside a line do not set it. Arming
-begins only with a swap or with ``has_patch`` set, so a line that starts
-while the engine arms sets ``arm_overlap`` alone, as before. A commit judged
-in the cycle of the line start finds a line running and waits for its end,
-so that line is still unweighted and sets the flag.
+patch, which after a core reset alone is otherwise invisible to the host. The
+sticky core flag ``no_patch_line`` is set when the line control accepts a line
+start (a valid word with ``sample_in_line_start`` outside a line) while
+``has_patch`` is 0. It is set at the edge at which ``line_active`` rises, one
+edge after the start word is sampled into the input register, so a start word
+sampled at the edge where a ``STATUS`` write with bit 7 reaches the core keeps
+the flag set. A start inside a line, which only sets ``frame_error``, and
+valid words outside a line do not set it. Arming begins only with a swap or
+with ``has_patch`` set, so a line that starts while the engine arms sets
+``arm_overlap`` alone, as before. A commit judged in the cycle of the line
+start finds a line running and waits for its end, so that line is still
+unweighted and sets the flag.
 
 The flag behaves like the other sticky core flags. The line control holds
 it and decodes its clear from a ``STATUS`` write with bit 7 set, one core
@@ -240,9 +243,10 @@ At every line end, after a swap where one is pending, the engine arms. With
 4. strobes the shadow pairs into the active pairs,
 5. reads the 16 words of zone 1 into the shadow pairs.
 
-A swap at once (rule 3 above) is followed by the same arming. Arming ends
-when the last word of zone 1 is in the shadow pairs, at most 48 core cycles
-after the line end or the swap (*Slope loading* gives the count). A line that
+A swap at once (rule 3 above) is followed by the same arming. Arming ends when
+the last word of zone 1 is in the shadow pairs, at most 48 core cycles after
+the line end or the swap (*Slope loading* gives the count). A line start
+sampled 48 or more core cycles after the line end is weighted. A line that
 starts while the engine arms is weighted by zero throughout and sets the
 sticky flag ``arm_overlap``. So is every line that starts while ``has_patch``
 is 0, without a flag. A weighted-by-zero line gives sums of zero, still with
@@ -424,11 +428,17 @@ before either is released:
   ring half is cleared at most three ring cycles (120 ns) after the fall. A
   pulse of 160 ns keeps the core half cleared until the ring half is.
 * A core reset clears the ring half at most three ring cycles (120 ns) after
-  the pin falls, while the core half is cleared within three core cycles and
-  stays cleared until two core cycles after the rise.
+  the pin falls and releases it at the second ring edge after the rise, so a
+  write for the core whose beat 3 is sampled at the first or second ring edge
+  after the rise is dropped with ``transfer_lost``. The core half is cleared
+  within three core cycles and stays cleared until two core cycles after the
+  rise.
 
 The same length clears the ring station (three ring edges), every tile
-pipeline (three core edges) and the slope and arming sequencers.
+pipeline (three core edges) and the slope and arming sequencers. The pin may
+rise for any time between two pulses. The domain then acts from the third
+edge after the rise until the next fall takes hold, which may be no edge at
+all.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
