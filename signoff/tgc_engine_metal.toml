@@ -16,6 +16,8 @@ name = "tgc_tile"
 lef = "build/tgc_tile/tgc_tile.lef"
 gds = "build/tgc_tile/final.gds"
 lib = { slow = "build/tgc_tile/tgc_tile_slow.lib", typical = "build/tgc_tile/tgc_tile_typ.lib", fast = "build/tgc_tile/tgc_tile_fast.lib" }
+# the tile as judged at this grade
+report = "build/signoff/tgc_tile/report.json"
 
 [[mode]]
 name = "func"
