@@ -241,14 +241,19 @@ signoff:
 	  $(MAKE) -k TGC_GRADE=$$grade HANDOFF=$(BUILD)/handoff/$$grade $(HANDOFF_RESULTS) handoff check-model check-model-tile \
 	    || status=1; \
 	done; \
-	$(MAKE) -k HANDOFF=$(BUILD)/handoff/160 check-engine-pins check-engine-pins-case integration-tables || status=1; \
+	$(MAKE) -k HANDOFF=$(BUILD)/handoff/160 $(HANDOFF_RESULTS) check-engine-pins check-engine-pins-case integration-tables \
+	  || status=1; \
 	exit $$status
 
-# The hand-off reads the flow's final results by their own names, so that
-# a run at the other grade never asks make to rebuild a level.
+# The hand-off reads the flow's final results by their own names, with the
+# engine on the routed tile's views as built above, and make is told (-o)
+# never to remake the engine's final database on the hand-off's account:
+# a clean build has no placed tile abstract or placement check, and without
+# these the hand-off would rebuild the engine on the placed tile's views.
+SIGNOFF_ENGINE_DB = $(WORK)/results/ihp-sg13g2/tgc_engine/eco_fix/6_final.odb
 HANDOFF_RESULTS = HANDOFF_TILE_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_TILE_GDS=$(TILE_RESULTS)/6_final.gds \
-	HANDOFF_ENGINE_DB=$(WORK)/results/ihp-sg13g2/tgc_engine/eco_fix/6_final.odb \
-	HANDOFF_ENGINE_GDS=$(WORK)/results/ihp-sg13g2/tgc_engine/eco_fix/6_final.gds
+	HANDOFF_ENGINE_DB=$(SIGNOFF_ENGINE_DB) HANDOFF_ENGINE_GDS=$(WORK)/results/ihp-sg13g2/tgc_engine/eco_fix/6_final.gds \
+	ENGINE_TILE_SOURCE=$(BUILD)/tgc_tile/views.done -o $(SIGNOFF_ENGINE_DB)
 
 # One level at a time, since each run with --record rewrites
 # runs/signoff.csv, and each engine reads its tile's report.
