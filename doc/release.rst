@@ -27,9 +27,15 @@ run S15, one ``make signoff`` from a clean checkout of commit ``7dc82b3``
 (``runs/S15_clean_signoff.rst``), which built the new base layout of both
 levels once, at the 160 MHz grade, and judged the same layout at both
 grades. The layouts equal those of the development runs T19 and E35. Some
-checks ran afterwards on S15's build from a later commit, and no clean
-``make signoff`` of that commit has run yet, so the release commit is still
-to be fixed by such a run (``runs/S15_clean_signoff.rst``).
+checks ran afterwards on S15's build from a later commit. Run S16, a clean
+``make signoff`` of ``6ae9f42``, built the same layouts again and signed
+them off at all four configurations, and stopped in its hand-off loop,
+which rebuilt the engine (``runs/S16_clean_signoff.rst``). The release
+commit is still to be fixed by a clean run that finishes: run S18, a clean
+``make signoff`` of ``5ad2946``, built the same layouts and signed them off
+at all four configurations with ``--record`` and ``--release``, but its
+project checks and hand-off had not finished when this was written
+(``runs/S18_clean_signoff.rst``).
 
 The grades and their views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,9 +304,13 @@ Release  Commit       Commands, from the root of the clone
                       targets, documents and records
 2.0      ``7dc82b3``  ``git checkout 7dc82b3``, ``make signoff``, which builds the
                       2.0 tile and engine once at the 160 MHz grade and signs
-                      off all four configurations, as run S15 did; the
-                      main line after it fixes steps that failed there
-                      and has not yet had a clean run of its own
+                      off all four configurations, as run S15 did (and S16
+                      at ``6ae9f42``, with the same layouts); in both, the
+                      hand-off loop then rebuilds the engine, and the
+                      137.5 MHz engine counts the tiles at 160 MHz power.
+                      ``5ad2946`` mends both; its clean run S18 built
+                      the same layouts and signed them off, and its checks
+                      have not finished
 =======  ===========  ==========================================================
 
 Each release is judged against the locked limits and bench of its own

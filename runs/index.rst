@@ -71,6 +71,10 @@ E34    tgc_engine  global rt.     -0.306 pl.   -0.468                 0         
 E35    tgc_engine  sign-off 160   +0.430                  +0.031     0         0                `E33 to E35 <E33_E35_engine_160.rst>`_
 T20    tgc_tile    sign-off 160   +0.388       0.000      +0.030     0         0    64.4%       `S15 <S15_clean_signoff.rst>`_
 E36    tgc_engine  sign-off 160   +0.430                  +0.031     0         0                `S15 <S15_clean_signoff.rst>`_
+T21    tgc_tile    sign-off 160   +0.388       0.000      +0.030     0         0    64.4%       `S16 <S16_clean_signoff.rst>`_
+E37    tgc_engine  sign-off 160   +0.430                  +0.031     0         0                `S16 <S16_clean_signoff.rst>`_
+T22    tgc_tile    sign-off 160   +0.388       0.000      +0.030     0         0    64.4%       `S18 <S18_clean_signoff.rst>`_
+E38    tgc_engine  sign-off 160   +0.430                  +0.031     0         0                `S18 <S18_clean_signoff.rst>`_
 =====  ==========  =============  ===========  =========  =========  ========  ===  ==========  =========================================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
@@ -139,6 +143,10 @@ are at 137.5 MHz. At 160 MHz it sets up with +0.467 ns.
 
 The runs of release 2.0 at 160 MHz are T19 and E33 to E35 (development),
 and T20 and E36, the two levels of the clean run S15, equal to T19 and E35.
+T21 and E37 are the levels of the clean run S16 (``6ae9f42``), equal to
+T20 and E36 (DEF fingerprints and recorded figures). T22 and E38 are the
+levels of the clean run S18 (``5ad2946``), equal again; S18 records the
+137.5 MHz engine's power with the tiles' 137.5 MHz run (27.783 mW).
 Their figures are those of the 160 MHz configurations; at 137.5 MHz the
 same layouts set up with +1.411 ns (tile) and +1.453 ns (engine). E33 and
 E34's slack is timed with placement parasitics on its globally routed

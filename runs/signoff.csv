@@ -15,7 +15,7 @@ tgc_engine,hold_slack_ns,0.031118
 tgc_engine,latency_spread_cycles,0
 tgc_engine,max_delays_ns,57.9908
 tgc_engine,period_ns,7.2727
-tgc_engine,power_mw,29.1815
+tgc_engine,power_mw,27.7828
 tgc_engine,setup_slack_ns,1.45285
 tgc_engine,synth_cells,6995
 tgc_engine,timed_endpoints,12790

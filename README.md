@@ -17,29 +17,35 @@ the top's cells and wires in the bands around them. The 2.0 tile is in
 SRAM outlines in `runs/pictures/tgc_engine_160_demand.png`, and A1 of
 release 1.4 in `runs/pictures/tgc_engine_a1_routed.png`.
 
-**Status: release 2.0, the 160 MHz grade, signed off at both grades
-(run S15).** Run S15 is one `make signoff` from a clean checkout of
-commit `7dc82b3` (`runs/S15_clean_signoff.rst`). It built the new base
-layout B0 of both levels once, at the 160 MHz grade, and judged the same
-layout at 137.5 MHz (`tgc_tile`, `tgc_engine`) and at 160 MHz
-(`tgc_tile_160`, `tgc_engine_160`). S15's layouts equal those of the
-development runs T19 and E35 (the DEF fingerprints of both levels are the
-same). All four configurations gave SIGNOFF PASS with
-`--record` (`tgc_tile` 28 passed, `tgc_tile_160` 28, `tgc_engine` 30,
-`tgc_engine_160` 30), and `signoff run --release` passed at all four
-afterwards. At 160 MHz the engine sets up with +0.430 ns and holds with
-+0.031 ns, the tile +0.388 and +0.030 ns, and flat timing across the
-hierarchy gives +0.327 ns; the standard cells draw 87.995 mW at full load
-and 2.530 mW between lines (limits 95.4 and 4.3 mW). At 137.5 MHz the same
-layout keeps +1.453 ns (engine) and +1.411 ns (tile) and draws 75.703 mW
-(limit 82.0 mW). Every project check passed on S15's layout. S15 itself ran
-them from its commit, where three failed for faults of that commit's
-scripts (the metal-only stage's bad cases named 1.3's cells, a cover
-script predated the new line control, the integration tables ran before
-the views), and its hand-off loop was stopped when it began to rebuild the
-tile at the other grade; those steps ran afterwards on S15's build from
-`34d6398` and passed (`runs/S15_clean_signoff.rst`). `signoff/pending` is
-empty.
+**Status: release 2.0, the 160 MHz grade, signed off at both grades on
+run S15's layouts; a clean run of the final commit has not finished.**
+Run S15 is one `make signoff` from a clean checkout of commit `7dc82b3`
+(`runs/S15_clean_signoff.rst`). It built the new base layout B0 of both
+levels once, at the 160 MHz grade, and judged the same layout at
+137.5 MHz (`tgc_tile`, `tgc_engine`) and at 160 MHz (`tgc_tile_160`,
+`tgc_engine_160`): SIGNOFF PASS at all four with `--record` (28, 28, 30
+and 30 passed) and with `--release` afterwards. At 160 MHz the engine sets
+up with +0.430 ns and holds with +0.031 ns, the tile +0.388 and +0.030 ns,
+and flat timing across the hierarchy gives +0.327 ns; the standard cells
+draw 87.995 mW at full load and 2.530 mW between lines (limits 95.4 and
+4.3 mW). At 137.5 MHz the same layout keeps +1.453 ns (engine) and +1.411
+ns (tile) and draws 75.703 mW (limit 82.0 mW). Every project check passed
+on S15's layout, some of them afterwards from a later commit
+(`runs/S15_clean_signoff.rst`). Run S16, a clean `make signoff` of
+`6ae9f42`, in which every flow stage is timed at the layout's grade, built
+the same layouts again (equal DEF fingerprints, the same recorded
+figures), gave SIGNOFF PASS at all four with `--record`, and passed every
+project check before the hand-off with S15's figures. It found two faults
+that S15 carried too: the 137.5 MHz engine's sign-off counted the tiles
+with their 160 MHz power (recorded 29.181 mW, 27.783 mW with the 137.5 MHz
+tile run, so a later `--release` failed the record), and the hand-off loop
+rebuilt the engine from its floorplan on the placed tile's views. Both are
+fixed (`763d1c9`, `5ad2946`; `runs/S16_clean_signoff.rst`). Run S18, a
+clean `make signoff` of `5ad2946`, built the same layouts a third time and
+gave SIGNOFF PASS at all four with `--record` (the 137.5 MHz engine now
+records 27.783 mW) and with `--release`; its project checks and hand-off
+had not finished when this was committed (`runs/S18_clean_signoff.rst`).
+`signoff/pending` is empty.
 
 Release 2.0 carries release 1.4's function in its sources and changes
 nothing that a user sees: ports, register map, `ID` (`0x0000_5410 +
@@ -96,7 +102,9 @@ with the stage of the release commit), and release 1.4 figures from run
 S14 at commit `922687f`, on the A1 layout with the 1.3 tile. Release 2.0
 figures are from run S15 at commit `7dc82b3`, one layout judged at both
 grades; checks that S15's commit lacked or ran in the wrong order were run
-afterwards on S15's layout (`runs/S15_clean_signoff.rst` names them). The bench figures hold at
+afterwards on S15's layout (`runs/S15_clean_signoff.rst` names them). Run
+S16 at commit `6ae9f42` gave the same layouts and figures from a clean
+build, up to its hand-off (`runs/S16_clean_signoff.rst`). The bench figures hold at
 every commit since `9a41eca`, with the 1.1 patches, and on the sources of
 the main line. RTL freeze of 1.0 was declared at commit `9a41eca`; the RTL
 changed after it for the released 1.1 change and for the 1.2 top clock
@@ -244,16 +252,25 @@ proof that the status synchronizer without its ring reset shows at no
 port; the tile's metal-only configuration tried once (M3); the power check
 at both grades; and one clean run (S15) in which all four configurations
 gave SIGNOFF PASS with `--record`, the same layout passed at both grades,
-and `signoff run --release` passed at all four.
+and `signoff run --release` passed at all four. Every flow stage that writes a
+database, a view or a flow report is timed at the layout's grade
+(`FLOW_GRADE`) whatever grade the checks are called with, and run S16
+rebuilt the same layouts with that change from a clean checkout.
 
 Open, and known weaknesses:
 
-* (Release 2.0) No clean `make signoff` of the final commit has run. S15
-  ran `7dc82b3`; the later changes (the flow's grade decoupled from the
-  checks' grade, the integration tables after the views, the renamed bad
-  cases, the SRAM reads in flat timing, the zone-table checks and the
-  demand map in `make signoff`) ran only on S15's build. This is the next
-  step before release 2.0 is handed over.
+* (Release 2.0) No clean `make signoff` of the final commit has finished.
+  S16 (`6ae9f42`) stopped in its hand-off loop, which rebuilt the engine;
+  S18 (`5ad2946`) built the same layouts and passed sign-off at all four
+  configurations with `--record` and `--release`, but its project checks
+  and hand-off had not finished when this was committed. Until one finishes, release 2.0's hand-off views, model checks,
+  `check-engine-pins` and integration tables stand on S15's build, written
+  with the scripts of `34d6398` and `c5c5afe`.
+* (Release 2.0) S15's and S16's recorded power of `tgc_engine` (29.181 mW)
+  counted each tile at its 160 MHz power (5.574 mW against 5.225 mW), since
+  the 137.5 MHz engine configuration named no tile run. S18's record, now
+  in `runs/signoff.csv`, has 27.783 mW. The power limit passed either way,
+  and the project's power check (`make check-idle-power`) is not affected.
 * (Release 2.0) The tile's line controls now assume that the engine
   delivers them no sooner than 0.5 ns after the mean clock; the engine's
   sign-off checks this against the tile's hold arcs (+0.031 ns worst hold
@@ -277,8 +294,12 @@ Open, and known weaknesses:
   open. None of their verdicts depends on those signals, but they are
   not covered there.
 * (Release 2.0) The engine's metal-only trial patches (`engine_trial`,
-  `engine_register_trial`, `engine_register_leaf_trial`) still name 1.3's
-  cells; the eight bad cases were renamed for 2.0. On the 2.0 engine one
+  `engine_register_trial`, `engine_register_leaf_trial` in
+  `tests/cases/metal_eco/`) name cells of release 1.3's engine (run S13,
+  built at `9c6f509`) and run only on it: `engine_trial` as trial M1 with
+  the stage of `8ecf4ba`, the register trials with the stage of `bf2b31a`.
+  They stay outside `make signoff` and CI; the eight bad cases were renamed
+  for 2.0. On the 2.0 engine one
   spare register used near the line control takes that kind's reach to
   222 to 231 um, and M3's buffer took the tile's `buf_8` reach to 234 um.
 * (Release 2.0) The sweeps now hold the clock phase fixed, so each event
