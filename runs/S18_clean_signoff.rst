@@ -10,7 +10,7 @@ documents. It built the tile and the engine on the routed tile's views
 (final at 14:54) once, at the 160 MHz grade, ran sign-off at the four
 configurations with ``--record`` (14:55 to 15:26) and then began the
 project's checks. The checks were still running when this record and its
-figures were committed (about 15:50), and the run ended with the session: its
+figures were committed (about 15:57), and the run ended with the session: its
 hand-off loop, model checks, ``check-engine-pins`` and integration tables
 did not run, so S18 is not the finished clean run that release 2.0 waits
 for.
@@ -69,7 +69,7 @@ four, ``tgc_engine_160`` at three beside them; each with its own
 The project's checks
 --------------------
 
-By about 15:45, from ``5ad2946``, these had passed with S16's figures:
+By about 15:55, from ``5ad2946``, these had passed with S16's figures:
 stage balance of the routed tile (0.995 ns); flat timing at both grades,
 modes and corners (160 MHz: +0.327 ns func, +0.284 ns shift, hold
 +0.031 ns; 137.5 MHz: +1.349 and +1.307 ns; SRAM reads +0.778 and
@@ -77,14 +77,16 @@ modes and corners (160 MHz: +0.327 ns func, +0.284 ns shift, hold
 check on the RTL, synthesis and routed netlists; the lockstep of the top
 clock gate (23 of 23 at 137.5 MHz, 12 of 12 at 160 MHz); scan shift; TM2.bR;
 fanout; the clone stage's check; insertion through the hierarchy; the
-power check at 137.5 MHz (75.703 mW at full load, 2.349 mW between lines).
-The power check at 160 MHz was running.
+power check at both grades (75.703 and 2.349 mW at 137.5 MHz, 87.995 and
+2.530 mW at 160 MHz); the spares' reach on the placed and final databases
+of both levels; the sweeps at both grades. The power check's bad cases were
+running.
 
 What was not run
 ----------------
 
-* The rest of the checks of ``make signoff`` (power at 160 MHz, spares'
-  reach, sweeps, the flags', status-sync and zone-table proofs, power
+* The rest of the checks of ``make signoff`` (the power check's and some
+  other bad cases, the flags', status-sync and zone-table proofs, power
   breakdown, pictures, masks' cases, the demand map), the hand-off loop at
   both grades with the model checks of both levels, ``check-engine-pins``
   with its case and the integration tables. Their last full run on this
