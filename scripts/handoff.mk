@@ -113,7 +113,7 @@ check-model-tile-case: tests/cases/model_check_bad_tile_model.tcl
 .PHONY: integration-tables
 HANDOFF_ENGINE_REPORT ?= $(BUILD)/signoff/tgc_engine/report.json
 HANDOFF_TILE_REPORT ?= $(BUILD)/signoff/tgc_tile/report.json
-INTEGRATION_RUN ?= S18
+INTEGRATION_RUN ?= S19
 INTEGRATION_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 
 integration-tables: scripts/integration_pins.tcl scripts/integration_tables.py
