@@ -444,7 +444,7 @@ arithmetic sound, and five faults.
      - the floorplan check's capture-register item (each of the 256
        outputs drives its register alone, within 22.3 um, with a bad case
        that moves one); global routes with no overflow in E33 to E35 and
-       S15, the upper buses down the gap west of each stack on Metal4 and
+       S15 and S19, the upper buses down the gap west of each stack on Metal4 and
        Metal5 (``runs/E33_E35_engine_160.rst``, with the demand map); flat
        timing of every ``A_DOUT`` path at 160 MHz, slow corner, +0.778 ns
        over 256 endpoints; sign-off's setup at ``tgc_engine_160``

@@ -5,7 +5,8 @@ The engine is delivered as one hard block, ``tgc_engine``, which the chip
 places eight times. It contains four copies of the hardened ``tgc_tile`` and
 eight SRAMs, all inside its own outline, and the chip sees only the engine's
 ports, supplies and views. Both levels are signed off. The generated
-tables below are from run S15, the clean sign-off run of release 2.0, and
+tables below are from run S19, the clean sign-off run of release 2.0 at
+commit ``b6dd693``, and
 *Release 2.0* gives its figures against 1.4; the other figures in the text
 are from run S13, the clean sign-off run of release 1.3, except in
 *Release 1.2* and *Release 1.1*, whose figures are from runs S8, S2 and S4. The tables marked as
@@ -25,13 +26,13 @@ engine.
 ===================  ====================================================  =====================  ================================================================
 View                 File in ``build/handoff/tgc_engine/``                 Corners                Made by
 ===================  ====================================================  =====================  ================================================================
-layout               ``tgc_engine.gds``                                                           run S15 (flow at ``7dc82b3``)
-abstract             ``tgc_engine.lef``                                                           ``make handoff`` at ``c5c5afe`` on run S15 (flow at ``7dc82b3``)
-timing model, func   ``tgc_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``  one a session          ``make handoff`` at ``c5c5afe`` on run S15 (flow at ``7dc82b3``)
-timing model, shift  ``tgc_engine_shift_slow.lib`` and so on               one a session          ``make handoff`` at ``c5c5afe`` on run S15 (flow at ``7dc82b3``)
-netlist              ``tgc_engine.v``                                                             ``make handoff`` at ``c5c5afe`` on run S15 (flow at ``7dc82b3``)
-parasitics           ``tgc_engine_slow.spef`` and so on                    sign-off's extraction  run S15 (flow at ``7dc82b3``)
-constraints          ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``                            ``make handoff`` at ``c5c5afe`` on run S15 (flow at ``7dc82b3``)
+layout               ``tgc_engine.gds``                                                           run S19 (flow at ``b6dd693``)
+abstract             ``tgc_engine.lef``                                                           ``make handoff`` at ``b6dd693`` on run S19 (flow at ``b6dd693``)
+timing model, func   ``tgc_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``  one a session          ``make handoff`` at ``b6dd693`` on run S19 (flow at ``b6dd693``)
+timing model, shift  ``tgc_engine_shift_slow.lib`` and so on               one a session          ``make handoff`` at ``b6dd693`` on run S19 (flow at ``b6dd693``)
+netlist              ``tgc_engine.v``                                                             ``make handoff`` at ``b6dd693`` on run S19 (flow at ``b6dd693``)
+parasitics           ``tgc_engine_slow.spef`` and so on                    sign-off's extraction  run S19 (flow at ``b6dd693``)
+constraints          ``tgc_engine_func.sdc``, ``tgc_engine_shift.sdc``                            ``make handoff`` at ``b6dd693`` on run S19 (flow at ``b6dd693``)
 ===================  ====================================================  =====================  ================================================================
 
 .. end of generated views
@@ -139,8 +140,8 @@ pins as ideal supplies, is far below its share:
 ==============  =======  ===========  ========  ======  ========
 Level           Rail     Static drop            Budget  Sign-off
 ==============  =======  ===========  ========  ======  ========
-``tgc_engine``  ``VSS``  0.048%       0.576 mV  1.5%    PASS
-``tgc_engine``  ``VDD``  0.058%       0.696 mV  1.5%    PASS
+``tgc_engine``  ``VSS``  0.048%       0.573 mV  1.5%    PASS
+``tgc_engine``  ``VDD``  0.058%       0.693 mV  1.5%    PASS
 ``tgc_tile``    ``VSS``  0.014%       0.169 mV  1.5%    PASS
 ``tgc_tile``    ``VDD``  0.015%       0.174 mV  1.5%    PASS
 ==============  =======  ===========  ========  ======  ========
@@ -303,7 +304,7 @@ every pin shape with release 1.3's, so the chip's floorplan does not
 change. The function, the register map, ``ID`` and the latency are 1.4's.
 What changes:
 
-* Every view is new, from run S15's database. ``make signoff`` writes the
+* Every view is new, from run S19's database. ``make signoff`` writes the
   views of each grade to ``build/handoff/137p5/`` and
   ``build/handoff/160/``. The two sets share the layout, the netlist, the
   parasitics and the timing models' arcs; their SDCs differ in the core
@@ -315,7 +316,7 @@ What changes:
 * The spares are new (21 groups in each tile, 46 at the top).
 
 =====================================  ================  ================
-Figure                                 1.4 (S14)         2.0 (S15)
+Figure                                 1.4 (S14)         2.0 (S19)
 =====================================  ================  ================
 ``core_clk`` mean arrival, slow        3.150 ns          3.155 ns
 ``core_clk`` mean arrival, fast        1.316 ns          1.315 ns
@@ -452,8 +453,9 @@ the chip may take either; their views must not be mixed.
 Open checks
 -----------
 
-Sign-off of run S13 gave SIGNOFF PASS at both levels, and ``signoff/pending``
-is empty. Every check that sign-off noted as not made:
+Sign-off of run S19 gave SIGNOFF PASS at ``tgc_tile``, ``tgc_engine``,
+``tgc_tile_160`` and ``tgc_engine_160``, and ``signoff/pending`` is empty.
+Every check that the sign-off of ``tgc_engine`` noted as not made:
 
 .. generated open (scripts/integration_tables.py)
 

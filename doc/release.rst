@@ -22,20 +22,16 @@ release*).
 Release 2.0
 -----------
 
-Release 2.0's layouts come from
-run S15, one ``make signoff`` from a clean checkout of commit ``7dc82b3``
-(``runs/S15_clean_signoff.rst``), which built the new base layout of both
-levels once, at the 160 MHz grade, and judged the same layout at both
-grades. The layouts equal those of the development runs T19 and E35. Some
-checks ran afterwards on S15's build from a later commit. Run S16, a clean
-``make signoff`` of ``6ae9f42``, built the same layouts again and signed
-them off at all four configurations, and stopped in its hand-off loop,
-which rebuilt the engine (``runs/S16_clean_signoff.rst``). The release
-commit is still to be fixed by a clean run that finishes: run S18, a clean
-``make signoff`` of ``5ad2946``, built the same layouts and signed them off
-at all four configurations with ``--record`` and ``--release``, but its
-project checks and hand-off had not finished when this was written
-(``runs/S18_clean_signoff.rst``).
+Release 2.0 is run S19, one ``make signoff`` from a clean checkout of
+commit ``b6dd693`` that finished every step (``runs/S19_clean_signoff.rst``).
+It built the new base layout of both levels once, at the 160 MHz grade,
+judged the same layout at both grades (SIGNOFF PASS at ``tgc_tile``,
+``tgc_engine``, ``tgc_tile_160`` and ``tgc_engine_160`` with ``--record``
+and with ``--release``), ran every project check, and wrote the hand-off
+views of both grades, with their model checks, the engine pin check and
+the integration tables. Its layouts equal those of the development runs
+T19 and E35 and of the earlier clean runs S15, S16 and S18 (the same DEF
+fingerprints).
 
 The grades and their views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +70,7 @@ What changes for integration
   (``make check-engine-pins`` compares every pin shape with release 1.3's),
   so 2.0 takes 1.x's place in the floorplan. Latency, ports, the register
   map and ``ID`` (``0x0000_5410 + ring_station_id``) are 1.4's.
-* New timing views for each grade, from S15's database. The mean clock
+* New timing views for each grade, from S19's database. The mean clock
   arrival at the port registers is 3.155 ns slow and 1.315 ns fast for
   ``core_clk`` (1.4: 3.150 and 1.316 ns), 0.651 and 0.266 ns for
   ``ring_clk``, and the port skew 368 ps.
@@ -302,15 +298,11 @@ Release  Commit       Commands, from the root of the clone
                       run S14 did at ``922687f``; ``398ff88`` is 1.4's release
                       commit and adds a bad case of the power check, CI
                       targets, documents and records
-2.0      ``7dc82b3``  ``git checkout 7dc82b3``, ``make signoff``, which builds the
-                      2.0 tile and engine once at the 160 MHz grade and signs
-                      off all four configurations, as run S15 did (and S16
-                      at ``6ae9f42``, with the same layouts); in both, the
-                      hand-off loop then rebuilds the engine, and the
-                      137.5 MHz engine counts the tiles at 160 MHz power.
-                      ``5ad2946`` mends both; its clean run S18 built
-                      the same layouts and signed them off, and its checks
-                      have not finished
+2.0      ``b6dd693``  ``git checkout b6dd693``, ``make signoff``, which builds the
+                      2.0 tile and engine once at the 160 MHz grade, signs
+                      off all four configurations, runs every check and
+                      writes the views of both grades, as run S19 did; later
+                      commits add documents and records only
 =======  ===========  ==========================================================
 
 Each release is judged against the locked limits and bench of its own
@@ -318,11 +310,9 @@ time, which its release commit carries as the project's copies
 (``signoff/*.limits.toml`` and ``tb/``). The lock of release 2.0 holds 1.4's
 bench and the 160 MHz limits, so a release commit of 1.x fails sign-off's
 lock check against it at every level. To rebuild 1.3 and 1.4, clone
-``398ff88`` into a folder ``main`` beside a folder ``shared/lock`` that
-holds that commit's copies: its ``signoff/tgc_tile.limits.toml`` and
-``signoff/tgc_engine.limits.toml`` in ``shared/lock/signoff/`` and its
-``tb/tgc_engine_tb.sv`` (the 1.3 bench) in ``shared/lock/tb/``, with no
-pending list. Sign-off then compares the project with the files it was
+``398ff88`` and give sign-off as its lock that commit's own copies: its
+``signoff/tgc_tile.limits.toml`` and ``signoff/tgc_engine.limits.toml``
+and its ``tb/tgc_engine_tb.sv`` (the 1.3 bench), with no pending list. Sign-off then compares the project with the files it was
 released against. The same holds for 1.0 to 1.2 with their own release
 commits. No release of 1.x has been rebuilt this way yet; run S14's
 rebuild of 1.3 ran against the lock of its time.

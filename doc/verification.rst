@@ -1271,7 +1271,7 @@ Release 2.0
 
 Release 2.0 runs the locked bench at both grades. The 137.5 MHz cases keep
 their names and the 160 MHz cases, generated for 6.25 ns, carry the suffix
-``_160`` (``designs/tgc_engine_160.json``). In the clean run S15 sign-off's
+``_160`` (``designs/tgc_engine_160.json``). In the clean run S19 sign-off's
 bench passed 12 of 12 runs at ``tgc_engine`` and at ``tgc_engine_160``, and
 so did its gate-level runs on the routed netlist (24 of 24 items at each),
 with coverage at 100% of lines (458) and 99.4% of branches (157 of 158)
@@ -1286,20 +1286,22 @@ commit lands against the transfer or line end it meets. It passes when
 every offset of each window is hit at both grades (commit sweep -5 to 5,
 reset sweeps -1 to 4); on the cases of release 1.4, which paced each step
 by a core mark and so changed the clock phase from step to step, it misses
-19 offsets and fails. S15 ran it with its bad case.
+19 offsets and fails. S19 ran it with its bad case.
 
 The lockstep of the top clock gate runs every bench program of both grades
-(12 of 12 at each in S15), with the fixed random seeds and the take-edge
+(12 of 12 at each in S19), with the fixed random seeds and the take-edge
 sweeps at 137.5 MHz. The four-state check ran on the RTL, the synthesized
-netlists and S15's routed netlists.
+netlists and S19's routed netlists.
 
 Formal runs on the 2.0 RTL: the rule checks of the flags (``make
 flag-proofs``) and of the status synchronizer (``make status-sync-proofs``)
-ran in S15; the zone table's rule checks (``make zone-write-proofs``, see
-*Release 2.0 line control*) were added after S15's commit and ran on its
-RTL afterwards; the full ``make mutant-proofs`` ran on the 2.0 RTL during
-its development (52 runs with the zone checks, every verdict as expected),
-not in S15.
+and the zone table's rule checks (``make zone-write-proofs``, see
+*Release 2.0 line control*) ran in S19, each good proof passing and each
+bad copy failing; the full ``make mutant-proofs`` ran on the 2.0 RTL during
+its development (52 runs with the zone checks, every verdict as expected)
+and again on the sources of ``6ae9f42``, whose RTL, bench and proofs S19's
+commit keeps unchanged, every verdict as expected; it is not part of
+``make signoff`` and did not run in S19.
 
 What is not checked
 -------------------

@@ -75,6 +75,8 @@ T21    tgc_tile    sign-off 160   +0.388       0.000      +0.030     0         0
 E37    tgc_engine  sign-off 160   +0.430                  +0.031     0         0                `S16 <S16_clean_signoff.rst>`_
 T22    tgc_tile    sign-off 160   +0.388       0.000      +0.030     0         0    64.4%       `S18 <S18_clean_signoff.rst>`_
 E38    tgc_engine  sign-off 160   +0.430                  +0.031     0         0                `S18 <S18_clean_signoff.rst>`_
+T23    tgc_tile    sign-off 160   +0.388       0.000      +0.030     0         0    64.4%       `S19 <S19_clean_signoff.rst>`_
+E39    tgc_engine  sign-off 160   +0.430                  +0.031     0         0                `S19 <S19_clean_signoff.rst>`_
 =====  ==========  =============  ===========  =========  =========  ========  ===  ==========  =========================================
 
 Where WNS is given with a sign it is the worst setup slack, positive when
@@ -146,7 +148,10 @@ and T20 and E36, the two levels of the clean run S15, equal to T19 and E35.
 T21 and E37 are the levels of the clean run S16 (``6ae9f42``), equal to
 T20 and E36 (DEF fingerprints and recorded figures). T22 and E38 are the
 levels of the clean run S18 (``5ad2946``), equal again; S18 records the
-137.5 MHz engine's power with the tiles' 137.5 MHz run (27.783 mW).
+137.5 MHz engine's power with the tiles' 137.5 MHz run (27.783 mW). T23
+and E39 are the levels of the clean run S19 (``b6dd693``), equal again,
+the first clean run of release 2.0 in which every step of ``make signoff``
+finished.
 Their figures are those of the 160 MHz configurations; at 137.5 MHz the
 same layouts set up with +1.411 ns (tile) and +1.453 ns (engine). E33 and
 E34's slack is timed with placement parasitics on its globally routed

@@ -10,41 +10,32 @@ the output registers and a 25 MHz register ring.
 
 ![Routed engine, release 2.0](runs/pictures/tgc_engine_routed.png)
 
-The release 2.0 engine of run S15 after routing: four tiles in one row at
+The release 2.0 engine of run S19 after routing: four tiles in one row at
 the bottom, drawn as their abstracts, each with its two SRAMs above it, and
 the top's cells and wires in the bands around them. The 2.0 tile is in
 `runs/pictures/tgc_tile_routed.png`, the global route's demand with the
 SRAM outlines in `runs/pictures/tgc_engine_160_demand.png`, and A1 of
 release 1.4 in `runs/pictures/tgc_engine_a1_routed.png`.
 
-**Status: release 2.0, the 160 MHz grade, signed off at both grades on
-run S15's layouts; a clean run of the final commit has not finished.**
-Run S15 is one `make signoff` from a clean checkout of commit `7dc82b3`
-(`runs/S15_clean_signoff.rst`). It built the new base layout B0 of both
-levels once, at the 160 MHz grade, and judged the same layout at
-137.5 MHz (`tgc_tile`, `tgc_engine`) and at 160 MHz (`tgc_tile_160`,
-`tgc_engine_160`): SIGNOFF PASS at all four with `--record` (28, 28, 30
-and 30 passed) and with `--release` afterwards. At 160 MHz the engine sets
-up with +0.430 ns and holds with +0.031 ns, the tile +0.388 and +0.030 ns,
-and flat timing across the hierarchy gives +0.327 ns; the standard cells
-draw 87.995 mW at full load and 2.530 mW between lines (limits 95.4 and
-4.3 mW). At 137.5 MHz the same layout keeps +1.453 ns (engine) and +1.411
-ns (tile) and draws 75.703 mW (limit 82.0 mW). Every project check passed
-on S15's layout, some of them afterwards from a later commit
-(`runs/S15_clean_signoff.rst`). Run S16, a clean `make signoff` of
-`6ae9f42`, in which every flow stage is timed at the layout's grade, built
-the same layouts again (equal DEF fingerprints, the same recorded
-figures), gave SIGNOFF PASS at all four with `--record`, and passed every
-project check before the hand-off with S15's figures. It found two faults
-that S15 carried too: the 137.5 MHz engine's sign-off counted the tiles
-with their 160 MHz power (recorded 29.181 mW, 27.783 mW with the 137.5 MHz
-tile run, so a later `--release` failed the record), and the hand-off loop
-rebuilt the engine from its floorplan on the placed tile's views. Both are
-fixed (`763d1c9`, `5ad2946`; `runs/S16_clean_signoff.rst`). Run S18, a
-clean `make signoff` of `5ad2946`, built the same layouts a third time and
-gave SIGNOFF PASS at all four with `--record` (the 137.5 MHz engine now
-records 27.783 mW) and with `--release`; its project checks and hand-off
-had not finished when this was committed (`runs/S18_clean_signoff.rst`).
+**Status: release 2.0, the 160 MHz grade, signed off at both grades by
+run S19, a clean `make signoff` of commit `b6dd693` that finished every
+step.** Run S19 (`runs/S19_clean_signoff.rst`) built the base layout B0 of
+both levels once from an empty `build/`, at the 160 MHz grade, and judged
+the same layout at 137.5 MHz (`tgc_tile`, `tgc_engine`) and at 160 MHz
+(`tgc_tile_160`, `tgc_engine_160`): SIGNOFF PASS at all four with
+`--record` (28, 28, 30 and 30 passed) and with `--release` (29, 29, 31 and
+31). At 160 MHz the engine sets up with +0.430 ns and holds with
++0.031 ns, the tile +0.388 and +0.030 ns, and flat timing across the
+hierarchy gives +0.327 ns; the standard cells draw 87.995 mW at full load
+and 2.530 mW between lines (limits 95.4 and 4.3 mW). At 137.5 MHz the same
+layout keeps +1.453 ns (engine) and +1.411 ns (tile) and draws 75.703 mW
+(limit 82.0 mW). Every project check of `make signoff` passed in S19 with
+its bad cases, and the hand-off at both grades, the model checks of both
+levels, `check-engine-pins` and the integration tables ran and passed in it. Its
+final databases equal those of the earlier clean runs S15, S16 and S18 of
+release 2.0 (the same DEF fingerprints); every flow stage that writes a
+database is timed at the layout's grade whatever grade the checks are
+called with. Commits after `b6dd693` change documents and run records only.
 `signoff/pending` is empty.
 
 Release 2.0 carries release 1.4's function in its sources and changes
@@ -100,17 +91,14 @@ its check targets ending in `-eco1` are those of the 1.1 commit. Release
 from run S13 at commit `9c6f509` (the metal-only trial M1 on S13's engine
 with the stage of the release commit), and release 1.4 figures from run
 S14 at commit `922687f`, on the A1 layout with the 1.3 tile. Release 2.0
-figures are from run S15 at commit `7dc82b3`, one layout judged at both
-grades; checks that S15's commit lacked or ran in the wrong order were run
-afterwards on S15's layout (`runs/S15_clean_signoff.rst` names them). Run
-S16 at commit `6ae9f42` gave the same layouts and figures from a clean
-build, up to its hand-off (`runs/S16_clean_signoff.rst`). The bench figures hold at
+figures are from run S19 at commit `b6dd693`, one layout judged at both
+grades, every check from that commit (`runs/S19_clean_signoff.rst`). The bench figures hold at
 every commit since `9a41eca`, with the 1.1 patches, and on the sources of
 the main line. RTL freeze of 1.0 was declared at commit `9a41eca`; the RTL
 changed after it for the released 1.1 change and for the 1.2 top clock
 gate.
 
-| Target | Limit | 1.0 (S2) | 1.1 (S4) | 1.2 (S8) | 1.3 (S13) | 1.4 (S14) | 2.0 at 137.5 MHz (S15) | 2.0 at 160 MHz (S15) | Source |
+| Target | Limit | 1.0 (S2) | 1.1 (S4) | 1.2 (S8) | 1.3 (S13) | 1.4 (S14) | 2.0 at 137.5 MHz (S19) | 2.0 at 160 MHz (S19) | Source |
 |---|---|---|---|---|---|---|---|---|---|
 | Throughput | 16 element-samples a cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 (2.56 G element-samples a second) | bench `workload` |
 | Latency, input register to output register | at most 20 cycles, the same in every run | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs, RTL and both netlists | 13 in all 12 runs | 13 in all 12 runs at 6.25 ns | bench; gatesim |
@@ -139,7 +127,7 @@ gate.
 | Metal-only trial: cells added, moved, removed, resized; nets rerouted | 0; from the patch (1.3 trial, not released) |  |  |  | 0, 0, 0, 0; 3 of 3, SIGNOFF PASS (M1) | | tile: 0, 0, 0, 0; 3 of 3 (M3, all checks but the record) | M3 timing only: +0.467 ns setup | frozen figures |
 | Metal revision: cells added, moved, removed, resized; nets rerouted | 0; from the patch (1.4) |  |  |  |  | 0, 0, 0, 0; 50 of at most 50 |  |  | frozen figures |
 | Metal revision: masks that change | metal and via layers only (1.4) |  |  |  |  | Metal1 to Metal5 and Via1 to Via4; no layer below Metal1 |  |  | `make check-masks` |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, engine PASS | tile, engine and ECO PASS | tile PASS, engine PASS; both PASS with `--release` | tile PASS, engine PASS; both PASS with `--release` | tile and engine PASS (1.3), `tgc_engine_a1` PASS; all three PASS with `--release` | tile PASS, engine PASS (S15, `--record`) | `tgc_tile_160` PASS, `tgc_engine_160` PASS (S15, `--record`) | S2, S4, S8, S13 |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, engine PASS | tile, engine and ECO PASS | tile PASS, engine PASS; both PASS with `--release` | tile PASS, engine PASS; both PASS with `--release` | tile and engine PASS (1.3), `tgc_engine_a1` PASS; all three PASS with `--release` | tile PASS, engine PASS; both PASS with `--release` | `tgc_tile_160` PASS, `tgc_engine_160` PASS; both PASS with `--release` | S2, S4, S8, S13, S19 |
 
 ## Closed and open
 
@@ -250,27 +238,19 @@ routes again any net that the extractor leaves open; a check that the
 engine keeps 1.x's outline and pins (`make check-engine-pins`); the
 proof that the status synchronizer without its ring reset shows at no
 port; the tile's metal-only configuration tried once (M3); the power check
-at both grades; and one clean run (S15) in which all four configurations
-gave SIGNOFF PASS with `--record`, the same layout passed at both grades,
-and `signoff run --release` passed at all four. Every flow stage that writes a
-database, a view or a flow report is timed at the layout's grade
-(`FLOW_GRADE`) whatever grade the checks are called with, and run S16
-rebuilt the same layouts with that change from a clean checkout.
+at both grades; every flow stage that writes a database, a view or a flow
+report timed at the layout's grade (`FLOW_GRADE`) whatever grade the
+checks are called with; and one clean `make signoff` of the final flow
+commit (S19, `b6dd693`) in which all four configurations gave SIGNOFF PASS
+with `--record` and with `--release`, the same layout passed at both
+grades, and every project check, the hand-off at both grades, the model
+checks, `check-engine-pins` and the integration tables ran and passed.
 
 Open, and known weaknesses:
 
-* (Release 2.0) No clean `make signoff` of the final commit has finished.
-  S16 (`6ae9f42`) stopped in its hand-off loop, which rebuilt the engine;
-  S18 (`5ad2946`) built the same layouts and passed sign-off at all four
-  configurations with `--record` and `--release`, but its project checks
-  and hand-off had not finished when this was committed. Until one finishes, release 2.0's hand-off views, model checks,
-  `check-engine-pins` and integration tables stand on S15's build, written
-  with the scripts of `34d6398` and `c5c5afe`.
-* (Release 2.0) S15's and S16's recorded power of `tgc_engine` (29.181 mW)
-  counted each tile at its 160 MHz power (5.574 mW against 5.225 mW), since
-  the 137.5 MHz engine configuration named no tile run. S18's record, now
-  in `runs/signoff.csv`, has 27.783 mW. The power limit passed either way,
-  and the project's power check (`make check-idle-power`) is not affected.
+* (Release 2.0) CI's test command was not run again on `b6dd693`; it
+  passed on a clean clone of `5ad2946`, from which `b6dd693` differs only
+  in the run that the integration tables name and in documents.
 * (Release 2.0) The tile's line controls now assume that the engine
   delivers them no sooner than 0.5 ns after the mean clock; the engine's
   sign-off checks this against the tile's hold arcs (+0.031 ns worst hold
