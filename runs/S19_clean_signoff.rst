@@ -105,12 +105,16 @@ moved from 0.576 to 0.573 mV (``VSS``) and from 0.696 to 0.693 mV
 sign-off now counts each tile with its 137.5 MHz power; every other
 generated figure is unchanged.
 
+CI
+--
+
+CI's test command (``.ci/run``, which calls ``make ci``) passed on a clean
+clone of ``b6dd693`` with an empty ``build/`` after S19 had finished (18:27
+to 18:43).
+
 What was not run
 ----------------
 
-* CI's test command on ``b6dd693``: it differs from ``5ad2946``, on whose
-  clean clone ``.ci/run`` passed, only in the integration run's name and
-  documents. It was not run again here.
 * ``make mutant-proofs`` was last run on ``6ae9f42`` (86 verdicts as
   expected); the sources it reads have not changed since.
 * The engine's metal-only trial patches on release 1.3's engine, outside

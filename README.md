@@ -248,9 +248,6 @@ checks, `check-engine-pins` and the integration tables ran and passed.
 
 Open, and known weaknesses:
 
-* (Release 2.0) CI's test command was not run again on `b6dd693`; it
-  passed on a clean clone of `5ad2946`, from which `b6dd693` differs only
-  in the run that the integration tables name and in documents.
 * (Release 2.0) The tile's line controls now assume that the engine
   delivers them no sooner than 0.5 ns after the mean clock; the engine's
   sign-off checks this against the tile's hold arcs (+0.031 ns worst hold
